@@ -1,0 +1,183 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : Floe-SW plan review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+============================
+Floe-SW Plan Design Review
+============================
+
+1. Scope
+========
+
+The plan of the relay cluster was reviewed against the requirements before
+design work, by working concrete cases through it and recomputing its budgets.
+Findings R1 to R13 come from the first review, and R14 to R18 from a second
+review of the corrected plan. Every fix is part of the relay cluster
+specification and the interface specification. No requirement was eased.
+
+A finding is high when it loses or corrupts data, blocks traffic or misses a
+bound of the requirements, medium when it costs rate or margin, and low
+otherwise. Testbench runs are named by their test (the plusarg +test=NAME of
+the cluster testbench). Sign-off and own-script runs marked planned have not
+run yet.
+
+2. Findings
+===========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The egress zeroed the tail's CRC field and wrote the 128-bit result,
+       which is the CRC times x^32 mod G. The next ingress finds a nonzero
+       residue and poisons every forwarded packet. A model written from the
+       same text agrees with the RTL.
+     - high
+     - CRC-32/MPEG-2 named, field written from the running value after tail
+       bits 127:32. Test vectors from a standard routine in the specification,
+       section 3.4.
+     - testbench run errors (forwarded packet looped back into another port,
+       zero CRC errors)
+   * - R2
+     - The crossbar select was loaded with the grant at edge 5, one edge before
+       the flit reaches xb_out. When an output passes from one input's tail to
+       another input's head, the tail is lost or a flit is duplicated. A static
+       permutation never shows it.
+     - high
+     - Select copied from the grant one edge later.
+     - testbench run contention
+   * - R3
+     - With jtag_tck stopped and jtag_trst_n held low, a synchronously reset TAP
+       never resets. A random power-up instruction can set test_mode or start
+       BIST under traffic.
+     - high
+     - TAP controller, instruction register and test-mode register reset
+       asynchronously and left out of scan.
+     - testbench run tap (random start, TCK stopped); sign-off gate-level runs
+       from random starts (planned)
+   * - R4
+     - The platform's SRAM model ORs a write into the old word and gives
+       unknown data when not enabled. The clear leaves unknowns, BIST fails
+       every macro and a rewritten entry holds the OR of both values.
+     - high
+     - Own simulation model with plain writes and read data only in the cycle
+       after a read.
+     - testbench runs mbist (BIST pass) and tables (write, overwrite, read back)
+   * - R5
+     - No owner was set for a bank among the clear, BIST, lookups and APB. BIST
+       under traffic took about 5,100 cycles or let a lookup read 0xFFFF and
+       route to port 7. An APB write made during the clear was erased by it.
+     - high
+     - One owner at a time. The clear first, BIST after the clear and the
+       lookups in flight, the clear again after BIST. Lookups wait and APB
+       table accesses hold PREADY low.
+     - testbench runs tables (write in the first cycle after rst_n), mbist
+       (BIST under traffic, abort by jtag_trst_n) and resets
+   * - R6
+     - Tiles left reset about five cycles after the pin while partners could
+       return credits from cycle 2, so those credits were lost and output VCs
+       stayed at zero. With rst_n alone a sender that kept two old credits got
+       four new ones and overwrote two flits.
+     - medium
+     - Every tile and the spine leave reset at one edge, N = 4 after the
+       synchronizer. Partners share rst_n and are silent until N+1.
+     - testbench run resets
+   * - R7
+     - The per-VC figures were wrong. A new packet on a VC waits about five
+       cycles for its lookup and an output credit is reused every 8 cycles (10
+       between Floe tiles), so one VC carries about half a flit a cycle and two
+       VCs do not give full rate. Three flits in four cycles at depth 3 holds
+       on the rx side only.
+     - high
+     - Figures corrected in the specification, section 6. The workload rotates
+       each port over the four VCs. The egress accepts 15 credits a VC.
+     - testbench runs workload (8,000 flits in 1,000 cycles) and contention
+       (per-VC figures); depth 3 is not run while VC_DEPTH is 4
+   * - R8
+     - With bank = ID[1:0], permutation destinations 16p or 4p all fall in
+       bank 0, which serves one lookup a cycle, so the cluster drops to 4 flits
+       a cycle.
+     - medium
+     - Bank index is the XOR fold of the ID's 2-bit fields.
+     - testbench run stride (strides 1, 4 and 16)
+   * - R9
+     - Counted pin to pin, the header takes ten cycles, not nine. The plan had
+       no stage to spare and a testbench written to nine would fail.
+     - medium
+     - Latency stated as ten, with no stage to be added on the header path.
+     - testbench run latency
+   * - R10
+     - The first boundary split of 300 ps and 650 ps left nothing for OCV and
+       skew. 950 ps x 1.05 + 30 ps = 1,027.5 ps, and 100 ps of tile-to-spine
+       skew leaves -127.5 ps.
+     - high
+     - Whole-path budget of 870 ps with 50 ps of skew between tile and spine
+       registers, split by interface in the specification, section 9.3.
+     - flat timing across the hierarchy at SS and FF in every mode, own script
+       (planned); sign-off timing and skew at both levels (planned)
+   * - R11
+     - The first IR split gave the tile 0.8 % of the 2.4 % at the measured load,
+       four times what it needs, and the top 1.6 % (2.0 % at 1.25 times), below
+       the top's estimated 2.2 % at 1.25 times with 16 VDD bumps.
+     - medium
+     - Split changed to 0.4 % tile and 2.0 % top at the measured load. Bumps
+       modeled over their pad footprint.
+     - sign-off IR drop at both levels on the workload (planned)
+   * - R12
+     - apb_pclk and clk are asynchronous, yet a chain passes between them, and
+       a lockup latch does not make an asynchronous crossing safe in shift.
+     - medium
+     - In shift both clocks are driven in phase from one source and timed as
+       one group.
+     - sign-off shift timing (planned); chain shift simulation on the final
+       netlists, own script (planned)
+   * - R13
+     - Counters could only be cleared by a write, so 32-bit saturation could
+       never be reached in simulation.
+     - low
+     - A write loads the written value.
+     - testbench run errors (counter preloaded near saturation)
+   * - R14
+     - A permutation with fixed destinations 0x000, 0x005, 0x00A, 0x00F,
+       0x011, 0x014, 0x01B and 0x01E puts every lookup in bank 0, which serves
+       one a cycle against the two needed, so the cluster runs at half rate.
+     - medium
+     - Per-port repeat cache, which answers a repeated ID without a bank cycle.
+     - testbench run stride (eight fixed IDs in one bank)
+   * - R15
+     - A link partner that leaves reset one or two cycles after the cluster
+       misses the initial credits, and its VCs stay blocked.
+     - high
+     - Partners accept credits from the cycle after edge k+6. The tile holds
+       its first credits until two cycles after its reset ends.
+     - testbench runs tables (late link partner reset) and resets
+   * - R16
+     - apb_presetn alone while a table access waits for the clear or BIST
+       leaves the request to the clk side high. The stalled access then runs
+       with the address or data of the next transfer.
+     - high
+     - The clk side latches address, data and direction at the request rise. A
+       waiting access is cancelled when its request falls. After apb_presetn
+       PREADY stays low until the acknowledge is low.
+     - testbench run resets (apb_presetn alone with a stalled table access)
+   * - R17
+     - With the order of APB and lookups on one bank left open, a bank
+       saturated by lookups can hold an APB access off indefinitely.
+     - medium
+     - APB first on every bank.
+     - testbench run tables (APB access while one bank is saturated)
+   * - R18
+     - Two VCs of one port that miss in one cycle raise one ev_route_miss
+       pulse and are counted as one miss.
+     - low
+     - A reply for each VC, a four-bit ev_route_miss and a counter that adds
+       the number of bits set.
+     - testbench run errors (two misses of one port in one cycle)

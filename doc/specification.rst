@@ -1,0 +1,933 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : Floe-SW relay cluster specification
+.. ---------------------------------------------------------------------------
+
+=========================================
+Floe-SW Relay Cluster Specification
+=========================================
+
+1. Design
+=========
+
+The Floe-SW relay cluster is an eight-port switch for a memory fabric. It is
+built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Eight copies
+of one hardened port tile sit in two rows of four around a center spine. Each
+tile terminates one link port. The spine holds the four route-table SRAMs, the
+switch allocator, the crossbar, the APB register block, the JTAG TAP and the
+memory BIST engine. A switch chip carries four clusters, 32 ports in all.
+
+Two levels are hardened and signed off. Their names are used unchanged by the
+modules, design files, constraints and sign-off configurations, as the
+following table shows.
+
+=============  ============  ====================  =======================  =========================
+Level          Module        Instances             Planned cells            Layout
+=============  ============  ====================  =======================  =========================
+floe_tile      floe_tile     u_tile0 to u_tile7    22,000                   one layout, placed 8 times
+floe_cluster   floe_cluster  top                   17,000 and four SRAMs    top level
+=============  ============  ====================  =======================  =========================
+
+Port p of the cluster is served by u_tile p. Tiles 0 to 3 form the north row
+from west to east, and tiles 4 to 7 form the south row from west to east. The
+cluster holds about 193,000 placed cells.
+
+The sizes that the RTL shares are set in the package floe_pkg and are listed
+in the next table. They are never overridden at instantiation.
+
+==========  =======  ==================================================
+Name        Value    Meaning
+==========  =======  ==================================================
+FLIT_W      136      flit width (128 data and 8 control bits)
+DATA_W      128      data bits of a flit
+VC_N        4        virtual channels (VCs) on each link
+PORT_N      8        ports and tiles
+VC_DEPTH    4        flits in each VC buffer
+ID_W        12       component ID width
+CREDIT_W    4        credit counter width (0 to 15)
+ENTRY_W     16       route-table entry width
+CHAIN_N     8        scan chains in each tile and at the cluster
+==========  =======  ==================================================
+
+VC_DEPTH moves the tile size more than any other parameter. It is 4 for now
+and is set once, within 3 to 6, after the first synthesis count, to the value
+that brings the tile nearest 22,000 cells. Every figure in this document that
+depends on it is given for VC_DEPTH = 4 and states the rule for other depths.
+
+2. Units
+========
+
+2.1 Tile
+--------
+
+The tile has four units, which are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - Ingress
+     - rx input register, head decode, one running CRC-32 for each VC, poison
+       of a tail that fails its check, error event ev_crc_error
+   * - Route request
+     - one pending lookup for each VC (rt_req), reply capture, choice of the
+       primary or alternate egress by credit level, drop of a packet whose
+       entry is invalid with ev_route_miss
+   * - VC buffers
+     - four VCs of VC_DEPTH flits each in flip-flops, one clock gate for each
+       slot, front-flit preselect for each VC, then a 4:1 VC select by the grant
+       into the xb_out register
+   * - Egress
+     - xb_in register, hop count check and decrement, drop of a packet whose
+       head arrives with hop count zero (ev_hop_drop), one running CRC for each
+       VC for regeneration, tx output register
+
+2.2 Spine
+---------
+
+The spine units are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - Route tables
+     - four banks of fakeram_256x64 behind the SRAM wrapper, 4,096 entries of
+       16 bits, one operation a bank a cycle, per-port repeat cache,
+       hardware clear after reset (section 7)
+   * - Switch allocator
+     - separable input-first allocation, 4:1 round-robin over the VCs of each
+       input, 8:1 round-robin at each output, registered grant, output-VC
+       ownership from head grant to tail grant, one credit counter for each
+       output VC (section 5.3)
+   * - Crossbar
+     - 8x8 of 137 bits (flit and valid), output select copied from the grant
+       one cycle later so that it meets the flit in xb_out, registered outputs
+   * - Register block
+     - APB3 slave on apb_pclk with PREADY and PSLVERR, four-phase request and
+       acknowledge handshake into the clk domain, error counters and status
+   * - TAP
+     - IEEE 1149.1 controller on jtag_tck with BYPASS, IDCODE, SCAN_MODE and
+       the MBIST control and status instructions
+   * - Memory BIST
+     - March C- on all four macros in parallel, one operation a cycle, pass or
+       fail for each macro through the TAP
+   * - Reset tree
+     - reset synchronizer and a two-stage reset pipeline that releases every
+       tile and the spine in the same clk cycle
+
+The ports, registers, handshakes and reset behavior of these units are given
+in the interface specification.
+
+3. Flit and packet format
+=========================
+
+3.1 Flit
+--------
+
+A flit has 136 bits. The fields are given in the following table.
+
+==============  ===========  ======================================================
+Bits            Flit kinds   Field
+==============  ===========  ======================================================
+135:133         all          reserved, passed through unchanged
+132             all          poison, set on a tail that fails its CRC check, else passed on
+131:130         all          VC
+129:128         all          kind (0 body, 1 head, 2 tail, 3 head and tail)
+127:116         head         destination component ID
+115:108         head         hop count
+107:0           head         payload
+127:0           body         payload
+127:32          tail         payload
+31:0            tail         packet CRC
+==============  ===========  ======================================================
+
+A flit of kind 3 carries both the head fields and the tail's CRC field. Its
+payload is bits 107:32.
+
+3.2 Packet
+----------
+
+A packet is a head, any number of body flits and a tail, or one flit of kind 3.
+A packet stays on its VC from input to output. Flits of different VCs can
+interleave on a link and on a crossbar output, but the flits of one packet never
+interleave with another packet of the same VC. The hop count is decremented at
+every egress, and a packet whose head reaches an egress with hop count zero is
+dropped there.
+
+3.3 CRC
+-------
+
+The packet CRC is CRC-32/MPEG-2, with polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, no reflection and no final inversion (check value 0x0376E6E7 over
+the ASCII string 123456789). It is computed in direct form over data bits 127
+down to 0 of every flit of the packet in order. The tail's CRC field is taken
+last, so the running value of a correct packet is zero after the tail. The
+field is therefore the standard CRC-32/MPEG-2 of the packet's data bytes, most
+significant byte of each flit first, without the last four bytes. Control bits
+are not covered.
+
+Both the ingress and the egress keep one running value for each VC, set to
+0xFFFFFFFF at reset and after each tail.
+
+* The ingress updates the value with all 128 data bits of every flit. When the
+  value is not zero after a tail, the tail is forwarded with bit 132 set and
+  ev_crc_error pulses.
+* The egress updates the value with every flit as it is transmitted, after the
+  hop decrement. At a tail it updates with bits 127:32 only (a 96-bit update)
+  and writes the result into bits 31:0.
+
+Note that the 128-bit update over a tail whose field is zeroed gives the CRC
+multiplied by x^32 mod G, not the CRC, and must not be written into the field.
+
+3.4 CRC test vectors
+--------------------
+
+The following packets were computed with a bitwise CRC-32/MPEG-2 routine that
+gives the check value above, and cross-checked with a byte-wise routine over the
+data bytes. Each flit is given as its control byte (bits 135:128) and its data
+(bits 127:0). The last column is the ingress running value after the flit.
+
+Packet A is a single head-and-tail flit on VC 1 to destination 0x123 with hop
+count 5.
+
+=====  =======  ===================================  ==============
+Flit   Control  Data                                 Running CRC
+=====  =======  ===================================  ==============
+0      0x07     12305A1B 2C3D4E5F 60718293 5976097B  0x00000000
+=====  =======  ===================================  ==============
+
+Packet B has four flits on VC 2 to destination 0x0A5 with hop count 3.
+
+=====  =======  ===================================  ==============
+Flit   Control  Data                                 Running CRC
+=====  =======  ===================================  ==============
+0      0x09     0A503011 22334455 66778899 AABBCCDD  0x639CE572
+1      0x08     01020304 05060708 090A0B0C 0D0E0F10  0x0A5E56F2
+2      0x08     F0E0D0C0 B0A09080 70605040 30201000  0x6D98A965
+3      0x0A     DEADBEEF CAFEF00D 01234567 6668F35F  0x00000000
+=====  =======  ===================================  ==============
+
+After one egress the hop counts are 4 and 2. Only the head's hop field and the
+tail's CRC field change, as the next table shows. The running values are those
+that the next ingress computes.
+
+========  =====  =======  ===================================  ==============
+Packet    Flit   Control  Data                                 Running CRC
+========  =====  =======  ===================================  ==============
+A         0      0x07     12304A1B 2C3D4E5F 60718293 7674E2B3  0x00000000
+B         0      0x09     0A502011 22334455 66778899 AABBCCDD  0x0FE47FBE
+B         1      0x08     01020304 05060708 090A0B0C 0D0E0F10  0x8A2638EE
+B         2      0x08     F0E0D0C0 B0A09080 70605040 30201000  0x3593DC77
+B         3      0x0A     DEADBEEF CAFEF00D 01234567 BC062683  0x00000000
+========  =====  =======  ===================================  ==============
+
+With the wrong 128-bit update over a zeroed field, the egress would write
+0xA831E3CD for packet A and 0x9BED26E5 for packet B.
+
+4. Link protocol
+================
+
+4.1 Flits and credits
+---------------------
+
+Each link direction carries one flit a cycle with a valid bit, and four per-VC
+credit returns in the opposite direction. A credit pulse returns one buffer
+slot of one VC. The sender starts at zero credits for every VC and may send a
+flit on a VC only while it holds a credit for it, so the receiver's buffer
+depth is invisible to the sender.
+
+The tile returns rx_credit for a slot at the same edge at which the slot is
+read. After reset it grants its partner VC_DEPTH credits on each VC, one credit
+a cycle (section 4.2). The egress accepts up to 15 credits for each VC from its
+link layer, and a partner must never grant more. The link layer returns a
+credit when its own buffer frees the slot. The testbench's link model grants
+four credits for each VC after reset and returns a credit in the cycle after it
+captures the flit, like a Floe tile at VC_DEPTH = 4 that forwards at once.
+
+4.2 Reset release
+-----------------
+
+The tiles receive a synchronous reset from a pipelined reset tree in the spine,
+so that every tile and the spine leave reset in the same clk cycle. Edge k is
+the first clk edge at which the first stage of the reset synchronizer samples
+rst_n high. The pin can add one edge of uncertainty to k. The sequence below
+gives N = 4, the number of edges from k to the first functional edge.
+
+=========  ==========================================================================
+Edge       Event
+=========  ==========================================================================
+k          synchronizer stage 1 samples rst_n high
+k+1        synchronizer stage 2 high
+k+2        reset pipeline stage A high
+k+3        reset pipeline stage B high at every tile and at the spine core
+k+4        first functional edge of every tile and the spine, route-table clear starts
+k+5        first edge that may sample a flit or credit from a link partner
+k+6        rx_credit = 4'b1111 is driven in the cycle after this edge
+k+5+D      last edge after which rx_credit = 4'b1111 is driven (D = VC_DEPTH)
+=========  ==========================================================================
+
+The link partners share rst_n. They send no flit and no credit before the
+cycle after edge k+4, and they must accept credits from the cycle after edge
+k+6 on. The tile holds its initial credits until two cycles after its own reset
+ends, so that a partner that leaves reset one or two cycles after the cluster
+loses none of them. At VC_DEPTH = 4, rx_credit is 4'b1111 in the four cycles
+after edges k+6 to k+9.
+
+While its reset is asserted the tile ignores rx_valid and tx_credit, and drives
+rx_credit and tx_valid low.
+
+5. Pipeline and latency
+=======================
+
+5.1 Header path
+---------------
+
+The following table gives the header path by clock edge, counted from the edge
+that captures the head at the rx pins, for an idle VC, a free route bank and an
+output VC with credits.
+
+=====  =============  ================================================================
+Edge   Place          Action
+=====  =============  ================================================================
+0      ingress tile   rx input register
+1      ingress tile   buffer write, CRC update, rt_req register
+2      spine          bank arbitration, SRAM address and enable captured by the macro
+3      spine          entry select, route reply register
+4      ingress tile   credit comparison, route state of the VC
+5      spine          switch allocation, grant and crossbar select registers, credit decrement
+6      ingress tile   buffer read into the xb_out register, rx_credit
+7      spine          crossbar output register
+8      egress tile    xb_in register
+9      egress tile    hop decrement, CRC, tx output register
+=====  =============  ================================================================
+
+No stage may be added on this path. Timing on it is closed by placement,
+sizing and logic restructuring.
+
+5.2 Latencies
+-------------
+
+The fixed latencies are listed in the following table with their bounds.
+
+================================  ========  =======  =====================================================
+Latency                           Value     Bound    Counted
+================================  ========  =======  =====================================================
+Header, pin to pin                10        10       from the cycle before edge 0 to the cycle after edge 9
+Credit to grant                   3         4        tx_credit valid in the cycle before edge c, grant at c+2
+Switch allocation                 1         1        request in the cycle before edge g, grant register at g
+================================  ========  =======  =====================================================
+
+A credit that is captured by the egress tile at edge c (cr_ret) raises the
+allocator's counter at c+1, and a grant that uses it is registered at c+2. The
+request-to-grant loop of the allocator and the route-reply return both cross
+the spine to all eight tiles in one cycle and have no stage to spare.
+
+5.3 Switch allocation
+---------------------
+
+Each tile presents, for each VC, the front flit that is not yet granted
+(sa_req_valid, sa_req_port, sa_req_head, sa_req_tail). It also presents
+sa_req_more, set when a second flit of the same packet is present behind it,
+and sa_req_tail2, set when that second flit is the tail. These signals are
+combinational from the VC state and the rx input register, so a flit that is
+captured at edge t can be granted at edge t+1.
+
+The allocator works in two stages in one cycle.
+
+1. Each input picks one of its requesting VCs by 4:1 round-robin.
+2. Each output picks one of the inputs that chose it by 8:1 round-robin.
+
+A request counts only when the credit counter of its output VC is above zero and
+the output VC is not owned by another input. A head request is also masked while
+the output VC is owned. A grant of a head (kind 1) makes the input the owner of
+the output VC until the grant of its tail. A flit of kind 3 takes no ownership.
+
+The tile's VC state changes one edge after a grant. A VC that was granted at
+the previous edge is therefore granted again only when sa_req_more was set, and
+the flit granted is then taken as a body or tail according to sa_req_tail2.
+A four-flit packet that waits in a VC is granted at four consecutive edges.
+
+The credit counter of an output VC is four bits and resets to zero. It falls by
+one at each grant and rises by one for each cr_ret and each cr_refund of that
+VC, all in the same cycle if they meet. The counters are broadcast to every tile
+on cr_level.
+
+6. Throughput and credits
+=========================
+
+Two credit loops and the route lookup set the figures. The rx loop runs from a
+flit's capture to the capture of the flit that reuses its slot.
+
+=====  =========================================================================
+Edge   rx credit loop of one slot, within a packet
+=====  =========================================================================
+t      flit captured in the rx input register
+t+1    flit granted (bypass)
+t+2    flit read into xb_out, slot freed, rx_credit driven in the next cycle
+t+3    partner captures the credit and sends a flit in the next cycle
+t+4    next flit on the slot captured
+=====  =========================================================================
+
+Within a packet one VC therefore sustains VC_DEPTH flits in four cycles on the
+rx side (four in four at depth 4, three in four at depth 3).
+
+The output loop runs from the grant at edge 5 through the egress (edge 9) to
+the partner. The testbench's link model captures the flit at edge 10 and
+returns the credit in the next cycle. The egress captures it at edge 11, the
+counter rises at edge 12, and the next grant can use it at edge 13, eight cycles
+after the first. Between two Floe tiles the loop takes ten cycles, because the
+next tile returns the credit only when it reads the flit, two edges after it
+captures it. An output VC with C credits from its
+partner therefore carries at most C flits in eight cycles, or C in ten between
+two Floe tiles.
+
+A new packet on a VC requests its route only after the previous tail is
+granted, and it is granted about five cycles after that. With four-flit packets
+one VC alone carries 4 flits in 8 to 9 cycles.
+
+The sustained figures are listed in the following table for VC_DEPTH = 4, four
+credits a VC from the partner, and the testbench's link model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Case
+     - Figure
+     - Limit
+   * - One VC within a packet, rx side
+     - VC_DEPTH flits in 4 cycles
+     - rx credit loop
+   * - One output VC
+     - 4 flits in 8 cycles (10 between Floe tiles)
+     - output credit loop
+   * - One VC alone, four-flit packets
+     - 0.44 to 0.5 flit per cycle
+     - lookup gap and output credit loop
+   * - One port, packets rotating over the four VCs
+     - 1 flit per cycle
+     - link width
+   * - Cluster, permutation of four-flit packets
+     - 8 flits per cycle (8,000 in 1,000 cycles)
+     - eight ports
+   * - Route lookups
+     - 4 a cycle (one a bank)
+     - 2 a cycle needed at full permutation load
+
+A port reaches one flit a cycle only when its packets rotate over the four VCs,
+which is how the workload drives it. Each VC then needs a quarter of a flit a
+cycle, well inside the figures above. Under full permutation load each port
+sends one head every four cycles, so the cluster needs two lookups a cycle.
+
+7. Route tables
+===============
+
+7.1 Organization
+----------------
+
+The route tables hold one 16-bit entry for each of the 4,096 component IDs in
+four banks of 256 words of 64 bits. The bank is the XOR fold of the ID's 2-bit
+fields, so that strided and permuted destination sets spread over the banks.
+
+===========  =====================================================================
+Index        Bits of the ID
+===========  =====================================================================
+bank         ID[1:0] xor ID[3:2] xor ID[5:4] xor ID[7:6] xor ID[9:8] xor ID[11:10]
+word         ID[11:4]
+slot         ID[3:2], entry in word bits 16*slot+15 to 16*slot
+===========  =====================================================================
+
+For example, ID 0x0A5 is slot 1 of word 0x0A in bank 0, and ID 0x010 is slot 0
+of word 0x01 in bank 1. The fields of an entry are given in the following
+table.
+
+=======  ==================================================
+Bits     Field
+=======  ==================================================
+0        valid
+3:1      primary output port
+6:4      alternate output port
+15:7     stored and read back, not used by the hardware
+=======  ==================================================
+
+The ingress tile takes the alternate port only when the allocator's credit count
+(cr_level) of the alternate port for the packet's VC is higher than that of the
+primary port. A packet whose entry is invalid is dropped at ingress, each flit
+returning its rx_credit as if read, and is counted as one route miss.
+
+7.2 Lookup
+----------
+
+There are 32 requesters, one for each VC of each tile (requester 4p+v). Each
+bank serves one operation a cycle, in this order of priority:
+
+1. the clear or BIST, which own all four banks exclusively while they run;
+2. an APB table access (its read, then the write of its read-modify-write);
+3. lookups, by round-robin over the requesters whose ID maps to the bank,
+   leaving out those whose lookup is in flight.
+
+A lookup is arbitrated at edge 2, the macro captures the address there, and the
+reply register is loaded at edge 3. A requester is masked from edge 2 until the
+edge after its reply.
+
+7.3 Repeat cache
+----------------
+
+The spine keeps, for each port, the last ID looked up by any VC of that port
+and its entry. A request whose ID equals its port's cached ID is answered from
+the cache with the same timing, reply at edge 3, and takes no bank slot. Every
+APB table write, the clear and BIST invalidate all eight caches. The cache
+keeps a port with a fixed destination at full rate when several ports' fixed
+destinations share one bank. The eight IDs 0x000, 0x005, 0x00A, 0x00F, 0x011,
+0x014, 0x01B and 0x01E, for example, all fall in bank 0, which alone serves only
+one lookup a cycle against the two that the permutation needs.
+
+7.4 Clear and BIST
+------------------
+
+After the clk-domain reset the clear writes zeros to all four banks, one word a
+bank a cycle, in 256 cycles. Every entry is then invalid, so the tables must be
+written through APB before traffic is routed. BIST starts only after the clear
+and every lookup in flight have finished. The clear runs again when BIST ends
+or is aborted. While the clear or BIST runs, lookups wait and APB table
+accesses hold PREADY low.
+
+The platform's simulation model of fakeram_256x64 ORs each write into the old
+word and gives unknown data when not enabled. Simulation therefore uses the
+project's own model, which writes plainly and gives read data only in the cycle
+after a read.
+
+8. Floorplan
+============
+
+8.1 Tile outline
+----------------
+
+The tile outline is derived from its cell area. The tile holds about 3,100
+flip-flops (VC buffers 4 x 4 x 136, the rx, xb_out, xb_in and tx registers of
+137 bits, eight running CRCs and the route and credit state). As scan flops of
+0.36 um2 they take about 1,130 um2. The other 18,900 cells average about
+0.093 um2, between a two-input NAND and a two-input XOR, and take about
+1,770 um2. The estimate in the next table follows from about 2,900 um2 of cells.
+
+==================================  ====================================
+Item                                Value
+==================================  ====================================
+Cell area                           2,900 um2
+Utilization target                  52 %
+Core area                           2,900 / 0.52 = 5,577 um2
+Aspect ratio                        1.5 : 1
+Width                               sqrt(5,577 x 1.5) = 91.5 um
+Height                              5,577 / 91.5 = 61.0 um
+Outline                             92 x 61 um (5,612 um2)
+Utilization at the outline          51.7 %
+==================================  ====================================
+
+The utilization is low for ASAP7 because one third of the tile's M6 is given to
+the top (section 8.4), which leaves the buffer read muxes and CRC trees short of
+upper-layer routing. The outline is corrected after the first synthesis count.
+
+8.2 Cluster outline
+-------------------
+
+The cluster outline follows from the tile outline, the channels between tiles
+and the spine, as the following table shows.
+
+==================================  ====================================================
+Item                                Value
+==================================  ====================================================
+Width                               5 + 4 x 92 + 3 x 8 + 5 = 402 um
+Height                              5 + 61 + 50 + 61 + 5 = 182 um
+Area                                73,164 um2
+Channel between tiles               8 um (at most 10 um)
+Edge margin for port buffers        5 um
+Spine height                        50 um, for the 42 um SRAM and 4 um of rows on each side
+Tile columns (x of west edge)       5, 105, 205, 305 um
+South row                           y = 5 to 66 um, orientation MX, link edge south
+Spine                               y = 66 to 116 um
+North row                           y = 116 to 177 um, orientation R0, link edge north
+==================================  ====================================================
+
+The spine holds the units in the following table, placed along the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place in the spine
+     - Contents
+   * - West end
+     - register block, TAP, BIST engine and reset synchronizers, next to the
+       west-edge pins
+   * - Near one quarter of the width (x about 100 um)
+     - SRAM pair of banks 0 and 1, with about 20 um of bank logic between them
+   * - Center
+     - switch allocator, credit counters and crossbar
+   * - Near three quarters of the width (x about 302 um)
+     - SRAM pair of banks 2 and 3, with about 20 um of bank logic between them
+
+Each fakeram_256x64 is 16.72 x 42.0 um with its signal pins on M4 along one
+42 um edge. In each pair the west macro is placed MY and the east macro R0, so
+that both pin edges face the bank logic between them.
+
+The arrangement is sketched below (not to scale).
+
+.. code-block:: text
+
+   y=182 +---------------------------------------------------------------+
+         |   tile 0 R0   |   tile 1 R0   |   tile 2 R0   |   tile 3 R0   |
+   y=116 +---------------------------------------------------------------+
+         | regs, TAP,  [MY][R0]      allocator,      [MY][R0]            |
+         | BIST, reset  banks 0, 1   crossbar        banks 2, 3          |
+   y=66  +---------------------------------------------------------------+
+         |   tile 4 MX   |   tile 5 MX   |   tile 6 MX   |   tile 7 MX   |
+   y=0   +---------------------------------------------------------------+
+         x=0                                                         x=402
+
+   north edge: rx0_ to rx3_, tx0_ to tx3_      west edge: clk, rst_n,
+   south edge: rx4_ to rx7_, tx4_ to tx7_      apb_, jtag_, scan_
+
+8.3 Pins
+--------
+
+Tile pins are placed on M3 and M5 as given in the following table.
+
+=============  ==================================================================  =====
+Tile edge      Pins                                                                Count
+=============  ==================================================================  =====
+Link edge      ``rx_`` on the west half, ``tx_`` on the east half                  282
+Spine edge     ``xb_out_`` west, ``xb_in_`` east, and in the middle ``rt_``,       555
+               ``sa_``, ``cr_``, ``ev_``, clk, rst_n, scan and test pins
+=============  ==================================================================  =====
+
+The 555 spine-edge pins on 92 um need one pin every 0.33 um on each of M3 and
+M5, about every ninth M3 track and every seventh M5 track. The clock pin is at
+the middle of the spine edge.
+
+The cluster pins are placed as given in the next table, on M5 and M7 on the
+north and south edges and on M4 and M6 on the west edge.
+
+=============  ==================================================================
+Cluster edge   Pins
+=============  ==================================================================
+North          ``rx0_`` to ``rx3_`` and ``tx0_`` to ``tx3_``, each over its own tile
+South          ``rx4_`` to ``rx7_`` and ``tx4_`` to ``tx7_``, each over its own tile
+West           clk (at the spine's center line), rst_n, ``apb_``, ``jtag_``, ``scan_``
+=============  ==================================================================
+
+8.4 Routing layers
+------------------
+
+The routing layers are assigned as the following table shows.
+
+=========  =================================================================
+Layers     Use
+=========  =================================================================
+M1 to M6   tile routing, with one third of the M6 tracks over each tile kept
+           free for the top
+M7         top routing, the top's power straps
+M8, M9     power only
+=========  =================================================================
+
+The spine is too narrow for the crossbar and route buses that run east and west
+along the cluster. Each tile therefore keeps one third of its M6 tracks (about
+318 of 953 tracks at the 64 nm pitch) free as horizontal bands of routing
+blockage, which its abstract leaves open to the top. Supply straps on M6 lie
+outside the bands.
+
+The busiest cut is the one through the west SRAM pair. The two tiles west of it
+(tiles 0 and 4) bring about 535 signal wires each to the spine center, and the
+register block and BIST add about 80, so about 1,150 wires cross the cut. The
+SRAMs block M1 to M4 over 42 um of the spine's height. The horizontal tracks
+that remain are the spine's M6 (781), the reserved M6 bands over the two tiles
+(636) and M4 in the 8 um beside the macros (167), about 1,580 before power
+straps.
+
+9. Clocks and modes
+===================
+
+9.1 Clocks
+----------
+
+The cluster has three clocks, which are mutually asynchronous in every mode
+except shift.
+
+==========  ===================================  =========  ================================================
+Clock       Period in func, capture and mbist    Shift      Contents
+==========  ===================================  =========  ================================================
+clk         1.0 ns                               10.0 ns    tiles, spine datapath, tables, BIST, counters
+apb_pclk    10.0 ns                              10.0 ns    APB side of the register bridge
+jtag_tck    40.0 ns                              40.0 ns    TAP controller and its data registers
+==========  ===================================  =========  ================================================
+
+In shift mode the tester drives clk and apb_pclk in phase at 100 MHz from one
+source, and the shift constraints time them as one synchronous group. A scan
+chain may therefore pass between them through a lockup latch.
+
+The modes are set as given in the following table. The tile has func, capture
+and shift, since it holds no BIST logic. Every mode is closed at SS and FF.
+
+=========  ========  =======  =========  ==========================================
+Mode       clk       scan_en  test_mode  Purpose
+=========  ========  =======  =========  ==========================================
+func       1.0 GHz   0        0          traffic
+capture    1.0 GHz   0        1          at-speed capture of scan patterns
+shift      100 MHz   1        1          scan load and unload
+mbist      1.0 GHz   0        0          March C- on the four SRAMs under TAP control
+=========  ========  =======  =========  ==========================================
+
+Signals cross between the clocks only through the schemes in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Crossing
+     - Signals
+     - Scheme
+   * - pins to clk, apb_pclk
+     - rst_n, apb_presetn
+     - reset synchronizer of two flops, bypassed when test_mode is set
+   * - apb_pclk to clk
+     - request level, address, write data, direction
+     - two-flop synchronizer on the request, the others held stable while it
+       is high and captured when its rise is seen
+   * - clk to apb_pclk
+     - acknowledge level, read data, clk-domain reset state
+     - two-flop synchronizer on the acknowledge and the reset state, read data
+       held stable while the acknowledge is high
+   * - jtag_tck to clk
+     - mbist_run
+     - two-flop synchronizer
+   * - clk to jtag_tck
+     - BIST done, running, fail
+     - two-flop synchronizer, the bits stable when read
+   * - jtag_tck to clk
+     - test_mode
+     - static in every mode, set before scan starts
+
+9.2 Clock structure
+-------------------
+
+The clk pin enters on the west edge at the spine's center line. A buffered
+trunk runs along the spine with one tap at each tile column, which feeds the
+clock pins of the north and south tiles of that column. The top's own registers
+and the SRAM clock pins hang on the same tree, which is balanced against the
+tiles' internal insertion delay. The skew targets are given in the following
+table.
+
+=============================================  ==========
+Scope                                          Skew
+=============================================  ==========
+Registers inside one tile                      80 ps
+Registers anywhere in the cluster              100 ps
+Tile against spine registers, boundary path    50 ps
+=============================================  ==========
+
+apb_pclk and jtag_tck have small trees at the west end. Clock gates are the
+ASAP7 ICG cell behind a wrapper, with scan_en on the test enable. Each tile has
+one gate for each buffer slot.
+
+9.3 Boundary timing budget
+--------------------------
+
+Every register path that crosses the tile boundary is budgeted as a whole. The
+path delay D, with 5 % OCV on it, must fit the period less the setup
+uncertainty and the skew between tile and spine registers.
+
+.. code-block:: text
+
+   1.05 x D <= 1000 ps - 30 ps - 50 ps = 920 ps
+   D        <= 876 ps, rounded down to 870 ps
+   budget    = 870 ps - 20 ps reserve = 850 ps
+
+The 850 ps are split between the launching and the capturing side as the
+following table shows. The launch side counts from the clock edge at the
+launching register to the pin, the capture side from the pin to the capturing
+register's setup.
+
+==================================================  ============  ============================================
+Interface                                           Launch side   Capture side
+==================================================  ============  ============================================
+rt_req, tile to SRAM pins                           150 ps        700 ps, wire, arbitration, address mux, setup
+route reply, spine register to tile route state     450 ps        400 ps, credit comparison and select
+sa_req, tile to grant register                      300 ps        550 ps, wire and allocation
+grant, spine register to xb_out                     400 ps        450 ps, 4:1 VC select of 136 bits
+xb_out to crossbar register                         150 ps        550 ps
+crossbar register to xb_in                          550 ps        150 ps
+cr_ret and cr_refund, tile to credit counters       150 ps        700 ps
+==================================================  ============  ============================================
+
+The tile's constraints state these budgets, and they are corrected from placed
+timing.
+
+9.4 Port budgets
+----------------
+
+The port budgets and uncertainties are the specification's limits, listed in
+the following table.
+
+==============================  ============================================
+Item                            Value
+==============================  ============================================
+Setup uncertainty               30 ps
+Hold uncertainty                8 ps
+Link ports (rx, tx)             input and output delay 400 ps
+APB ports                       input and output delay 4.5 ns
+TAP ports                       45 % of the jtag_tck period
+SLVT cells                      at most 32 % of cells
+==============================  ============================================
+
+10. Power
+=========
+
+Bumps lie on a 50 um pitch over the whole cluster, in 8 columns and 4 rows,
+alternating VDD and VSS, so each supply has 16 bumps. They are modeled as
+source points over each bump's full pad footprint on the M9 straps. The tile
+grid has M1 and M2 rails, M5 straps and M6 straps outside the reserved bands,
+with its supply pins on M6. The top has M7 straps over the whole cluster with
+vias to the tile and spine M6 straps, and an M8 and M9 mesh. The SRAMs' M4
+supply pins are joined by a macro grid.
+
+The peak load is all eight ports at full injection with random payload. The
+estimate in the following table is at 0.7 V and 1 GHz, and is replaced by the
+power that sign-off measures on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Part
+     - Basis
+     - Power
+   * - Clock network
+     - about 27,600 flops, about 1.2 fF of clock load each, every cycle
+     - 16 mW
+   * - Tile-to-spine and crossbar wires
+     - 2,048 data wires of about 40 fF, random payload (activity 0.25)
+     - 10 mW
+   * - Tile datapaths
+     - CRC trees, buffer muxes and flit registers, about 5 mW a tile
+     - 40 mW
+   * - Spine logic and leakage
+     - crossbar muxes and output registers, allocator, leakage
+     - 12 mW
+   * - SRAMs
+     - 4 x 3 mW at full activity
+     - 12 mW
+   * - Total
+     -
+     - 90 mW
+
+The arithmetic of the supply follows in the next table.
+
+==============================================  ===============================================
+Item                                            Value
+==============================================  ===============================================
+Power density                                   90 mW / 0.0732 mm2 = 1.23 W/mm2
+Supply current                                  90 mW / 0.7 V = 129 mA
+Current a VDD bump                              129 mA / 16 = 8.0 mA (10 mA at 1.25 times)
+Area fed by a VDD bump                          73,164 um2 / 16 = 4,573 um2
+IR limit at 1.25 times peak load                3 % for each rail
+Same limit at the measured load                 3 % / 1.25 = 2.4 %
+Tile share at the measured load                 0.4 %
+Top share at the measured load                  2.0 %, from the bumps to tile and macro pins
+==============================================  ===============================================
+
+Static drops add through the hierarchy and scale with the load, so 0.4 % and
+2.0 % give 2.4 % at the measured load and 3.0 % at 1.25 times. The tile's share
+is small because its drop from its own M6 pins is small. The top's share is
+large because the thin M9 and the 16 VDD bumps, each feeding about 4,600 um2,
+dominate.
+
+11. Test
+========
+
+11.1 Scan
+---------
+
+Every flop is scanned except those of the TAP, which holds test_mode during
+scan. The SCAN_MODE instruction sets test_mode, which bypasses the reset
+synchronizers so that the reset pins control the resets directly. scan_en
+drives the test enable of every clock gate.
+
+Each tile has eight chains, stitched in placement order and balanced within
+2 %, so that the longest and shortest chain of a tile differ by at most 2 % of
+the longest. With about 3,100 flops a tile, a chain holds about 390 flops.
+
+The cluster has eight chains, scan_in[7:0] to scan_out[7:0], which start and
+end on the west edge. Chain k runs in the order of the next table. A lockup
+latch (transparent while clk is low) is placed at every tile boundary and at
+every clock-domain change in a chain. The top's scan script places the latches
+inside the top segment, and a chain never ends on the first stage of a
+synchronizer.
+
+========  ===================================================================
+Position  Chain k
+========  ===================================================================
+1         scan_in[k]
+2         top segment k, about 350 flops with its own lockup latches
+3         lockup latch u_lockup_c<k>_s0, then tile 0 chain k
+4         u_lockup_c<k>_s1, tile 1 chain k
+5         u_lockup_c<k>_s2, tile 2 chain k
+6         u_lockup_c<k>_s3, tile 3 chain k
+7         u_lockup_c<k>_s4, tile 7 chain k
+8         u_lockup_c<k>_s5, tile 6 chain k
+9         u_lockup_c<k>_s6, tile 5 chain k
+10        u_lockup_c<k>_s7, tile 4 chain k
+11        u_lockup_c<k>_s8, then scan_out[k]
+========  ===================================================================
+
+A cluster chain holds about 350 + 8 x 390 = 3,470 flops, or 34.7 us of shift
+at 100 MHz for each pattern.
+
+11.2 Memory BIST
+----------------
+
+BIST runs March C- on all four macros in parallel, one operation a cycle, with
+the elements of the next table. The TAP starts and reads it (the interface
+specification gives the procedure).
+
+=======  ==========  ==========
+Element  Order       Operations
+=======  ==========  ==========
+1        up          w0
+2        up          r0, w1
+3        up          r1, w0
+4        down        r0, w1
+5        down        r1, w0
+6        up          r0
+=======  ==========  ==========
+
+The run takes 10 x 256 = 2,560 cycles. A start during the clear waits for it,
+which gives at most 256 + 2,560 = 2,816 cycles, inside the bound of 3,000 core
+cycles from the synchronized start to done.
+
+12. Targets
+===========
+
+The targets that the testbench and sign-off measure are listed in the following
+table.
+
+===========================================  ============  =====================================
+Target                                       Limit         Measured by
+===========================================  ============  =====================================
+Permutation throughput                       8,000 flits   testbench run workload, FIGURE
+                                             per 1,000     permutation_flits_per_kcycle
+                                             cycles
+Header latency                               10 cycles     testbench run latency, FIGURE
+                                                           header_latency_cycles
+Credit to grant                              4 cycles      testbench run latency, FIGURE
+                                                           credit_to_grant_cycles
+BIST                                         3,000 cycles  testbench run mbist, FIGURE mbist_cycles
+Tile cells                                   about 22,000  synthesis count
+Tile utilization                             52 %          placement
+Static IR drop at 1.25 times peak load       3 %           sign-off, shares of section 10
+Skew                                         80 ps tile,   sign-off and the project's own skew
+                                             100 ps        script
+                                             cluster
+===========================================  ============  =====================================
