@@ -52,7 +52,8 @@ floe_cluster are listed in the following table, where P is 0 to 7.
      - out
      - 4
      - clk
-     - one bit for each VC, a one-cycle pulse for each buffer slot freed
+     - one bit for each VC, a one-cycle pulse for each buffer slot freed and
+       for each initial credit
    * - txP_valid
      - out
      - 1
@@ -389,7 +390,8 @@ The following table shows a four-flit packet whose flits are captured at
 edges 0 to 3 of an idle VC, with credits at its output VC.
 
 =====  ======================================  =======================  ===================
-Cycle  Tile presents for VC v                  Grant at the next edge   Tile reads at edge
+Cycle  Tile presents for VC v                  Grant at the next edge   Tile reads at the
+                                                                        next edge
 =====  ======================================  =======================  ===================
 4      head, more = 1, tail2 = 0               edge 5, head, owner set
 5      head (read pending), more = 1,          edge 6, flit 1           6, head
@@ -533,7 +535,8 @@ The outcomes of a transfer are listed in the following table.
      - apb_pready
      - PSLVERR
      - Effect
-   * - register access, clk domain running, no clear or BIST
+   * - counter or STATUS access, or table access with no clear or BIST,
+       clk domain running
      - after at least two wait states, within 12 apb_pclk cycles of the setup
        cycle
      - 0
@@ -558,10 +561,10 @@ The outcomes of a transfer are listed in the following table.
      - low until the acknowledge is seen low, then as in the first row
      - 0
      - carried out
-   * - any cycle while the APB side is in reset
-     - low
+   * - access whose setup cycle falls while the APB side is in reset
+     - low until the APB side leaves reset, then as in the first row
      - 0
-     - no access starts
+     - carried out
 
 The clk domain is in reset from the assertion of rst_n until the APB side has
 seen the release of the spine's reset, which takes at most four apb_pclk cycles
@@ -603,20 +606,20 @@ Bits      Value     Field
 ========  ========  ====================
 
 MBIST_STATUS captures the bits in the following table. Its fields are
-synchronized into jtag_tck and are stable when captured, because done is set
-only after the fail bits are final.
+synchronized into jtag_tck and are stable when captured, because the fail bits
+are final before done is set and are sampled once after done is seen.
 
 =====  ===================================================
 Bit    Field
 =====  ===================================================
 0      done, kept until the next start
-1      running
-5:2    fail, one bit for each bank (bit 2 is bank 0), kept
-       until the next start
+1      running, also while BIST waits for the clear
+5:2    fail, one bit for each bank (bit 2 is bank 0), valid
+       while done is 1 and zero otherwise
 =====  ===================================================
 
-test_mode and mbist_run are not scanned. They are reset by jtag_trst_n and in
-Test-Logic-Reset.
+jtag_tdo is low outside Shift-IR and Shift-DR. test_mode and mbist_run are not
+scanned. They are reset by jtag_trst_n and in Test-Logic-Reset.
 
 6.2 BIST procedure
 ------------------
@@ -673,8 +676,8 @@ stated or stated to be free.
    * - Table write and the repeat cache
      - Every APB table write invalidates all eight caches at the edge at which
        the bank takes the write. A cache fill at that same edge is dropped. A
-       lookup that read the bank before the write delivers the old entry for
-       its own packet. APB reads leave the caches valid.
+       lookup served at or before that edge delivers the old entry for its own
+       packet. APB reads leave the caches valid.
    * - Clear and BIST against lookups and APB
      - The clear and BIST own all four banks. Lookups wait with their requests
        held, and APB table accesses hold apb_pready low. An APB table write
@@ -750,21 +753,22 @@ The effect of each reset applied alone is given in the following table.
        clear. The TAP is not affected.
    * - apb_presetn
      - The APB side drops its request, drives apb_pready and apb_pslverr low
-       and starts no access. An access that the clk side had latched but not
-       yet performed is cancelled when it sees the request fall. An access
-       already performed stays done, so a write takes effect in full or not at
-       all and no other entry or register changes. After release the APB side
-       holds apb_pready low on a new access until it sees the acknowledge low,
-       and then starts it. Traffic, tables, counters and the TAP are not
-       affected.
+       and starts no access. The clk side gives no acknowledge for an access
+       whose request has fallen. A table write that waits for the clear or BIST
+       is carried out in full when they end or not at all, and which one is
+       free. It never uses the address or data of a later access, and no other
+       entry or register changes. After release the APB side holds apb_pready
+       low on a new access until it sees the acknowledge low and the clk side
+       has finished the earlier access, and then starts it. Traffic, tables,
+       counters and the TAP are not affected.
    * - jtag_trst_n
      - The TAP goes to Test-Logic-Reset at once, IDCODE is selected, and
        test_mode and mbist_run fall. If BIST is running it is aborted when the
        fall reaches the clk domain, the clear runs for 256 cycles and the
        tables then hold zeros. Lookups wait during the abort and the clear, and
-       no flit is lost. done stays low and the fail bits keep their values
-       until the next start. If BIST is not running, the clk domain is not
-       affected.
+       no flit is lost. done stays low, and the STATUS fail bits keep their
+       values until the next start. If BIST is not running, the clk domain is
+       not affected.
 
 8.3 Minimum lengths
 -------------------
@@ -823,7 +827,7 @@ following table gives the state of each port group.
      - every access ends at once with PSLVERR
    * - APB side
      - apb_presetn
-     - apb_pready low, no access starts
+     - apb_pready low, no access starts until the reset ends
    * - TAP
      - jtag_trst_n
      - Test-Logic-Reset, no instruction or data register loads

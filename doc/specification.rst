@@ -50,8 +50,8 @@ CHAIN_N     8        scan chains in each tile and at the cluster
 
 VC_DEPTH moves the tile size more than any other parameter. It is 4 for now
 and is set once, within 3 to 6, after the first synthesis count, to the value
-that brings the tile nearest 22,000 cells. Every figure in this document that
-depends on it is given for VC_DEPTH = 4 and states the rule for other depths.
+that brings the tile nearest 22,000 cells. Figures that depend on it are given
+for VC_DEPTH = 4.
 
 2. Units
 ========
@@ -244,9 +244,8 @@ The tile returns rx_credit for a slot at the same edge at which the slot is
 read. After reset it grants its partner VC_DEPTH credits on each VC, one credit
 a cycle (section 4.2). The egress accepts up to 15 credits for each VC from its
 link layer, and a partner must never grant more. The link layer returns a
-credit when its own buffer frees the slot. The testbench's link model grants
-four credits for each VC after reset and returns a credit in the cycle after it
-captures the flit, like a Floe tile at VC_DEPTH = 4 that forwards at once.
+credit when its own buffer frees the slot. The testbench's link model returns
+a credit in the cycle after it captures the flit.
 
 4.2 Reset release
 -----------------
@@ -381,16 +380,16 @@ returns the credit in the next cycle. The egress captures it at edge 11, the
 counter rises at edge 12, and the next grant can use it at edge 13, eight cycles
 after the first. Between two Floe tiles the loop takes ten cycles, because the
 next tile returns the credit only when it reads the flit, two edges after it
-captures it. An output VC with C credits from its
-partner therefore carries at most C flits in eight cycles, or C in ten between
-two Floe tiles.
+captures it. An output VC with C credits from its partner therefore carries at
+most C flits in eight cycles, or C in ten between two Floe tiles.
 
 A new packet on a VC requests its route only after the previous tail is
 granted, and it is granted about five cycles after that. With four-flit packets
 one VC alone carries 4 flits in 8 to 9 cycles.
 
-The sustained figures are listed in the following table for VC_DEPTH = 4, four
-credits a VC from the partner, and the testbench's link model.
+The sustained figures are listed in the following table for VC_DEPTH = 4, a
+partner that grants at least four credits a VC, and the testbench's link model.
+A Floe tile at VC_DEPTH = 4 grants exactly four.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +401,8 @@ credits a VC from the partner, and the testbench's link model.
    * - One VC within a packet, rx side
      - VC_DEPTH flits in 4 cycles
      - rx credit loop
-   * - One output VC
-     - 4 flits in 8 cycles (10 between Floe tiles)
+   * - One output VC with C credits
+     - C flits in 8 cycles (10 between Floe tiles)
      - output credit loop
    * - One VC alone, four-flit packets
      - 0.44 to 0.5 flit per cycle
@@ -862,9 +861,10 @@ the longest. With about 3,100 flops a tile, a chain holds about 390 flops.
 The cluster has eight chains, scan_in[7:0] to scan_out[7:0], which start and
 end on the west edge. Chain k runs in the order of the next table. A lockup
 latch (transparent while clk is low) is placed at every tile boundary and at
-every clock-domain change in a chain. The top's scan script places the latches
-inside the top segment, and a chain never ends on the first stage of a
-synchronizer.
+every clock-domain change in a chain. The latches at tile boundaries are
+instances of the cluster RTL, named as in the table. The top's scan script
+places those inside the top segment, and a chain never ends on the first stage
+of a synchronizer.
 
 ========  ===================================================================
 Position  Chain k
@@ -903,9 +903,10 @@ Element  Order       Operations
 6        up          r0
 =======  ==========  ==========
 
-The run takes 10 x 256 = 2,560 cycles. A start during the clear waits for it,
-which gives at most 256 + 2,560 = 2,816 cycles, inside the bound of 3,000 core
-cycles from the synchronized start to done.
+The run takes 10 x 256 = 2,560 operations, one a cycle. A start during the
+clear waits for it, which gives at most 256 + 2,560 = 2,816 cycles and a few
+cycles of pipeline, inside the bound of 3,000 core cycles from the synchronized
+start to done.
 
 12. Targets
 ===========
@@ -927,7 +928,7 @@ BIST                                         3,000 cycles  testbench run mbist, 
 Tile cells                                   about 22,000  synthesis count
 Tile utilization                             52 %          placement
 Static IR drop at 1.25 times peak load       3 %           sign-off, shares of section 10
-Skew                                         80 ps tile,   sign-off and the project's own skew
-                                             100 ps        script
+Skew                                         80 ps tile,   clock tree reports at SS and FF
+                                             100 ps
                                              cluster
 ===========================================  ============  =====================================
