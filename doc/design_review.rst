@@ -61,7 +61,7 @@ The findings are listed in the following table.
      - high
      - TAP controller, instruction register and test-mode register reset
        asynchronously and left out of scan.
-     - testbench run tap (random start, TCK stopped); sign-off gate-level runs
+     - testbench run tap (random start, TCK stopped), sign-off gate-level runs
        from random starts (planned)
    * - R4
      - The platform's SRAM model ORs a write into the old word and gives
@@ -100,7 +100,7 @@ The findings are listed in the following table.
      - Figures corrected in the specification, section 6. The workload rotates
        each port over the four VCs. The egress accepts 15 credits a VC.
      - testbench runs workload (8,000 flits in 1,000 cycles) and contention
-       (per-VC figures); depth 3 is not run while VC_DEPTH is 4
+       (per-VC figures). Depth 3 is not run while VC_DEPTH is 4.
    * - R8
      - With bank = ID[1:0], permutation destinations 16p or 4p all fall in
        bank 0, which serves one lookup a cycle, so the cluster drops to 4 flits
@@ -122,7 +122,7 @@ The findings are listed in the following table.
      - Whole-path budget of 870 ps with 50 ps of skew between tile and spine
        registers, split by interface in the specification, section 9.3.
      - flat timing across the hierarchy at SS and FF in every mode, own script
-       (planned); sign-off timing and skew at both levels (planned)
+       (planned), sign-off timing and skew at both levels (planned)
    * - R11
      - The first IR split gave the tile 0.8 % of the 2.4 % at the measured load,
        four times what it needs, and the top 1.6 % (2.0 % at 1.25 times), below
@@ -137,7 +137,7 @@ The findings are listed in the following table.
      - medium
      - In shift both clocks are driven in phase from one source and timed as
        one group.
-     - sign-off shift timing (planned); chain shift simulation on the final
+     - sign-off shift timing (planned), chain shift simulation on the final
        netlists, own script (planned)
    * - R13
      - Counters could only be cleared by a write, so 32-bit saturation could

@@ -462,11 +462,11 @@ returning its rx_credit as if read, and is counted as one route miss.
 ----------
 
 There are 32 requesters, one for each VC of each tile (requester 4p+v). Each
-bank serves one operation a cycle, in this order of priority:
+bank serves one operation a cycle, in the following order of priority.
 
-1. the clear or BIST, which own all four banks exclusively while they run;
-2. an APB table access (its read, then the write of its read-modify-write);
-3. lookups, by round-robin over the requesters whose ID maps to the bank,
+1. The clear or BIST, which own all four banks while they run.
+2. An APB table access, its read and then the write of its read-modify-write.
+3. Lookups, by round-robin over the requesters whose ID maps to the bank,
    leaving out those whose lookup is in flight.
 
 A lookup is arbitrated at edge 2, the macro captures the address there, and the
