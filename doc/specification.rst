@@ -885,6 +885,22 @@ Position  Chain k
 A cluster chain holds about 350 + 8 x 390 = 3,470 flops, or 34.7 us of shift
 at 100 MHz for each pattern.
 
+The tester uses the pins in the following table. SCAN_MODE is loaded through
+the TAP before the first shift and is kept until the last capture.
+
+==================  ==============================================================
+Pin                 Use in scan test
+==================  ==============================================================
+scan_en             1 in shift, 0 in capture
+scan_in[k]          input of chain k
+scan_out[k]         output of chain k
+clk                 shift clock at 100 MHz, capture clock at 1.0 GHz
+apb_pclk            driven in phase with clk in shift
+rst_n, apb_presetn  control the resets directly while test_mode is set
+jtag_tck, tms, tdi  SCAN_MODE instruction, which sets test_mode
+jtag_trst_n         held high during scan test, since it clears test_mode
+==================  ==============================================================
+
 11.2 Memory BIST
 ----------------
 
