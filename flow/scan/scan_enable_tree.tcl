@@ -49,26 +49,31 @@ proc scan_enable_loads {net} {
 
 # Placement may already have buffered the enable, so every net behind its
 # buffers and inverters is checked, not only the one at the port.
-set root_net [[$block findBTerm $enable_port] getNet]
-set pending  [list $root_net]
-set nets     {}
-set sinks    0
-while {[llength $pending] > 0} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [scan_enable_loads $net] {
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
+proc scan_enable_nets {root_net} {
+    set pending [list $root_net]
+    set nets    {}
+    set sinks   0
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [scan_enable_loads $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                incr sinks
             }
-        } else {
-            incr sinks
         }
     }
+    return [list $nets $sinks]
 }
+
+set root_net [[$block findBTerm $enable_port] getNet]
+lassign [scan_enable_nets $root_net] nets sinks
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -112,6 +117,10 @@ foreach net $nets {
     }
 }
 
+lassign [scan_enable_nets $root_net] nets reached
+if {$reached != $sinks} {
+    error "scan: $enable_port reaches $reached pins after buffering, $sinks before"
+}
 set widest 0
 foreach net $nets {
     set widest [expr {max($widest, [llength [scan_enable_loads $net]])}]

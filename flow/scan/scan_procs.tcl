@@ -12,32 +12,39 @@ proc scan_setting {name default} {
     return $default
 }
 
-# Walks back from a clock pin through buffers and clock gates to the port.
-# An empty result means the clock comes from logic and is left to the caller.
+# Walks back from a clock pin through buffers, inverters and clock gates to
+# the port. Returns the port, or nothing for a clock made by logic, and
+# whether the pin sees the inverted clock.
 proc scan_clock_root {iterm} {
     set net [$iterm getNet]
+    set inverted 0
     for {set depth 0} {$depth < 100} {incr depth} {
         if {$net eq "NULL"} {
-            return ""
+            return [list "" $inverted]
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [list [$bterm getName] $inverted]
             }
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return ""
+            return [list "" $inverted]
         }
         set inst [$driver getInst]
         switch -glob [[$inst getMaster] getName] {
             ICG*    { set net [[$inst findITerm CLK] getNet] }
             BUF*    -
             HB*     { set net [[$inst findITerm A] getNet] }
-            default { return "" }
+            INV*    -
+            CKINV*  {
+                set net [[$inst findITerm A] getNet]
+                set inverted [expr {!$inverted}]
+            }
+            default { return [list "" $inverted] }
         }
     }
-    return ""
+    return [list "" $inverted]
 }
 
 proc scan_inst_center {inst} {

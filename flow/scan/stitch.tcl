@@ -109,28 +109,13 @@ proc scan_sync_second {inst} {
     return ""
 }
 
-# Follows a chain from a top segment's end through lockup latches, buffers
-# and hardened partitions to its scan output port.
-proc scan_trace_partitions {block net k in_port out_port} {
+# Follows a chain from the input pin that ends a top segment through lockup
+# latches, buffers and hardened partitions to its scan output port.
+proc scan_trace_partitions {iterm k in_port out_port} {
     set partitions {}
     set latches    0
     set out_name   "$out_port\[$k\]"
-    for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $out_name} {
-                return [list $partitions $latches]
-            }
-        }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "scan: chain $k has [llength $loads] loads on net [$net getName]"
-        }
-        set iterm  [lindex $loads 0]
+    for {set step 0} {$step < 1000} {incr step} {
         set inst   [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock]} {
@@ -139,14 +124,33 @@ proc scan_trace_partitions {block net k in_port out_port} {
             }
             lappend partitions [$inst getName]
             set net [[$inst findITerm "$out_port\[$k\]"] getNet]
-            continue
+        } else {
+            switch -glob [$master getName] {
+                DLL*    { incr latches; set net [[$inst findITerm Q] getNet] }
+                BUF*    -
+                HB*     { set net [[$inst findITerm Y] getNet] }
+                default { error "scan: chain $k passes [$inst getName] ([$master getName])" }
+            }
         }
-        switch -glob [$master getName] {
-            DLL*    { incr latches; set net [[$inst findITerm Q] getNet] }
-            BUF*    -
-            HB*     { set net [[$inst findITerm Y] getNet] }
-            default { error "scan: chain $k passes [$inst getName] ([$master getName])" }
+        if {$net eq "NULL"} {
+            error "scan: chain $k stops at [$inst getName]"
         }
+
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $out_name} {
+                return [list $partitions $latches]
+            }
+        }
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "scan: chain $k has [llength $loads] loads on net [$net getName]"
+        }
+        set iterm [lindex $loads 0]
     }
     error "scan: chain $k does not reach $out_name"
 }
@@ -155,16 +159,17 @@ proc scan_trace_partitions {block net k in_port out_port} {
 # Settings
 # ------------------------------------------------------------------------------
 
-set chain_count   [scan_setting SCAN_CHAIN_COUNT 8]
-set in_port       [scan_setting SCAN_IN_PORT scan_in]
-set out_port      [scan_setting SCAN_OUT_PORT scan_out]
-set clock_order   [scan_setting SCAN_CLOCK_ORDER clk]
-set segment_end   [scan_setting SCAN_SEGMENT_END ""]
-set sync_first    [scan_setting SCAN_SYNC_FIRST *first_stage*]
-set lockup_format [scan_setting SCAN_LOCKUP_NAME u_lockup_c%d_domain%d.u_latch]
-set build_dir     [expr {[info exists ::build] ? $::build : ""}]
-set chains_file   [scan_setting SCAN_CHAINS_FILE [expr {$build_dir ne "" ? "$build_dir/scan_chains.txt" : "required"}]]
-set pins_file     [scan_setting SCAN_PINS_FILE [expr {$build_dir ne "" ? "$build_dir/scan_pins.txt" : "required"}]]
+set chain_count    [scan_setting SCAN_CHAIN_COUNT 8]
+set in_port        [scan_setting SCAN_IN_PORT scan_in]
+set out_port       [scan_setting SCAN_OUT_PORT scan_out]
+set clock_order    [scan_setting SCAN_CLOCK_ORDER clk]
+set segment_end    [scan_setting SCAN_SEGMENT_END ""]
+set partition_file [scan_setting SCAN_PARTITION_CHAINS ""]
+set sync_first     [scan_setting SCAN_SYNC_FIRST *first_stage*]
+set lockup_format  [scan_setting SCAN_LOCKUP_NAME u_lockup_c%d_domain%d.u_latch]
+set build_dir      [expr {[info exists ::build] ? $::build : ""}]
+set chains_file    [scan_setting SCAN_CHAINS_FILE [expr {$build_dir ne "" ? "$build_dir/scan_chains.txt" : "required"}]]
+set pins_file      [scan_setting SCAN_PINS_FILE [expr {$build_dir ne "" ? "$build_dir/scan_pins.txt" : "required"}]]
 
 # ------------------------------------------------------------------------------
 # Scan flops by clock
@@ -178,11 +183,60 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set clock [scan_clock_root [$inst findITerm CLK]]
+    lassign [scan_clock_root [$inst findITerm CLK]] clock inverted
     if {![dict exists $flops $clock]} {
         error "scan: [$inst getName] is clocked by '$clock', which is not in SCAN_CLOCK_ORDER"
     }
+    if {$inverted} {
+        error "scan: [$inst getName] takes the falling edge of $clock"
+    }
     dict lappend flops $clock $inst
+}
+
+# ------------------------------------------------------------------------------
+# Segment ends and hardened partitions
+# ------------------------------------------------------------------------------
+
+# Where the RTL already carries each chain on from a latch through hardened
+# partitions, the top's own flops form a segment ahead of that latch. The
+# partitions' lengths come from their own chain order.
+set end_iterms [dict create]
+set partitions [dict create]
+set boundary   [lrepeat $chain_count 0]
+set extra      [lrepeat $chain_count 0]
+set inner      [dict create]
+if {$partition_file ne ""} {
+    set stream [open $partition_file r]
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line chain position name
+        dict lappend inner $chain $name
+    }
+    close $stream
+}
+if {$segment_end ne ""} {
+    set names [lmap inst [$block getInsts] {$inst getName}]
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set pattern [format $segment_end $k]
+        set matches [lsearch -all -inline -glob $names $pattern]
+        if {[llength $matches] != 1} {
+            error "scan: '$pattern' matches [llength $matches] cells, not one"
+        }
+        set end_iterm [[$block findInst [lindex $matches 0]] findITerm D]
+        dict set end_iterms $k $end_iterm
+        lassign [scan_trace_partitions $end_iterm $k $in_port $out_port] passed latches
+        dict set partitions $k $passed
+        lset boundary $k $latches
+        if {[llength $passed] > 0} {
+            if {![dict exists $inner $k]} {
+                error "scan: chain $k passes partitions, but SCAN_PARTITION_CHAINS gives no chain $k"
+            }
+            lset extra $k [expr {[llength $passed] * [llength [dict get $inner $k]]}]
+        }
+        puts "scan: chain $k continues through [join $passed {, }] and $latches boundary latches"
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -237,31 +291,24 @@ set anchor [list $ax $ay]
 # Chain sizes
 # ------------------------------------------------------------------------------
 
-# Domains are balanced one by one, and the last domain evens out the totals.
+# Whole chains are balanced, partitions included. Within that, every domain
+# but the last is shared evenly, and the last one evens out the totals.
 set total 0
-dict for {clock insts} [dict get $flops] {
+dict for {clock insts} $flops {
     incr total [llength $insts]
 }
-if {$total < $chain_count} {
-    error "scan: $total scan flops for $chain_count chains"
-}
-set targets [scan_balanced_sizes $total $chain_count]
+set whole   [scan_balanced_sizes [expr {$total + [tcl::mathop::+ {*}$extra]}] $chain_count]
+set targets [lmap size $whole more $extra {expr {$size - $more}}]
 set sizes   [dict create]
 set used    [lrepeat $chain_count 0]
 foreach clock [lrange $clock_order 0 end-1] {
     set part [scan_balanced_sizes [llength [dict get $flops $clock]] $chain_count]
     dict set sizes $clock $part
-    for {set k 0} {$k < $chain_count} {incr k} {
-        lset used $k [expr {[lindex $used $k] + [lindex $part $k]}]
-    }
+    set used [lmap count $used size $part {expr {$count + $size}}]
 }
-set last_sizes {}
-for {set k 0} {$k < $chain_count} {incr k} {
-    set size [expr {[lindex $targets $k] - [lindex $used $k]}]
-    if {$size < 0} {
-        error "scan: domain [lindex $clock_order end] is too small to balance the chains"
-    }
-    lappend last_sizes $size
+set last_sizes [lmap target $targets count $used {expr {$target - $count}}]
+if {[tcl::mathfunc::min {*}$last_sizes] < 0} {
+    error "scan: domain [lindex $clock_order end] is too small to balance the chains"
 }
 dict set sizes [lindex $clock_order end] $last_sizes
 
@@ -272,13 +319,6 @@ dict set sizes [lindex $clock_order end] $last_sizes
 set groups [dict create]
 foreach clock $clock_order {
     set insts [dict get $flops $clock]
-    if {[llength $insts] == 0} {
-        for {set k 0} {$k < $chain_count} {incr k} {
-            dict set groups $clock $k {}
-        }
-        continue
-    }
-
     set x_min 1e12
     set x_max -1e12
     set y_min 1e12
@@ -290,28 +330,58 @@ foreach clock $clock_order {
         set y_min [expr {min($y_min, $y)}]
         set y_max [expr {max($y_max, $y)}]
     }
-    set band [expr {max(1.0, sqrt(($x_max - $x_min) * ($y_max - $y_min) / [llength $insts]))}]
+    set band [expr {[llength $insts] == 0 ? 1.0 :
+                    max(1.0, sqrt(($x_max - $x_min) * ($y_max - $y_min) / [llength $insts]))}]
 
     set slices [scan_slices [scan_polar $insts $anchor $normal] [dict get $sizes $clock]]
-    for {set k 0} {$k < $chain_count} {incr k} {
-        set order [scan_serpentine [lindex $slices $k] $band]
+    set orders [lmap slice $slices {scan_serpentine $slice $band}]
 
-        # A synchronizer's first stage goes just ahead of its second stage,
-        # so that in every mode it feeds that flop and no other.
-        foreach inst $order {
+    # A synchronizer's first stage goes just ahead of its second stage, so
+    # that in every mode it feeds that flop and no other. Where the two fell
+    # into different chains, the first stage trades places with the flop
+    # ahead of the second.
+    for {set k 0} {$k < $chain_count} {incr k} {
+        foreach inst [lindex $orders $k] {
             if {![scan_is_sync_first $inst $sync_first]} {
                 continue
             }
             set second [scan_sync_second $inst]
-            if {$second eq "" || [lsearch -exact $order $second] < 0} {
+            if {$second eq ""} {
                 continue
             }
-            set order [lreplace $order [lsearch -exact $order $inst] [lsearch -exact $order $inst]]
-            set order [linsert $order [lsearch -exact $order $second] $inst]
+            for {set j 0} {$j < $chain_count} {incr j} {
+                set spot [lsearch -exact [lindex $orders $j] $second]
+                if {$spot >= 0} {
+                    break
+                }
+            }
+            if {$spot < 0} {
+                continue
+            }
+            set order [lindex $orders $k]
+            set here  [lsearch -exact $order $inst]
+            if {$j == $k} {
+                set order  [lreplace $order $here $here]
+                set order  [linsert $order [lsearch -exact $order $second] $inst]
+                lset orders $k $order
+                continue
+            }
+            set other [lindex $orders $j]
+            set ahead [lindex $other [expr {$spot - 1}]]
+            if {$spot == 0 || [scan_is_sync_first $ahead $sync_first]} {
+                continue
+            }
+            lset order $here $ahead
+            lset other [expr {$spot - 1}] $inst
+            lset orders $k $order
+            lset orders $j $other
         }
+    }
 
-        # A group that a latch or port follows must not end on a synchronizer's first stage.
-        set last [expr {[llength $order] - 1}]
+    # A group that a latch or port follows must not end on a synchronizer's first stage.
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set order [lindex $orders $k]
+        set last  [expr {[llength $order] - 1}]
         for {set spot $last} {$spot >= 0} {incr spot -1} {
             if {![scan_is_sync_first [lindex $order $spot] $sync_first]} {
                 break
@@ -320,7 +390,7 @@ foreach clock $clock_order {
         if {$spot < 0 && $last >= 0} {
             error "scan: chain $k of $clock holds only synchronizer first stages"
         }
-        if {$spot != $last && $last >= 0} {
+        if {$spot != $last} {
             set keep  [lindex $order $spot]
             set order [lreplace $order $spot $spot]
             lappend order $keep
@@ -339,26 +409,19 @@ set tie_net       [$block findNet scan_si_tie]
 set lockups       [lrepeat $chain_count 0]
 set lengths       {}
 set order_lines   {}
-set segment_ends  [dict create]
 
 for {set k 0} {$k < $chain_count} {incr k} {
 
     # chain start
     set end_iterm "NULL"
-    if {$segment_end ne ""} {
-        set pattern [format $segment_end $k]
-        set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
-        if {[llength $matches] != 1} {
-            error "scan: '$pattern' matches [llength $matches] cells, not one"
-        }
-        set end_iterm [[$block findInst [lindex $matches 0]] findITerm D]
+    if {[dict exists $end_iterms $k]} {
+        set end_iterm [dict get $end_iterms $k]
         $end_iterm disconnect
     }
     set in_net   [scan_port_input_net $block "$in_port\[$k\]"]
     set previous $in_net
 
-    set position 0
-    set domain   0
+    set position  0
     set last_flop ""
     foreach clock $clock_order {
         set order [dict get $groups $clock $k]
@@ -369,7 +432,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         # lockup latch at a clock change, clocked by the launching domain
         if {$last_flop ne ""} {
             set launch [scan_port_input_net $block $last_clock]
-            set name   [format $lockup_format $k $domain]
+            set name   [format $lockup_format $k [lsearch -exact $clock_order $clock]]
             set latch  [odb::dbInst_create $block $lockup_master $name]
             lassign [scan_inst_center $last_flop] x0 y0
             lassign [scan_inst_center [lindex $order 0]] x1 y1
@@ -380,7 +443,6 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set previous [odb::dbNet_create $block "[string map {. _} $name]_q"]
             [$latch findITerm Q] connect $previous
             lset lockups $k [expr {[lindex $lockups $k] + 1}]
-            incr domain
         }
 
         foreach inst $order {
@@ -402,7 +464,6 @@ for {set k 0} {$k < $chain_count} {incr k} {
     # chain end
     if {$end_iterm ne "NULL"} {
         $end_iterm connect $previous
-        dict set segment_ends $k $previous
     } else {
         scan_connect_output $block "$out_port\[$k\]" $previous $buffer_master
     }
@@ -410,6 +471,16 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set in_loads [lsearch -all [lmap iterm [$in_net getITerms] {$iterm isInputSignal}] 1]
     if {[llength $in_loads] != 1} {
         error "scan: $in_port\[$k\] drives [llength $in_loads] pins after stitching"
+    }
+
+    # partitions further down the chain
+    if {[dict exists $partitions $k]} {
+        foreach partition [dict get $partitions $k] {
+            foreach name [dict get $inner $k] {
+                lappend order_lines "$k $position $partition/$name"
+                incr position
+            }
+        }
     }
     lappend lengths $position
 }
@@ -427,41 +498,6 @@ if {$tie_net ne "NULL"} {
 # Chain order and pin map
 # ------------------------------------------------------------------------------
 
-# At a level with hardened partitions, each chain is traced through them and
-# their own chain order is listed in line.
-set boundary_lockups [lrepeat $chain_count 0]
-set partition_file   [scan_setting SCAN_PARTITION_CHAINS ""]
-if {$partition_file ne ""} {
-    set stream [open $partition_file r]
-    set inner  [dict create]
-    while {[gets $stream line] >= 0} {
-        if {[string match "#*" $line] || [string trim $line] eq ""} {
-            continue
-        }
-        lassign $line chain position name
-        dict lappend inner $chain $name
-    }
-    close $stream
-
-    for {set k 0} {$k < $chain_count} {incr k} {
-        if {![dict exists $segment_ends $k]} {
-            error "scan: SCAN_PARTITION_CHAINS needs SCAN_SEGMENT_END"
-        }
-        lassign [scan_trace_partitions $block [dict get $segment_ends $k] $k $in_port $out_port] \
-            partitions latches
-        lset boundary_lockups $k $latches
-        set position [lindex $lengths $k]
-        foreach partition $partitions {
-            foreach name [dict get $inner $k] {
-                lappend order_lines "$k $position $partition/$name"
-                incr position
-            }
-        }
-        lset lengths $k $position
-        puts "scan: chain $k runs through [join $partitions {, }] and $latches boundary latches"
-    }
-}
-
 file mkdir [file dirname $chains_file]
 set stream [open $chains_file w]
 puts $stream "# chain position instance"
@@ -472,8 +508,8 @@ file mkdir [file dirname $pins_file]
 set stream [open $pins_file w]
 puts $stream "# chain scan_in scan_out flops inverted lockups"
 for {set k 0} {$k < $chain_count} {incr k} {
-    set length [lindex $lengths $k]
-    set latches [expr {[lindex $lockups $k] + [lindex $boundary_lockups $k]}]
+    set length  [lindex $lengths $k]
+    set latches [expr {[lindex $lockups $k] + [lindex $boundary $k]}]
     puts $stream "$k $in_port\[$k\] $out_port\[$k\] $length [expr {$length % 2}] $latches"
 }
 close $stream
@@ -481,7 +517,7 @@ close $stream
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 puts "scan: $chain_count chains of $shortest to $longest flops,\
-            imbalance [format %.2f [expr {100.0 * ($longest - $shortest) / $longest}]]%"
+      imbalance [format %.2f [expr {100.0 * ($longest - $shortest) / $longest}]]%"
 
 # ------------------------------------------------------------------------------
 # Scan enable tree

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
         continue
     }
-    if {[scan_clock_root [$inst findITerm CLK]] in $skip_clocks} {
+    if {[lindex [scan_clock_root [$inst findITerm CLK]] 0] in $skip_clocks} {
         incr kept
         continue
     }
