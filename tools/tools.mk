@@ -41,7 +41,7 @@ define equiv
 	python3 flow/drop_ports.py --port $(6) $(3) > $(5)/in/net.v
 	cp -r $(4) $(5)/in/stages
 	sed -e 's|@TOP@|$(1)|g' -e 's|@CONSTANT@|$(7)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(LIBS_SS))|' tools/equiv.yml.in > $(5)/job.yaml
+	    -e "s|@LIBS@|'$(subst $(space),' $(comma) ',$(LIBS_SS))'|" tools/equiv.yml.in > $(5)/job.yaml
 	cd $$(realpath $(5)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -5 equiv.log; exit $$status
 endef
