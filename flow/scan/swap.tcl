@@ -43,13 +43,13 @@ foreach inst [$block getInsts] {
         error "scan: SDFHx1_ASAP7_75t_$vt is not loaded"
     }
 
-    set name      [$inst getName]
-    set d_net     [[$inst findITerm D] getNet]
-    set clk_net   [[$inst findITerm CLK] getNet]
-    set qn_net    [[$inst findITerm QN] getNet]
-    set placement [$inst getPlacementStatus]
-    set location  [$inst getLocation]
-    set orient    [$inst getOrient]
+    set name       [$inst getName]
+    set d_net      [[$inst findITerm D] getNet]
+    set clk_net    [[$inst findITerm CLK] getNet]
+    set qn_net     [[$inst findITerm QN] getNet]
+    set placement  [$inst getPlacementStatus]
+    set location   [$inst getLocation]
+    set orient     [$inst getOrient]
     set dont_touch [$inst isDoNotTouch]
     odb::dbInst_destroy $inst
 
