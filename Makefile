@@ -1,0 +1,138 @@
+# ==============================================================================
+# Makefile : Floe-SW build, tile flow and checks
+# ==============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/asap7.mk
+-include flow/cluster/cluster.mk
+-include tools/scan/scan.mk
+
+STAMP := python3 flow/stamp.py
+
+export FLOW_HOME PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS PNR_DONT_USE TAP_CELL FILL_CELLS
+
+# ==============================================================================
+# Tile
+# ==============================================================================
+TILE       := floe_tile
+TILE_BUILD := build/$(TILE)
+TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE).json"))["files"]))')
+TILE_SDC   := constraints/$(TILE)
+TILE_SIGN  := signoff/$(TILE).toml
+TILE_ENV   := FLOW_DESIGN=$(TILE) FLOW_BUILD=$(TILE_BUILD) FLOW_SDC=$(TILE_SDC)/flow.sdc
+TILE_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl \
+              $(wildcard $(TILE_SDC)/*.sdc)
+
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \
+        tile-route tile-fill tile-final tile-views tile-equiv tile-early tile-ci tile-image
+
+tile-synth:     $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
+tile-gplace:    $(TILE_BUILD)/2_gplace.odb
+tile-place:     $(TILE_BUILD)/3_place.odb tile-check
+tile-cts:       $(TILE_BUILD)/4_cts.odb
+tile-grt:       $(TILE_BUILD)/5_grt.odb
+tile-route:     $(TILE_BUILD)/6_route.odb
+tile-fill:      $(TILE_BUILD)/7_fill.odb
+tile-final:     $(TILE_BUILD)/final.gds tile-views
+
+# CI: synthesis and placement with their checks, equivalence, early sign-off
+tile-ci: tile-place tile-equiv tile-early
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(TILE_BUILD)/synth.v: $(TILE_RTL) $(TILE_SDC)/tile.sdc $(TILE_SDC)/flow.sdc tools/synth.tcl \
+                       tools/tools.mk flow/asap7.mk
+	@mkdir -p $(TILE_BUILD)/synth
+	$(STAMP) $(TILE_BUILD)/synth.stamp --in $^ --out $@ -- \
+	    bash -c '$(call synth,$(TILE),$(TILE_RTL),$(TILE_SDC)/flow.sdc,$(TILE_BUILD)/synth) && \
+	             cp $(TILE_BUILD)/synth/synth.v $@'
+	@cat $(TILE_BUILD)/synth/synth_vt.txt
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# $(call tile_stage,SCRIPT,STAGE): the stage runs again only when its inputs'
+# contents change.
+define tile_stage
+	@mkdir -p $(TILE_BUILD)/logs
+	$(TILE_ENV) $(STAMP) $(TILE_BUILD)/$(2).stamp --in $^ --out $@ -- \
+	    $(call pnr,$(1),$(TILE_BUILD)/logs/$(2).log)
+endef
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/synth.v flow/tile/floorplan.tcl flow/tile/floorplan.py \
+                               flow/tile/pins.py flow/tile/pdn.tcl $(wildcard flow/scan/swap*) $(TILE_SETUP)
+	$(call tile_stage,flow/tile/floorplan.tcl,1_floorplan)
+
+$(TILE_BUILD)/2_gplace.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/gplace.tcl \
+                            $(wildcard flow/scan/stitch*) $(TILE_SETUP)
+	$(call tile_stage,flow/tile/gplace.tcl,2_gplace)
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_gplace.odb flow/tile/place.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/tile/place.tcl,3_place)
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/tile/cts.tcl,4_cts)
+
+$(TILE_BUILD)/5_grt.odb: $(TILE_BUILD)/4_cts.odb flow/tile/grt.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/tile/grt.tcl,5_grt)
+
+$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_grt.odb flow/tile/route.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/tile/route.tcl,6_route)
+
+$(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_route.odb flow/tile/fill.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/tile/fill.tcl,7_fill)
+
+tile-check: $(TILE_BUILD)/3_place.odb
+	$(TILE_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(TILE_BUILD)/logs/check_3_place.log)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+tile-equiv: $(TILE_BUILD)/3_place.odb
+	$(call equiv,$(TILE),$(TILE_RTL),$(TILE_BUILD)/3_place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv,scan_out,scan_en)
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the placed tile
+# ------------------------------------------------------------------------------
+tile-early: $(TILE_BUILD)/3_place.odb
+	signoff run $(TILE_SIGN) --early $(TILE_BUILD)/3_place.def
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+TILE_CORNERS := ss tt ff
+LIBS_ss := $(LIBS_SS)
+LIBS_tt := $(LIBS_TT)
+LIBS_ff := $(LIBS_FF)
+
+$(TILE_BUILD)/final.def: $(TILE_BUILD)/7_fill.odb flow/tile/final.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/tile/final.tcl,final)
+
+# Timing views read the constraints without driving cells
+$(TILE_BUILD)/views/func.sdc: $(TILE_SDC)/func.sdc $(TILE_SDC)/tile.sdc
+	@mkdir -p $(@D)
+	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/views/func.sdc flow/tile/views.tcl
+	$(TILE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" \
+	    $(call pnr,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/gds.py
+	klayout -zz -rd design_def=$< -rd lyt=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd out_gds=$@ -r flow/gds.py
+
+tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+IMAGE_STAGE ?= 3_place
+
+tile-image: $(TILE_BUILD)/$(IMAGE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/$(IMAGE_STAGE).def \
+	    IMAGE_PNG=runs/tile_$(IMAGE_STAGE).png openroad -no_init -no_splash -exit flow/image.tcl

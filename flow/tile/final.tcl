@@ -1,0 +1,23 @@
+# ==============================================================================
+# final.tcl : extraction, netlist, abstract and final timing
+# ==============================================================================
+
+source flow/common.tcl
+set clock_tree_built 1
+load_stage 7_fill
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/final.v
+
+# The abstract keeps real shapes, so the reserved M6 bands stay open to the
+# cluster's routes.
+file mkdir $build/views
+write_abstract_lef $build/views/$design.lef
+
+report_stage final
+report_clock_skew > $build/reports/final_skew.txt
