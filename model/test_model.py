@@ -217,3 +217,39 @@ def test_status_and_holes():
 def test_march_c_minus_length():
     assert model.march_operations() == 2560
     assert model.march_operations() < model.MBIST_LIMIT_CYCLES
+
+
+# -----------------------------------------------------------------------------
+# Test vectors of the specification, section 3.4
+# -----------------------------------------------------------------------------
+PACKET_A = [(0x07, 0x12305A1B_2C3D4E5F_60718293_5976097B)]
+PACKET_A_OUT = [(0x07, 0x12304A1B_2C3D4E5F_60718293_7674E2B3)]
+PACKET_B = [(0x09, 0x0A503011_22334455_66778899_AABBCCDD), (0x08, 0x01020304_05060708_090A0B0C_0D0E0F10),
+            (0x08, 0xF0E0D0C0_B0A09080_70605040_30201000), (0x0A, 0xDEADBEEF_CAFEF00D_01234567_6668F35F)]
+PACKET_B_OUT = [(0x09, 0x0A502011_22334455_66778899_AABBCCDD), (0x08, 0x01020304_05060708_090A0B0C_0D0E0F10),
+                (0x08, 0xF0E0D0C0_B0A09080_70605040_30201000), (0x0A, 0xDEADBEEF_CAFEF00D_01234567_BC062683)]
+PACKET_B_RUNNING = [0x639CE572, 0x0A5E56F2, 0x6D98A965, 0x00000000]
+
+
+def flits_of(rows):
+    return [control << 128 | data for control, data in rows]
+
+
+def test_vector_packets_check_to_zero():
+    assert model.packet_residue(flits_of(PACKET_A)) == 0
+    crc = model.CRC_INIT
+    for flit, running in zip(flits_of(PACKET_B), PACKET_B_RUNNING):
+        crc = model.crc_update(crc, model.flit_data(flit), 128)
+        assert crc == running
+
+
+def test_vector_packets_after_one_egress():
+    assert model.egress(flits_of(PACKET_A)) == flits_of(PACKET_A_OUT)
+    assert model.egress(flits_of(PACKET_B)) == flits_of(PACKET_B_OUT)
+    assert model.head_dest(flits_of(PACKET_B)[0]) == 0x0A5 and model.head_hop(flits_of(PACKET_B)[0]) == 3
+
+
+def test_vector_packets_built_by_the_model():
+    payload = [data for _, data in PACKET_B]
+    assert model.make_packet(0x0A5, 3, 2, payload) == flits_of(PACKET_B)
+    assert model.make_packet(0x123, 5, 1, [PACKET_A[0][1]]) == flits_of(PACKET_A)
