@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# bench.sh : cluster testbench runs in Poppy
+# -----------------------------------------------------------------------------
+
+set -euo pipefail
+
+if [ $# -lt 2 ]; then
+  echo "usage: $0 OUT_DIR RUN..." >&2
+  exit 2
+fi
+
+out_dir=$1
+shift
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+threads=${SIM_THREADS:-2}
+mkdir -p "$out_dir"
+
+if ! python3 "$root/tools/sim/files.py" ${SIM_RTL:+--rtl "$SIM_RTL"} > "$out_dir/files.f"; then
+  echo "SIM BENCH FAIL: file list" >&2
+  exit 1
+fi
+
+# Runs from the project's root, because the bench reads tests/cases there
+failed=0
+cd "$root"
+for run in "$@"; do
+  log="$out_dir/$run.log"
+  status=0
+  poppy sim --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
+    -v "$cells" -f "$out_dir/files.f" --top floe_cluster_tb +test="$run" +period_ns=1 \
+    > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ] && tail -n 20 "$log" | grep -qx "BENCH PASS"; then
+    echo "$run: BENCH PASS"
+  else
+    echo "$run: BENCH FAIL (exit $status), see $log"
+    grep -m 3 -E "ERROR|FAIL" "$log" || true
+    failed=1
+  fi
+done
+exit "$failed"
