@@ -1,0 +1,155 @@
+# ==============================================================================
+# cluster.mk : floe_cluster synthesis, layout and checks
+# ==============================================================================
+
+CLUSTER         := floe_cluster
+CLUSTER_BUILD   := build/$(CLUSTER)
+CLUSTER_SDC     := constraints/$(CLUSTER)
+CLUSTER_SIGN    := signoff/$(CLUSTER).toml
+CLUSTER_TILE    := build/floe_tile
+
+.PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-cts \
+        cluster-grt cluster-route cluster-final cluster-early cluster-image cluster-targets cluster-ci \
+        cluster-bumps
+
+cluster-synth:     $(CLUSTER_BUILD)/synth.v
+cluster-floorplan: $(CLUSTER_BUILD)/1_floorplan.odb
+cluster-gplace:    $(CLUSTER_BUILD)/2_gplace.odb
+cluster-place:     $(CLUSTER_BUILD)/3_place.odb cluster-check
+cluster-cts:       $(CLUSTER_BUILD)/4_cts.odb
+cluster-grt:       $(CLUSTER_BUILD)/5_grt.odb
+cluster-route:     $(CLUSTER_BUILD)/6_route.odb
+cluster-final:     $(CLUSTER_BUILD)/final.gds
+
+# CI: the top's synthesized netlist against its limits in every mode
+cluster-ci: cluster-early
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The top is built without the tile's RTL. Each tile stays one instance of
+# the floe_tile cell of the tile's own timing view.
+CLUSTER_ALL_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLUSTER_TILE_RTL := $(filter-out %_pkg.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/floe_tile.json"))["files"]))'))
+CLUSTER_RTL      := $(filter-out $(CLUSTER_TILE_RTL),$(CLUSTER_ALL_RTL))
+
+# ------------------------------------------------------------------------------
+# Tile and SRAM views
+# ------------------------------------------------------------------------------
+# The tile's routed views are used once its layout has written them. Before
+# that, an abstract and budget views are made from its floorplan.
+CLUSTER_TILE_VIEWS := $(CLUSTER_TILE)/views
+ifneq ($(wildcard $(CLUSTER_TILE_VIEWS)/floe_tile.lef),)
+CLUSTER_TILE_DIR := $(CLUSTER_TILE_VIEWS)
+else
+CLUSTER_TILE_DIR := $(CLUSTER_BUILD)/tile_budget
+endif
+CLUSTER_TILE_LEF := $(CLUSTER_TILE_DIR)/floe_tile.lef
+CLUSTER_TILE_SS  := $(CLUSTER_TILE_DIR)/floe_tile_ss.lib
+CLUSTER_TILE_FF  := $(CLUSTER_TILE_DIR)/floe_tile_ff.lib
+
+CLUSTER_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CLUSTER_SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
+
+$(CLUSTER_BUILD)/tile_budget/floe_tile.lef: flow/cluster/tile_budget.py $(CLUSTER_TILE)/1_floorplan.odb
+	@mkdir -p $(CLUSTER_BUILD)
+	python3 flow/cluster/tile_budget.py --tile-build $(CLUSTER_TILE) --output $(CLUSTER_BUILD)/tile_budget
+
+$(CLUSTER_TILE_SS) $(CLUSTER_TILE_FF): $(CLUSTER_TILE_LEF)
+
+# ------------------------------------------------------------------------------
+# Settings by stage
+# ------------------------------------------------------------------------------
+# Synthesis: the TAP's registers need asynchronous resets and the falling
+# edge, so DFFASR and DFFL stay free at the top.
+CLUSTER_DONT_USE := $(DONT_USE_ROUTING) DFFHQx4* DFFHQNx2* DFFHQNx3* DHL* DLL* SDFL* ICG* SDFH*
+
+# Layout: libraries with both macros, four rows of keep-out around every
+# macro, and the top's scan segment ahead of the first tile boundary latch
+CLUSTER_LIBS_SS := $(LIBS_SS) $(CLUSTER_TILE_SS) $(CLUSTER_SRAM_LIB)
+CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
+
+CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLUSTER_SDC)/flow.sdc \
+               LIBS_SS="$(CLUSTER_LIBS_SS)" LIBS_FF="$(CLUSTER_LIBS_FF)" \
+               TILE_LEF=$(CLUSTER_TILE_LEF) SRAM_LEF=$(CLUSTER_SRAM_LEF) \
+               MACRO_LEFS="$(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF)" MACRO_HALO=1.08 \
+               SCAN_CLOCK_ORDER="clk apb_pclk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
+               SCAN_SEGMENT_END=u_lockup_c%d_s0.u_latch \
+               SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt
+
+CLUSTER_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
+                 $(wildcard $(CLUSTER_SDC)/*.sdc) $(CLUSTER_TILE_LEF)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(CLUSTER_BUILD)/synth.v: $(CLUSTER_RTL) $(CLUSTER_SDC)/cluster.sdc $(CLUSTER_SDC)/flow.sdc tools/synth.tcl \
+                          tools/tools.mk flow/asap7.mk $(CLUSTER_TILE_SS)
+	@mkdir -p $(CLUSTER_BUILD)/synth
+	$(STAMP) $(CLUSTER_BUILD)/synth.stamp --in $^ --out $@ -- \
+	    bash -c '$(call synth,$(CLUSTER),$(CLUSTER_RTL),$(CLUSTER_SDC)/flow.sdc,$(CLUSTER_BUILD)/synth) && \
+	             cp $(CLUSTER_BUILD)/synth/synth.v $@'
+	@cat $(CLUSTER_BUILD)/synth/synth_vt.txt
+
+$(CLUSTER_BUILD)/synth.v: private LIBS_SS := $(CLUSTER_LIBS_SS)
+$(CLUSTER_BUILD)/synth.v: private SYNTH_DONT_USE := $(CLUSTER_DONT_USE)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# $(call cluster_stage,SCRIPT,STAGE)
+define cluster_stage
+	@mkdir -p $(CLUSTER_BUILD)/logs
+	$(CLUSTER_ENV) $(STAMP) $(CLUSTER_BUILD)/$(2).stamp --in $^ --out $@ -- \
+	    $(call pnr,$(1),$(CLUSTER_BUILD)/logs/$(2).log)
+endef
+
+$(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v flow/cluster/floorplan.tcl flow/cluster/floorplan.py \
+                                  flow/cluster/pdn.tcl $(wildcard flow/scan/swap*) $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/floorplan.tcl,1_floorplan)
+
+$(CLUSTER_BUILD)/2_gplace.odb: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/gplace.tcl \
+                               $(wildcard flow/scan/stitch*) $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/gplace.tcl,2_gplace)
+
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/place.tcl,3_place)
+
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb flow/cluster/cts.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/cts.tcl,4_cts)
+
+$(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/grt.tcl,5_grt)
+
+$(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/route.tcl,6_route)
+
+cluster-check: $(CLUSTER_BUILD)/3_place.odb
+	$(CLUSTER_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(CLUSTER_BUILD)/logs/check_3_place.log)
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+cluster-image: runs/cluster_placed.png
+
+runs/cluster_placed.png: $(CLUSTER_BUILD)/3_place.def flow/cluster/image.tcl
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    openroad -no_splash -exit flow/cluster/image.tcl > $(CLUSTER_BUILD)/logs/image.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/image.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the synthesized top
+# ------------------------------------------------------------------------------
+# The tile's views are the ones that the top was built with
+cluster-early: $(CLUSTER_BUILD)/synth.v
+	signoff run -j $(THREADS) $(CLUSTER_SIGN) --early $(CLUSTER_BUILD)/synth.v -D tile_views=$(CLUSTER_TILE_DIR)
+
+# ------------------------------------------------------------------------------
+# Bump feed points
+# ------------------------------------------------------------------------------
+# The points lie on the grid's M9 straps, so they are written again from
+# each floorplan, and sign-off compares the committed copy with this one.
+cluster-bumps: $(CLUSTER_BUILD)/bumps.toml
+
+$(CLUSTER_BUILD)/bumps.toml: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/bumps.py
+	python3 flow/cluster/bumps.py --def $(CLUSTER_BUILD)/1_floorplan.def --output $@

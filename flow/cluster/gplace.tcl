@@ -1,0 +1,24 @@
+# ==============================================================================
+# gplace.tcl : port buffers, global placement and scan stitching
+# ==============================================================================
+
+source flow/common.tcl
+load_stage 1_floorplan
+
+# Every port that switches gets its own buffer in the edge margin
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# The spine and channels hold the top's cells at a low average density, so
+# the target keeps the crossbar and allocator from spreading along it.
+global_placement -timing_driven -routability_driven -density 0.55 \
+    -pad_left 1 -pad_right 1 {*}[tool_options global_placement]
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+run_hook flow/scan/stitch.tcl
+
+save_stage 2_gplace

@@ -1,0 +1,17 @@
+# ==============================================================================
+# place.tcl : electrical repair, setup repair and legal placement
+# ==============================================================================
+
+source flow/common.tcl
+load_stage 2_gplace
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 {*}[tool_options repair_timing]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage 3_place
