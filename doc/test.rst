@@ -41,14 +41,14 @@ and back along the other, in rows one flop pitch deep, so that it starts and
 ends near the pins. Chain 0 holds the western slice, and the chain number
 rises towards the east, in the order of the pins on the edge.
 
-The chain lengths of the routed tile are listed in the next table. The
-longest and shortest chain differ by one flop (0.3 %).
+The routed tile holds 3,073 scan flops, and its chain lengths are listed in
+the next table. The longest and shortest chain differ by one flop (0.26 %).
 
 =======  ==========  ===========  =====  ==================
 Chain    Input       Output       Flops  Output is inverted
 =======  ==========  ===========  =====  ==================
-0        scan_in[0]  scan_out[0]  337    yes
-1 to 7   scan_in[k]  scan_out[k]  336    no
+0        scan_in[0]  scan_out[0]  385    yes
+1 to 7   scan_in[k]  scan_out[k]  384    no
 =======  ==========  ===========  =====  ==================
 
 2.2 Cluster
@@ -61,28 +61,28 @@ u_lockup_c<k>_s8 at the tile boundaries are part of the cluster RTL, and the
 stitching traces every chain through them and through the tiles, so that a
 wiring fault in the RTL stops the flow.
 
-A top segment holds the flops of the APB side (apb_pclk) first and those of
-the core clock (clk) after them. The lockup latch between the two is
-u_lockup_c<k>_domain1.u_latch (DLLx1), clocked by apb_pclk and transparent
-while apb_pclk is low, so that the first clk flop captures on the next rising
-edge what the last apb_pclk flop launched. The segments are sized so that the
-whole cluster chains, tiles included, differ by one flop at most.
+A top segment holds the flops of the core clock (clk) first and those of the
+APB side (apb_pclk) after them. The lockup latch between the two is
+u_lockup_c<k>_domain1.u_latch (DLLx1), clocked by clk and transparent while
+clk is low, so that the first apb_pclk flop captures on the next rising edge
+what the last clk flop launched. The segment then ends at u_lockup_c<k>_s0,
+which does the same for the step back to clk in tile 0. The 40 flops of the
+TAP are not scanned. The segments are sized so that the whole cluster chains,
+tiles included, differ by one flop at most.
 
 A synchronizer's first stage is placed in its chain directly ahead of its
 second stage. Its output then feeds only that flop in every mode, and no
 segment ends on it.
 
 The lengths of the cluster chains are listed in the next table. They come
-from a trial layout of the synthesized top with the routed tile's chain
-order, and they change with every synthesis of the top. Every chain passes
-ten lockup latches.
+from the placed cluster, with 3,368 scan flops in the top, stitched against
+the routed tile's chain order. Every chain passes ten lockup latches.
 
 =======  ===========  ===========  ===========  ==================
 Chain    Top segment  Tile chains  Whole chain  Output is inverted
 =======  ===========  ===========  ===========  ==================
-0        401          8 x 337      3,097        yes
-1 to 5   409          8 x 336      3,097        yes
-6 and 7  408          8 x 336      3,096        no
+0        414          8 x 385      3,494        no
+1 to 7   422          8 x 384      3,494        no
 =======  ===========  ===========  ===========  ==================
 
 3. Test pins
@@ -135,8 +135,8 @@ transparent while clk is low. The output changes after the falling edge of
 clk and is strobed before the next rising edge. scan_in[k] feeds the first
 flop of the top segment and must be steady ahead of the rising edge.
 
-The next table shows the pattern 0011 on tile chain 0 (L = 337, odd) and on
-tile chain 1 (L = 336, even).
+The next table shows the pattern 0011 on tile chain 0 (L = 385, odd) and on
+tile chain 1 (L = 384, even).
 
 ====================  ==============  =================  =================
 Cycles                scan_in[k]      scan_out[0]        scan_out[1]
@@ -179,8 +179,8 @@ The shift simulation has been run on the netlists in the next table.
 ==========================================  ========  ===============
 Netlist                                     Result    Strobes checked
 ==========================================  ========  ===============
-routed tile                                 pass      3,201
-trial top (placed) with the placed tile     pass      25,286
+routed tile                                 pass      3,585
+placed cluster with the routed tile         pass      28,464
 routed cluster                              not run
 ==========================================  ========  ===============
 
