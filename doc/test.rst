@@ -66,8 +66,9 @@ APB side (apb_pclk) after them. The lockup latch between the two is
 u_lockup_c<k>_domain1.u_latch (DLLx1), clocked by clk and transparent while
 clk is low, so that the first apb_pclk flop captures on the next rising edge
 what the last clk flop launched. The segment then ends at u_lockup_c<k>_s0,
-which does the same for the step back to clk in tile 0. The 40 flops of the
-TAP are not scanned. The segments are sized so that the whole cluster chains,
+which does the same for the step back to clk in tile 0. The 56 flops of the
+TAP (40 plain flops and 16 with an asynchronous reset, all on jtag_tck) are
+not scanned. The segments are sized so that the whole cluster chains,
 tiles included, differ by one flop at most.
 
 A synchronizer's first stage is placed in its chain directly ahead of its
