@@ -26,9 +26,9 @@ for file in "$pin_map" "$@"; do
   fi
 done
 
-# ---------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
 # Cell models for every threshold flavour
-# ---------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
 
 # The kit ships models for the regular flavour only, so copies are renamed
 # for the low and super-low flavours that repair may have used.
@@ -43,9 +43,9 @@ for model in "$cells"/asap7sc7p5t_*_RVT_TT_*.v; do
   done
 done
 
-# ---------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
 # Run
-# ---------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
 
 lengths=$(awk '!/^#/ && NF >= 4 { printf "+chain_length%d=%d ", $1, $4 }' "$pin_map")
 if [ -z "$lengths" ]; then
@@ -56,7 +56,8 @@ fi
 top=$(basename "$bench" .sv)
 log="$out_dir/shift.log"
 status=0
-poppy sim -nospecify --threads "$threads" --top "$top" --seed "$seed" \
+timeout "${SCAN_TIMEOUT_S:-900}" \
+  poppy sim -nospecify --threads "$threads" --top "$top" --seed "$seed" \
   -f "$out_dir/files.f" \
   "$root/tests/scan/scan_chain_checker.sv" "$bench" "$@" \
   $lengths +seed="$seed" > "$log" 2>&1 || status=$?
