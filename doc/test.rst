@@ -18,7 +18,9 @@ The scan input is held by a tie cell until the first global placement,
 after which the chains are stitched in placement order. The clock gates
 (ICGx1) take scan_en on their test enable from the RTL, so every gated flop
 is clocked during shift. After stitching, scan_en is given a buffer tree with
-at most 32 loads on any of its nets.
+at most 32 loads on a net. Later repair steps resize and regroup that tree
+within the library's slew and capacitance limits, and the routed tile has up
+to 55 loads on one of its nets.
 
 SDFHx1 has only an inverted output (QN), which also drives the functional
 logic. Every flop on a chain therefore inverts the bit that it passes on,

@@ -59,7 +59,7 @@ proc scan_enable_nets {root_net} {
         lappend nets $net
         foreach iterm [scan_enable_loads $net] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output

@@ -101,7 +101,7 @@ proc scan_sync_second {inst} {
             return ""
         }
         set next [[lindex $loads 0] getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$next getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$next getMaster] getName]]} {
             return ""
         }
         set net [[$next findITerm Y] getNet]
