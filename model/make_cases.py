@@ -163,12 +163,14 @@ class Case:
     def jtag_reset(self):
         self.command(OP_JTAG_RESET)
 
-    def jtag_ir(self, instruction, from_reset=False):
-        self.command(OP_JTAG_IR, b=2 if from_reset else 0, c=instruction, d=model.IR_CAPTURE)
+    def jtag_ir(self, instruction, from_reset=False, pause_middle=False, pause_end=False):
+        flags = from_reset << 1 | pause_middle << 2 | pause_end << 3
+        self.command(OP_JTAG_IR, b=flags, c=instruction, d=model.IR_CAPTURE)
 
-    def jtag_dr(self, length, value, expected, mask=None, mark=False):
+    def jtag_dr(self, length, value, expected, mask=None, mark=False, pause_middle=False, pause_end=False):
         mask = (1 << length) - 1 if mask is None else mask
-        self.command(OP_JTAG_DR, a=length, b=1 if mark else 0, c=value, d=expected, e=mask)
+        flags = mark | pause_middle << 2 | pause_end << 3
+        self.command(OP_JTAG_DR, a=length, b=flags, c=value, d=expected, e=mask)
 
     # traffic
     def new_phase(self):
@@ -579,7 +581,7 @@ def run_resets():
         case.write(model.HOP_DROP_BASE + 4 * 6, 0x1234 + offset)
 
     # apb_presetn in each cycle of a transfer
-    for offset in range(0, 24, 2):
+    for offset in range(0, 30):
         case.apb(APB_WRITE | APB_MAY_ABORT | APB_BACKGROUND | APB_ANY_RESULT, model.HOP_DROP_BASE + 4 * 6,
                  0x55 + offset, waits=UNBOUNDED)
         case.wait(offset)
@@ -702,6 +704,12 @@ def run_tap():
     case.jtag_ir(model.IR_IDCODE)
     case.jtag_dr(32, 0, model.IDCODE)
 
+    # Pause-IR and Pause-DR in the middle and at the end of a scan
+    case.jtag_ir(model.IR_BYPASS, pause_middle=True)
+    case.jtag_ir(model.IR_IDCODE, pause_end=True)
+    case.jtag_dr(32, 0x5A5A_0F0F, model.IDCODE, pause_middle=True)
+    case.jtag_dr(32, 0, model.IDCODE, pause_middle=True, pause_end=True)
+
     # BYPASS and unused codes
     for code in (model.IR_BYPASS, 0x0, 0x5, 0xC):
         case.jtag_ir(code)
@@ -721,6 +729,13 @@ def run_tap():
     case.reset(RST_TAP, TAP_RESET_MIN_CLK)
     case.jtag_reset()
     case.jtag_ir(model.IR_SCAN_MODE)
+    case.jtag_dr(1, 0, 0)
+
+    # a scan with no shift cycle updates test_mode with its own captured value
+    case.jtag_dr(1, 1, 0)
+    case.jtag_dr(0, 0, 0)
+    case.jtag_dr(1, 0, 1)
+    case.jtag_dr(0, 0, 0)
     case.jtag_dr(1, 0, 0)
 
     case.jtag_ir(model.IR_MBIST_STATUS)
