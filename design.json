@@ -79,7 +79,8 @@
       "+test=tables",
       "+test=tap",
       "+test=mbist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/floe_model.py",
