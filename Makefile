@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/asap7.mk
+include flow/tile/config.mk
 -include flow/cluster/cluster.mk
 -include tools/scan/scan.mk
 
@@ -22,8 +23,9 @@ TILE_BUILD := build/$(TILE)
 TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE).json"))["files"]))')
 TILE_SDC   := constraints/$(TILE)
 TILE_SIGN  := signoff/$(TILE).toml
-TILE_ENV   := FLOW_DESIGN=$(TILE) FLOW_BUILD=$(TILE_BUILD) FLOW_SDC=$(TILE_SDC)/flow.sdc
-TILE_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl \
+TILE_ENV   := FLOW_DESIGN=$(TILE) FLOW_BUILD=$(TILE_BUILD) FLOW_SDC=$(TILE_SDC)/flow.sdc \
+              $(TILE_FLOW_SETTINGS)
+TILE_SETUP := flow/common.tcl flow/asap7.mk flow/tile/config.mk tools/tools.mk tools/pnr_hooks.tcl \
               $(wildcard $(TILE_SDC)/*.sdc)
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \

@@ -24,12 +24,10 @@ read_constraints
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# 10 ps of hold margin covers the difference seen between a block timed
-# alone and the same block timed flat in the cluster.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 {*}[tool_options repair_timing]
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN) {*}[tool_options repair_timing]
+repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -14,8 +14,14 @@ write_db      $build/final.odb
 write_def     $build/final.def
 write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/final.v
 
-# The abstract keeps real shapes, so the reserved M6 bands stay open to the
-# cluster's routes.
+# The band blockages come off before the abstract is written, so the
+# reserved M6 tracks stay open to the cluster's routes.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL" &&
+        [[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 file mkdir $build/views
 write_abstract_lef $build/views/$design.lef
 

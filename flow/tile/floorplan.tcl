@@ -28,7 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
 
-exec python3 flow/tile/floorplan.py --cell-area $cell_area --output $build/floorplan_sizes.tcl
+exec python3 flow/tile/floorplan.py --cell-area $cell_area \
+    --utilization $env(FLOW_UTILIZATION) --aspect $env(FLOW_ASPECT) --margin $env(FLOW_CORE_MARGIN) \
+    --bands $env(FLOW_M6_BANDS) --band-share $env(FLOW_M6_SHARE) --output $build/floorplan_sizes.tcl
 source $build/floorplan_sizes.tcl
 
 initialize_floorplan -die_area $die_box -core_area $core_box -site asap7sc7p5t

@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # The target density sits above the 52% floorplan figure to leave room for
 # the buffers and sizing still to come.
-global_placement -timing_driven -routability_driven -density 0.62 \
+global_placement -timing_driven -routability_driven -density $env(FLOW_PLACE_DENSITY) \
     -pad_left 1 -pad_right 1 {*}[tool_options global_placement]
 
 # ------------------------------------------------------------------------------

@@ -23,8 +23,8 @@ global_route -congestion_report_file $build/reports/5_grt_congestion.rpt \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 {*}[tool_options repair_timing]
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $env(FLOW_ROUTED_MARGIN) {*}[tool_options repair_timing]
+repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_final.rpt
 

@@ -7,7 +7,7 @@ load_stage 2_gplace
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 {*}[tool_options repair_timing]
+repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN) {*}[tool_options repair_timing]
 
 detailed_placement
 optimize_mirroring

@@ -1,0 +1,29 @@
+# ==============================================================================
+# config.mk : floe_tile flow settings by stage
+# ==============================================================================
+
+# Floorplan: utilization and aspect of the specification, and the third of
+# the M6 tracks that the cluster routes over the tile
+TILE_UTILIZATION   := 0.52
+TILE_ASPECT        := 1.5
+TILE_CORE_MARGIN   := 1.08
+TILE_M6_BANDS      := 4
+TILE_M6_SHARE      := 0.3334
+
+# Placement
+TILE_PLACE_DENSITY := 0.62
+
+# Repair margins, in ps. The hold margin covers the few ps by which hold
+# inside a block reads worse when the cluster is timed flat.
+TILE_SETUP_MARGIN  := 10
+
+# Setup read about 25 ps worse after extraction than on global routes, so
+# the repair on global routes keeps that much in hand.
+TILE_ROUTED_MARGIN := 25
+TILE_HOLD_MARGIN   := 10
+
+TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
+                      FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) FLOW_M6_BANDS=$(TILE_M6_BANDS) \
+                      FLOW_M6_SHARE=$(TILE_M6_SHARE) FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
+                      FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+                      FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN)
