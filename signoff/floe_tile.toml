@@ -105,3 +105,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every register of the tile is reset synchronously from the spine, so the tile has no reset bypass for test_mode to select; the port keeps the tile's test interface equal to the cluster's"
