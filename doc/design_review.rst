@@ -100,7 +100,7 @@ The findings are listed in the following table.
      - Figures corrected in the specification, section 6. The workload rotates
        each port over the four VCs. The egress accepts 15 credits a VC.
      - testbench runs workload (8,000 flits in 1,000 cycles) and contention
-       (per-VC figures). Depth 3 is not run while VC_DEPTH is 4.
+       (per-VC figures). Depth 3 is not run, since VC_DEPTH is 6.
    * - R8
      - With bank = ID[1:0], permutation destinations 16p or 4p all fall in
        bank 0, which serves one lookup a cycle, so the cluster drops to 4 flits

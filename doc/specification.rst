@@ -29,7 +29,7 @@ floe_cluster   floe_cluster  top                   17,000 and four SRAMs    top 
 
 Port p of the cluster is served by u_tile p. Tiles 0 to 3 form the north row
 from west to east, and tiles 4 to 7 form the south row from west to east. The
-cluster holds about 193,000 placed cells.
+plan counts about 193,000 placed cells for the cluster.
 
 The sizes that the RTL shares are set in the package floe_pkg and are listed
 in the next table. They are never overridden at instantiation.
@@ -41,17 +41,18 @@ FLIT_W      136      flit width (128 data and 8 control bits)
 DATA_W      128      data bits of a flit
 VC_N        4        virtual channels (VCs) on each link
 PORT_N      8        ports and tiles
-VC_DEPTH    4        flits in each VC buffer
+VC_DEPTH    6        flits in each VC buffer
 ID_W        12       component ID width
 CREDIT_W    4        credit counter width (0 to 15)
 ENTRY_W     16       route-table entry width
 CHAIN_N     8        scan chains in each tile and at the cluster
 ==========  =======  ==================================================
 
-VC_DEPTH moves the tile size more than any other parameter. It is 4 for now
-and is set once, within 3 to 6, after the first synthesis count, to the value
-that brings the tile nearest 22,000 cells. Figures that depend on it are given
-for VC_DEPTH = 4.
+VC_DEPTH moves the tile size more than any other parameter. It was planned at
+4 and is set once, within 3 to 6, after the first synthesis count, to the value
+that brings the tile nearest 22,000 cells. That count gave 7,138, 8,359, 8,973
+and 9,815 tile cells at depths 3, 4, 5 and 6, so VC_DEPTH is 6. Figures that
+depend on it are given for VC_DEPTH = 6.
 
 2. Units
 ========
@@ -156,7 +157,8 @@ A packet stays on its VC from input to output. Flits of different VCs can
 interleave on a link and on a crossbar output, but the flits of one packet never
 interleave with another packet of the same VC. The hop count is decremented at
 every egress, and a packet whose head reaches an egress with hop count zero is
-dropped there.
+dropped there. Each flit that the egress drops returns its output credit to the
+allocator (cr_refund), so that no credit is lost.
 
 3.3 CRC
 -------
@@ -273,8 +275,8 @@ The link partners share rst_n. They send no flit and no credit before the
 cycle after edge k+4, and they must accept credits from the cycle after edge
 k+6 on. The tile holds its initial credits until two cycles after its own reset
 ends, so that a partner that leaves reset one or two cycles after the cluster
-loses none of them. At VC_DEPTH = 4, rx_credit is 4'b1111 in the four cycles
-after edges k+6 to k+9.
+loses none of them. At VC_DEPTH = 6, rx_credit is 4'b1111 in the six cycles
+after edges k+6 to k+11.
 
 While its reset is asserted the tile ignores rx_valid and tx_credit, and drives
 rx_credit and tx_valid low.
@@ -372,7 +374,8 @@ t+4    next flit on the slot captured
 =====  =========================================================================
 
 Within a packet one VC therefore sustains VC_DEPTH flits in four cycles on the
-rx side (four in four at depth 4, three in four at depth 3).
+rx side, up to the link's one flit a cycle. That is four in four at depth 6 and
+at depth 4, and three in four at depth 3.
 
 The output loop runs from the grant at edge 5 through the egress (edge 9) to
 the partner. The testbench's link model captures the flit at edge 10 and
@@ -387,9 +390,9 @@ A new packet on a VC requests its route only after the previous tail is
 granted, and it is granted about five cycles after that. With four-flit packets
 one VC alone carries 4 flits in 8 to 9 cycles.
 
-The sustained figures are listed in the following table for VC_DEPTH = 4, a
+The sustained figures are listed in the following table for VC_DEPTH = 6, a
 partner that grants at least four credits a VC, and the testbench's link model.
-A Floe tile at VC_DEPTH = 4 grants exactly four.
+A Floe tile grants VC_DEPTH credits, six.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +402,8 @@ A Floe tile at VC_DEPTH = 4 grants exactly four.
      - Figure
      - Limit
    * - One VC within a packet, rx side
-     - VC_DEPTH flits in 4 cycles
-     - rx credit loop
+     - 4 flits in 4 cycles
+     - rx credit loop and link width
    * - One output VC with C credits
      - C flits in 8 cycles (10 between Floe tiles)
      - output credit loop
@@ -506,52 +509,50 @@ after a read.
 8.1 Tile outline
 ----------------
 
-The tile outline is derived from its cell area. The tile holds about 3,100
-flip-flops (VC buffers 4 x 4 x 136, the rx, xb_out, xb_in and tx registers of
-137 bits, eight running CRCs and the route and credit state). As scan flops of
-0.36 um2 they take about 1,130 um2. The other 18,900 cells average about
-0.093 um2, between a two-input NAND and a two-input XOR, and take about
-1,770 um2. The estimate in the next table follows from about 2,900 um2 of cells.
+The tile outline follows from its cell area at 52 % utilization and an aspect
+ratio of 1.5:1. The utilization is low for ASAP7 because one third of the
+tile's M6 is given to the top (section 8.4), which leaves the buffer read muxes
+and CRC trees short of upper-layer routing. The plan took about 2,900 um2 for
+22,000 cells. The layout flow applies the same rule to the cell area of every
+synthesized netlist. It snaps the core width to eight sites and the core
+height to two rows, and adds a core margin of 1.08 um on each side. The
+following table gives the plan and the outline at the first synthesis count.
 
-==================================  ====================================
-Item                                Value
-==================================  ====================================
-Cell area                           2,900 um2
-Utilization target                  52 %
-Core area                           2,900 / 0.52 = 5,577 um2
-Aspect ratio                        1.5 : 1
-Width                               sqrt(5,577 x 1.5) = 91.5 um
-Height                              5,577 / 91.5 = 61.0 um
-Outline                             92 x 61 um (5,612 um2)
-Utilization at the outline          51.7 %
-==================================  ====================================
-
-The utilization is low for ASAP7 because one third of the tile's M6 is given to
-the top (section 8.4), which leaves the buffer read muxes and CRC trees short of
-upper-layer routing. The outline is corrected after the first synthesis count.
+==============================  ======================  ===========================
+Item                            Plan                    First synthesis count
+==============================  ======================  ===========================
+Cell area                       2,900 um2               2,218 um2 (VC_DEPTH = 6)
+Core area at 52 %               5,577 um2               4,265 um2
+Core width, sqrt(area x 1.5)    91.5 um                 80.0 um, snapped to 80.35 um
+Core height, width / 1.5        61.0 um                 53.6 um, snapped to 54.0 um
+Outline                         92 x 61 um              82.5 x 56.2 um
+Core utilization                51.7 %                  51.1 %
+==============================  ======================  ===========================
 
 8.2 Cluster outline
 -------------------
 
-The cluster outline follows from the tile outline, the channels between tiles
-and the spine, as the following table shows.
+The cluster outline follows from the tile outline (w x h), the channels
+between tiles and the spine, as the following table shows.
 
-==================================  ====================================================
-Item                                Value
-==================================  ====================================================
-Width                               5 + 4 x 92 + 3 x 8 + 5 = 402 um
-Height                              5 + 61 + 50 + 61 + 5 = 182 um
-Area                                73,164 um2
-Channel between tiles               8 um (at most 10 um)
-Edge margin for port buffers        5 um
-Spine height                        50 um, for the 42 um SRAM and 4 um of rows on each side
-Tile columns (x of west edge)       5, 105, 205, 305 um
-South row                           y = 5 to 66 um, orientation MX, link edge south
-Spine                               y = 66 to 116 um
-North row                           y = 116 to 177 um, orientation R0, link edge north
-==================================  ====================================================
+==============================  ===============================  ==========  ================
+Item                            Rule                             Plan        First synthesis
+                                                                             count
+==============================  ===============================  ==========  ================
+Width                           5 + 4 w + 3 x 8 + 5              402 um      364.1 um
+Height                          5 + 2 h + 50 + 5                 182 um      172.5 um
+Area                                                             73,164 um2  62,800 um2
+Tile column c, west edge        x = 5 + c (w + 8)                5, 105,     5, 95.5,
+                                                                 205, 305    186.0, 276.5
+South row                       y = 5 to 5 + h, MX               5 to 66     5 to 61.2
+Spine                           y = 5 + h to 55 + h              66 to 116   61.2 to 111.2
+North row                       y = 55 + h to 55 + 2 h, R0       116 to 177  111.2 to 167.3
+==============================  ===============================  ==========  ================
 
-The spine holds the units in the following table, placed along the data flow.
+The channels between tiles are 8 um, within the limit of 10 um, and the 5 um
+edge margins hold the port buffers. The spine is 50 um high, for the 42 um SRAM
+and 4 um of rows on each side. It holds the units in the following table,
+placed along the data flow, where W is the cluster width.
 
 .. list-table::
    :header-rows: 1
@@ -562,30 +563,30 @@ The spine holds the units in the following table, placed along the data flow.
    * - West end
      - register block, TAP, BIST engine and reset synchronizers, next to the
        west-edge pins
-   * - Near one quarter of the width (x about 100 um)
-     - SRAM pair of banks 0 and 1, with about 20 um of bank logic between them
+   * - Centred on x = W / 4
+     - SRAM pair of banks 0 and 1, with 16 um of bank logic between them
    * - Center
      - switch allocator, credit counters and crossbar
-   * - Near three quarters of the width (x about 302 um)
-     - SRAM pair of banks 2 and 3, with about 20 um of bank logic between them
+   * - Centred on x = 3 W / 4
+     - SRAM pair of banks 2 and 3, with 16 um of bank logic between them
 
 Each fakeram_256x64 is 16.72 x 42.0 um with its signal pins on M4 along one
-42 um edge. In each pair the west macro is placed MY and the east macro R0, so
-that both pin edges face the bank logic between them.
+42 um edge, and is centred in the spine's height. In each pair the west macro
+is placed MY and the east macro R0, so that both pin edges face the bank logic
+between them.
 
 The arrangement is sketched below (not to scale).
 
 .. code-block:: text
 
-   y=182 +---------------------------------------------------------------+
+         +---------------------------------------------------------------+
          |   tile 0 R0   |   tile 1 R0   |   tile 2 R0   |   tile 3 R0   |
-   y=116 +---------------------------------------------------------------+
+         +---------------------------------------------------------------+
          | regs, TAP,  [MY][R0]      allocator,      [MY][R0]            |
          | BIST, reset  banks 0, 1   crossbar        banks 2, 3          |
-   y=66  +---------------------------------------------------------------+
+         +---------------------------------------------------------------+
          |   tile 4 MX   |   tile 5 MX   |   tile 6 MX   |   tile 7 MX   |
-   y=0   +---------------------------------------------------------------+
-         x=0                                                         x=402
+         +---------------------------------------------------------------+
 
    north edge: rx0_ to rx3_, tx0_ to tx3_      west edge: clk, rst_n,
    south edge: rx4_ to rx7_, tx4_ to tx7_      apb_, jtag_, scan_
@@ -633,10 +634,11 @@ M8, M9     power only
 =========  =================================================================
 
 The spine is too narrow for the crossbar and route buses that run east and west
-along the cluster. Each tile therefore keeps one third of its M6 tracks (about
-318 of 953 tracks at the 64 nm pitch) free as horizontal bands of routing
-blockage, which its abstract leaves open to the top. Supply straps on M6 lie
-outside the bands.
+along the cluster. Each tile therefore keeps one third of its M6 tracks free,
+as four horizontal bands of routing blockage, one centred in each quarter of
+its height, which its abstract leaves open to the top. That is 318 of 953
+tracks at the 64 nm pitch in the plan outline, and 296 of 878 at the first
+synthesis count. Supply straps on M6 lie outside the bands.
 
 The busiest cut is the one through the west SRAM pair. The two tiles west of it
 (tiles 0 and 4) bring about 535 signal wires each to the spine center, and the
@@ -644,7 +646,7 @@ register block and BIST add about 80, so about 1,150 wires cross the cut. The
 SRAMs block M1 to M4 over 42 um of the spine's height. The horizontal tracks
 that remain are the spine's M6 (781), the reserved M6 bands over the two tiles
 (636) and M4 in the 8 um beside the macros (167), about 1,580 before power
-straps.
+straps in the plan outline and about 1,540 at the first synthesis count.
 
 9. Clocks and modes
 ===================
@@ -784,17 +786,21 @@ SLVT cells                      at most 32 % of cells
 10. Power
 =========
 
-Bumps lie on a 50 um pitch over the whole cluster, in 8 columns and 4 rows,
-alternating VDD and VSS, so each supply has 16 bumps. They are modeled as
-source points over each bump's full pad footprint on the M9 straps. The tile
-grid has M1 and M2 rails, M5 straps and M6 straps outside the reserved bands,
-with its supply pins on M6. The top has M7 straps over the whole cluster with
-vias to the tile and spine M6 straps, and an M8 and M9 mesh. The SRAMs' M4
-supply pins are joined by a macro grid.
+Bumps lie on a 50 um pitch over the whole cluster, with 16 um pads in an array
+centred on the die and VDD and VSS alternating in both directions. The array
+has floor((W - 16) / 50) + 1 columns and floor((H - 16) / 50) + 1 rows. That is
+8 x 4 bumps with 16 on VDD in the plan outline, and 7 x 4 with 14 on VDD at the
+first synthesis count. Each bump is modeled as source points over its full pad
+footprint on the M9 straps under it.
+
+The tile grid has M1 and M2 rails, M5 straps and M6 straps outside the reserved
+bands, with its supply pins on M6. The top has M7 straps over the whole cluster
+with vias to the tile and spine M6 straps, and an M8 and M9 mesh. The SRAMs'
+M4 supply pins are joined by a macro grid.
 
 The peak load is all eight ports at full injection with random payload. The
-estimate in the following table is at 0.7 V and 1 GHz, and is replaced by the
-power that sign-off measures on the workload.
+estimate in the following table is at 0.7 V and 1 GHz for VC_DEPTH = 6. It is
+replaced by the power that sign-off measures on the workload.
 
 .. list-table::
    :header-rows: 1
@@ -804,13 +810,15 @@ power that sign-off measures on the workload.
      - Basis
      - Power
    * - Clock network
-     - about 27,600 flops, about 1.2 fF of clock load each, every cycle
-     - 16 mW
+     - about 10,500 ungated flops and 26,100 gated buffer flops, each slot
+       clocked only when written (one cycle in 24), about 1.2 fF of clock load
+       a flop
+     - 7 mW
    * - Tile-to-spine and crossbar wires
      - 2,048 data wires of about 40 fF, random payload (activity 0.25)
      - 10 mW
    * - Tile datapaths
-     - CRC trees, buffer muxes and flit registers, about 5 mW a tile
+     - CRC trees, buffer muxes and flit registers, up to 5 mW a tile
      - 40 mW
    * - Spine logic and leakage
      - crossbar muxes and output registers, allocator, leakage
@@ -820,27 +828,37 @@ power that sign-off measures on the workload.
      - 12 mW
    * - Total
      -
-     - 90 mW
+     - 81 mW
 
-The arithmetic of the supply follows in the next table.
+The estimate is below the plan's 90 mW, which the power grid and the IR budget
+keep. The supply figures at 90 mW follow in the next table.
 
-==============================================  ===============================================
+==========================  ===============================  ===============================
+Item                        Plan outline                     First synthesis count
+==========================  ===============================  ===============================
+Power density               90 mW / 0.0732 mm2 = 1.23 W/mm2  90 mW / 0.0628 mm2 = 1.43 W/mm2
+Supply current              90 mW / 0.7 V = 129 mA           129 mA
+VDD bumps                   16                               14
+Current a VDD bump          8.0 mA (10.0 mA at 1.25 times)   9.2 mA (11.5 mA at 1.25 times)
+Area fed by a VDD bump      4,573 um2                        4,480 um2
+==========================  ===============================  ===============================
+
+The IR limit is shared out between the levels as the next table shows.
+
+==============================================  ====================================
 Item                                            Value
-==============================================  ===============================================
-Power density                                   90 mW / 0.0732 mm2 = 1.23 W/mm2
-Supply current                                  90 mW / 0.7 V = 129 mA
-Current a VDD bump                              129 mA / 16 = 8.0 mA (10 mA at 1.25 times)
-Area fed by a VDD bump                          73,164 um2 / 16 = 4,573 um2
+==============================================  ====================================
 IR limit at 1.25 times peak load                3 % for each rail
 Same limit at the measured load                 3 % / 1.25 = 2.4 %
-Tile share at the measured load                 0.4 %
-Top share at the measured load                  2.0 %, from the bumps to tile and macro pins
-==============================================  ===============================================
+Tile share at the measured load                 0.4 % (2.8 mV at 0.7 V)
+Top share at the measured load                  2.0 % (14.0 mV), bumps to tile and
+                                                macro pins
+==============================================  ====================================
 
 Static drops add through the hierarchy and scale with the load, so 0.4 % and
 2.0 % give 2.4 % at the measured load and 3.0 % at 1.25 times. The tile's share
 is small because its drop from its own M6 pins is small. The top's share is
-large because the thin M9 and the 16 VDD bumps, each feeding about 4,600 um2,
+large because the thin M9 and the VDD bumps, each feeding about 4,500 um2,
 dominate.
 
 11. Test
@@ -856,7 +874,10 @@ drives the test enable of every clock gate.
 
 Each tile has eight chains, stitched in placement order and balanced within
 2 %, so that the longest and shortest chain of a tile differ by at most 2 % of
-the longest. With about 3,100 flops a tile, a chain holds about 390 flops.
+the longest. At VC_DEPTH = 6 the tile holds about 4,150 flops (VC buffers of
+4 x 6 x 136, four flit registers of 137 bits, eight running CRCs and the route
+and credit state), so a chain holds about 520 flops and the balance allows
+about 10 flops of difference.
 
 The cluster has eight chains, scan_in[7:0] to scan_out[7:0], which start and
 end on the west edge. Chain k runs in the order of the next table. A lockup
@@ -870,7 +891,7 @@ of a synchronizer.
 Position  Chain k
 ========  ===================================================================
 1         scan_in[k]
-2         top segment k, about 350 flops with its own lockup latches
+2         top segment k, about 420 flops with its own lockup latches
 3         lockup latch u_lockup_c<k>_s0, then tile 0 chain k
 4         u_lockup_c<k>_s1, tile 1 chain k
 5         u_lockup_c<k>_s2, tile 2 chain k
@@ -882,24 +903,9 @@ Position  Chain k
 11        u_lockup_c<k>_s8, then scan_out[k]
 ========  ===================================================================
 
-A cluster chain holds about 350 + 8 x 390 = 3,470 flops, or 34.7 us of shift
-at 100 MHz for each pattern.
-
-The tester uses the pins in the following table. SCAN_MODE is loaded through
-the TAP before the first shift and is kept until the last capture.
-
-==================  ==============================================================
-Pin                 Use in scan test
-==================  ==============================================================
-scan_en             1 in shift, 0 in capture
-scan_in[k]          input of chain k
-scan_out[k]         output of chain k
-clk                 shift clock at 100 MHz, capture clock at 1.0 GHz
-apb_pclk            driven in phase with clk in shift
-rst_n, apb_presetn  control the resets directly while test_mode is set
-jtag_tck, tms, tdi  SCAN_MODE instruction, which sets test_mode
-jtag_trst_n         held high during scan test, since it clears test_mode
-==================  ==============================================================
+A cluster chain holds about 420 + 8 x 520 = 4,580 flops, or 45.8 us of shift
+at 100 MHz for each pattern. The chains as built, the test pin map and the
+shift procedure are given in the scan test document.
 
 11.2 Memory BIST
 ----------------
@@ -941,10 +947,31 @@ Header latency                               10 cycles     testbench run latency
 Credit to grant                              4 cycles      testbench run latency, FIGURE
                                                            credit_to_grant_cycles
 BIST                                         3,000 cycles  testbench run mbist, FIGURE mbist_cycles
-Tile cells                                   about 22,000  synthesis count
 Tile utilization                             52 %          placement
 Static IR drop at 1.25 times peak load       3 %           sign-off, shares of section 10
 Skew                                         80 ps tile,   clock tree reports at SS and FF
                                              100 ps
                                              cluster
 ===========================================  ============  =====================================
+
+13. Flow-control model checking
+===============================
+
+The credit flow and output-VC ownership are model-checked in a message model
+and in a clock-edge model of the tile's VC state and the allocator. Both run at
+the smallest size at which two requests meet on one output VC (two inputs or
+two VCs, buffers of two, packets of one or two flits), and no counterexample
+was found. The rules that the models had to fix are stated in this document,
+as follows.
+
+* Ownership of an output VC runs from the head grant to the tail grant, and a
+  single-flit packet takes none (section 5.3).
+* sa_req_more is set only for a flit of the same packet (section 5.3).
+* The route state is released at the tail, so the next head waits for its own
+  lookup (section 6).
+* Every dropped flit returns one credit (sections 3.2 and 7.1).
+
+The models leave out the route choice, the route-table banks, reset, APB, BIST,
+the crossbar registers and fairness, which the testbench runs cover. Their
+sizes, properties and results are given in the flow-control model checking
+document.
