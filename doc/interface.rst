@@ -441,8 +441,9 @@ partner's initial credits like any others.
 ----------
 
 ev_crc_error, ev_hop_drop and ev_route_miss are registered one-cycle pulses.
-The register block adds them to the counters of the tile's port at the next
-edge. ev_route_miss adds the number of its bits that are set.
+The register block samples them at the next edge and adds them to the counters
+of the tile's port at the edge after. ev_route_miss adds the number of its
+bits that are set.
 
 4. Registers
 ============
@@ -689,11 +690,11 @@ stated or stated to be free.
        caches are invalidated.
    * - Start while BIST runs
      - mbist_run is already high, so there is no new rise and no effect.
-   * - Counter event and APB write in one cycle
-     - The write wins and the event is lost.
-   * - Counter event and APB read in one cycle
-     - The read returns the value before or after the event. The order is
-       free. The event is counted.
+   * - Counter increment and APB write at one edge
+     - The write wins and the increment is lost.
+   * - Counter increment and APB read at one edge
+     - The read returns the value before or after the increment. The order is
+       free. The increment is counted.
    * - Events at a saturated counter
      - The counter stays at 0xFFFFFFFF.
    * - Several route misses of one port in one cycle
