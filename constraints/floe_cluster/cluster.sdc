@@ -107,7 +107,12 @@ set_output_delay {*}$tap_outside -min 0          $tap_outputs
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 # Each reset pin is bounded to one core period, so that its release reaches
-# all of its registers together, and has no hold check.
+# all of its registers together, and has no hold check. The zero input
+# delay on its own clock only starts the paths, so that the synchronizer's
+# first stage is a timed endpoint.
+set_input_delay 0 -clock clk      [get_ports rst_n]
+set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
+set_input_delay 0 -clock jtag_tck [get_ports jtag_trst_n]
 
 # rst_n reaches only its two-flop synchronizer, or the reset pipeline
 # through the test-mode bypass
@@ -129,14 +134,18 @@ set_false_path -hold -from [get_ports jtag_trst_n]
 # The request and acknowledge pass two-flop synchronizers, and the address,
 # data and read data that they qualify are held for at least two cycles of
 # the receiving clock. One core period bounds the skew between the bits.
+# The bounds start at registers, so that the scan enable, a clk input that
+# also reaches the APB side's scan flops, keeps its shift budget.
+set apb_registers  [all_registers -clock apb_pclk]
+set core_registers [all_registers -clock clk]
 if {!$core_apb_synchronous} {
     # APB request, direction, address and write data into clk
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+    set_max_delay 1000 -ignore_clock_latency -from $apb_registers -to $core_registers
+    set_false_path -hold -from $apb_registers -to $core_registers
 
     # Acknowledge, reset state and read data back into apb_pclk
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+    set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $apb_registers
+    set_false_path -hold -from $core_registers -to $apb_registers
 }
 
 # ------------------------------------------------------------------------------
