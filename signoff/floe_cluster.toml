@@ -1,12 +1,130 @@
-include = "signoff/floe_cluster.limits.toml"
+# ==============================================================================
+# floe_cluster.toml : sign-off of the cluster top
+# ==============================================================================
+
+include = ["signoff/floe_cluster.limits.toml", "signoff/floe_cluster_bumps.toml"]
 design = "design.json"
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+[vars]
+layout = "build/floe_cluster/final"
+tile_views = "build/floe_tile/views"
+
+[files]
+synth = "build/floe_cluster/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+[[macro]]
+name = "floe_tile"
+lef = "$tile_views/floe_tile.lef"
+gds = "build/floe_tile/final.gds"
+lib = { slow = "$tile_views/floe_tile_ss.lib", typical = "$tile_views/floe_tile_tt.lib", fast = "$tile_views/floe_tile_ff.lib" }
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/floe_cluster/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/floe_cluster/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/floe_cluster/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/floe_cluster/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports the limits leave out
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after placement"
+
+[[allow]]
+what = "latch"
+names = ["u_lockup_c*"]
+reason = "scan lockup latches at every tile boundary and clock-domain change of a chain"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func", "mbist"]
+reason = "each reset pin enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets from the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 reset of the unscanned TAP registers, which clears them without TCK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.access_req*", "u_registers.access_ack*", "u_registers.core_ready*",
+        "u_tap.mbist_run*", "u_mbist.bist_req*", "u_mbist.done*"]
+reason = "APB request and acknowledge, clk-domain reset state, BIST run request and BIST status levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_write*", "u_apb_bridge.access_addr*", "u_apb_bridge.access_wdata*",
+        "u_registers.access_rdata*", "u_mbist.fail*"]
+reason = "held while the request, the acknowledge or BIST done is high, and read once that level has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode*"]
+reason = "set through the TAP before scan starts and held through the whole test"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Bump feed points are in signoff/floe_cluster_bumps.toml, written from the
+# floorplan's M9 straps.
+[power]
+mode = "func"
+
+[[rebuilt]]
+committed = "signoff/floe_cluster_bumps.toml"
+built = "build/floe_cluster/bumps.toml"
