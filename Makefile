@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/asap7.mk
 include flow/tile/config.mk
 -include flow/cluster/cluster.mk
--include tools/scan/scan.mk
+include tools/scan/scan.mk
 
 STAMP := python3 flow/stamp.py
 
@@ -27,6 +27,7 @@ TILE_ENV   := FLOW_DESIGN=$(TILE) FLOW_BUILD=$(TILE_BUILD) FLOW_SDC=$(TILE_SDC)/
               $(TILE_FLOW_SETTINGS)
 TILE_SETUP := flow/common.tcl flow/asap7.mk flow/tile/config.mk tools/tools.mk tools/pnr_hooks.tcl \
               $(wildcard $(TILE_SDC)/*.sdc)
+TILE_SCAN  := $(wildcard flow/scan/*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \
         tile-route tile-fill tile-final tile-views tile-equiv tile-early tile-ci tile-image
@@ -67,11 +68,10 @@ define tile_stage
 endef
 
 $(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/synth.v flow/tile/floorplan.tcl flow/tile/floorplan.py \
-                               flow/tile/pins.py flow/tile/pdn.tcl $(wildcard flow/scan/swap*) $(TILE_SETUP)
+                               flow/tile/pins.py flow/tile/pdn.tcl $(TILE_SCAN) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/floorplan.tcl,1_floorplan)
 
-$(TILE_BUILD)/2_gplace.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/gplace.tcl \
-                            $(wildcard flow/scan/stitch*) $(TILE_SETUP)
+$(TILE_BUILD)/2_gplace.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/gplace.tcl $(TILE_SCAN) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/gplace.tcl,2_gplace)
 
 $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_gplace.odb flow/tile/place.tcl $(TILE_SETUP)

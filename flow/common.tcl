@@ -101,12 +101,11 @@ proc report_stage {name} {
     puts "figures: [concat $figures [stage_figures]]"
 }
 
-# Scan steps run where their scripts exist
+# Scan steps of the flow; a missing script stops the stage
 proc run_hook {path} {
-    if {[file exists $path]} {
-        puts "hook: $path"
-        source $path
-    } else {
-        puts "hook: $path not present"
+    if {![file exists $path]} {
+        error "flow: $path is missing"
     }
+    puts "hook: $path"
+    uplevel #0 [list source $path]
 }
