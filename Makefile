@@ -133,8 +133,12 @@ tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(TILE)_$(corne
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-IMAGE_STAGE ?= 3_place
+runs/tile_placed.png: $(TILE_BUILD)/3_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/3_place.def IMAGE_PNG=$@ \
+	    openroad -no_init -no_splash -exit flow/image.tcl
 
-tile-image: $(TILE_BUILD)/$(IMAGE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/$(IMAGE_STAGE).def \
-	    IMAGE_PNG=runs/tile_$(IMAGE_STAGE).png openroad -no_init -no_splash -exit flow/image.tcl
+runs/tile_routed.png: $(TILE_BUILD)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/final.def IMAGE_PNG=$@ \
+	    openroad -no_init -no_splash -exit flow/image.tcl
+
+tile-image: runs/tile_placed.png runs/tile_routed.png

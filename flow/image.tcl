@@ -9,4 +9,4 @@ read_def $env(IMAGE_DEF)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1200 $env(IMAGE_PNG)
+save_image -width 800 $env(IMAGE_PNG)

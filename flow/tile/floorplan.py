@@ -47,12 +47,15 @@ def main():
         bands.append((low, low + band_height))
 
     # Two strap pairs in each free stretch, at a third and two thirds of it.
-    # Offsets count from the bottom of the core, as the grid generator takes them.
+    # Offsets count from the bottom of the core, as the grid generator takes
+    # them, and are taken within one pitch so the stretch below the first
+    # band gets its pair too.
     free = slice_height - band_height
     offsets = []
     for share in (1 / 3, 2 / 3):
         centre = bands[0][1] + share * free
-        offsets.append(round(centre - STRAP_PAIR / 2 - args.margin, 3))
+        offsets.append(round((centre - STRAP_PAIR / 2 - args.margin) % slice_height, 3))
+    offsets.sort()
 
     with open(args.output, "w") as stream:
         stream.write(f"set cell_area        {args.cell_area:.1f}\n")
