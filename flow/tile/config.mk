@@ -20,7 +20,7 @@ TILE_SETUP_MARGIN  := 10
 # Setup read about 25 ps worse after extraction than on global routes, so
 # the repair on global routes keeps that much in hand.
 TILE_ROUTED_MARGIN := 25
-TILE_HOLD_MARGIN   := 10
+TILE_HOLD_MARGIN   := 15
 
 TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
                       FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) FLOW_M6_BANDS=$(TILE_M6_BANDS) \
