@@ -188,7 +188,7 @@ class Case:
 
     def expect(self, port, out_port, flits, optional=False, probe=False):
         for index, flit in enumerate(flits):
-            flags = (index == 0) | (index == len(flits) - 1) << 1 | optional << 2 | (probe and index == 0) << 3
+            flags = (index == 0) | (index == len(flits) - 1) << 1 | optional << 2 | probe << 3
             self.tx.append((self.phase, port, out_port, flags, flit))
 
     def payload(self, length):
@@ -264,7 +264,7 @@ def run_workload():
     case = Case("workload", 101)
     case.power_up()
     targets = derangement(case.random)
-    pools, routes = route_pool(case, targets, 4)
+    pools, routes = route_pool(case, targets, 8)
     case.write_routes(routes)
     case.new_phase()
     full_load(case, pools, 380)
@@ -285,12 +285,21 @@ def run_latency():
 
     # header latency on an idle cluster, bank and cache replies
     probes = [(0, 0x123, 1, 4), (0, 0x123, 2, 1), (3, 0x0A5, 0, 4), (6, 0x7FF, 3, 2), (7, 0x010, 2, 1),
-              (7, 0x010, 1, 5), (4, 0xC3C, 3, 4)]
+              (7, 0x010, 1, 4), (4, 0xC3C, 3, 3)]
     for port, ident, vc, length in probes:
         case.new_phase()
         case.packet(port, case.make(ident, vc, length), probe=True)
         case.send(2000)
     case.command(OP_LATENCY, c=model.HEADER_LATENCY_LIMIT)
+
+    # lone packets on one VC of every port, far enough apart that each finds the VC idle
+    lone = {0x200 + port: model.make_entry((port + 3) % 8) for port in range(8)}
+    case.write_routes(lone)
+    case.new_phase()
+    for port in range(8):
+        for number, length in enumerate([1, 2, 1, 4, 3, 1, 4, 2]):
+            case.packet(port, case.make(0x200 + port, port % 4, length), gap=40, probe=True)
+    case.send(5000)
 
     # credit to grant on a starved output VC
     case.command(OP_TX_HOLD, a=2, b=0b0010, c=1)
@@ -330,6 +339,27 @@ def run_contention():
             length = case.random.randint(1, 6)
             gap = case.random.choice([0, 0, 0, 1, 3])
             case.packet(port, case.make(ident, case.random.randrange(4), length), gap=gap)
+    case.send(20000)
+
+    # every requester reads every slot of one word in each bank
+    matrix = {}
+    for bank in range(4):
+        word = case.random.randrange(256)
+        fold = 0
+        for shift in range(0, 8, 2):
+            fold ^= (word >> shift) & 3
+        ports = case.random.sample(range(8), 4)
+        for slot in range(4):
+            ident = word << 4 | slot << 2 | (bank ^ slot ^ fold)
+            matrix[ident] = model.make_entry(ports[slot], upper=case.random.getrandbits(9))
+    case.write_routes(matrix)
+    order = list(matrix)
+    case.new_phase()
+    for port in range(8):
+        for vc in range(4):
+            for number in range(len(order)):
+                ident = order[(number + 5 * vc + 3 * port) % len(order)]
+                case.packet(port, case.make(ident, vc, 1))
     case.send(20000)
 
     # every input at one output VC together
@@ -388,10 +418,10 @@ def run_stride():
     targets = derangement(case.random)
 
     for stride in (1, 4, 16):
-        idents = [[(stride * (port + 8 * number)) % model.TABLE_N for number in range(2)] for port in range(8)]
+        idents = [[(stride * (port + 8 * number)) % model.TABLE_N for number in range(8)] for port in range(8)]
         case.write_routes({ident: model.make_entry(targets[port]) for port in range(8) for ident in idents[port]})
         case.new_phase()
-        full_load(case, idents, 300, choose=lambda port, number, idents=idents: idents[port][number % 2])
+        full_load(case, idents, 300, choose=lambda port, number, idents=idents: idents[port][number % 8])
         case.send()
         case.command(OP_WINDOW, a=FIGURE_STRIDE[stride], b=0xFF, c=150, d=1000, e=model.PERMUTATION_MIN_FLITS)
         case.drain()
@@ -434,6 +464,10 @@ def run_errors():
     case.packet(2, case.make(0x0F0, 2, 1, hop=0))
     case.packet(2, case.make(0x0F0, 0, 3, hop=0))
     case.packet(2, case.make(0x0F0, 2, 2, hop=2))
+    for port in range(8):
+        case.packet(port, case.make(pools[port][0], port % 4, 2, hop=0))
+        case.packet(port, case.make(pools[port][1], (port + 1) % 4, 1, hop=0))
+        case.packet(port, case.make(pools[port][0], port % 4, 3, hop=1))
     case.send(5000)
 
     # route misses between good packets on one VC
@@ -571,7 +605,7 @@ def run_resets():
 
     # rst_n in each cycle of a transfer
     case.write(model.HOP_DROP_BASE + 4 * 6, 0x1234)
-    for offset in range(0, 24, 2):
+    for offset in range(0, 63, 3):
         case.apb(APB_ANY_RESULT | APB_BACKGROUND, model.HOP_DROP_BASE + 4 * 6, 0, waits=UNBOUNDED)
         case.wait(offset)
         case.reset(RST_CORE)
@@ -581,7 +615,7 @@ def run_resets():
         case.write(model.HOP_DROP_BASE + 4 * 6, 0x1234 + offset)
 
     # apb_presetn in each cycle of a transfer
-    for offset in range(0, 30):
+    for offset in range(0, 62, 2):
         case.apb(APB_WRITE | APB_MAY_ABORT | APB_BACKGROUND | APB_ANY_RESULT, model.HOP_DROP_BASE + 4 * 6,
                  0x55 + offset, waits=UNBOUNDED)
         case.wait(offset)
@@ -590,10 +624,14 @@ def run_resets():
         case.write(model.HOP_DROP_BASE + 4 * 6, 0x99, waits=UNBOUNDED)
         case.read(model.HOP_DROP_BASE + 4 * 6)
 
+    # link partners that leave reset two cycles after the cluster
+    case.command(OP_TX_DEPTH, a=0xFF, c=LINK_DEPTH, d=2)
+    case.reset(RST_CORE)
     case.wait_clear()
     case.write_routes(routes)
     traffic(30)
     case.drain()
+    case.command(OP_TX_DEPTH, a=0, c=LINK_DEPTH)
     case.check_counters()
     return case
 
@@ -649,14 +687,14 @@ def run_tables():
     # table accesses while bank 0 is saturated by lookups
     targets = derangement(case.random)
     in_bank = [ident for ident in range(64, model.TABLE_N) if model.bank_of(ident) == 0]
-    chosen = case.random.sample(in_bank, 24)
-    pools = [chosen[2 * port:2 * port + 2] for port in range(8)]
+    chosen = case.random.sample(in_bank, 80)
+    pools = [chosen[8 * port:8 * port + 8] for port in range(8)]
     case.write_routes({ident: model.make_entry(targets[port]) for port in range(8) for ident in pools[port]})
     case.new_phase()
-    full_load(case, pools, 120, choose=lambda port, number: pools[port][number % 2])
+    full_load(case, pools, 150, choose=lambda port, number: pools[port][number % 8])
     case.send()
-    case.wait(100)
-    for ident in chosen[16:]:
+    case.wait(60)
+    for ident in chosen[64:]:
         case.write(4 * ident, case.random.getrandbits(16))
         case.read(4 * ident)
     for ident in chosen[:4]:
