@@ -667,12 +667,13 @@ stated or stated to be free.
        lookups of that bank wait. Lookups of other banks go on. An APB access
        waits at most for the bank operation already started.
    * - Several lookups on one bank
-     - One a cycle, by round-robin over the requesters whose ID maps to the
-       bank, leaving out those in flight. The order is fixed by the round-robin
-       and every requester is served within 32 of the bank's free cycles.
+     - One a cycle from the requesters whose ID maps to the bank, leaving out
+       those in flight. Requests that lost at the previous edge go first, by
+       round-robin among them, then new ones by round-robin. Every requester is
+       served within 32 of the bank's free cycles.
    * - Two VCs of one port with one ID, cache not valid
      - Each gets its own reply with the same entry. The order is free.
-   * - Lookup whose ID equals its port's cached ID
+   * - Lookup whose ID equals one of its port's four cached IDs
      - Answered from the cache at edge 3, with no bank cycle.
    * - Table write and the repeat cache
      - Every APB table write invalidates all eight caches at the edge at which
@@ -701,7 +702,10 @@ stated or stated to be free.
      - Every one is counted. Each VC pulses its own bit of ev_route_miss, and
        the route-miss counter adds the number of bits set.
    * - Two VCs of one input requesting
-     - 4:1 round-robin at the input picks one. The other waits.
+     - The input picks the VC of the oldest packet, counted from the first
+       request of its head. Among heads that first request in one cycle the
+       lower VC wins, and a new head waits behind the packets in progress. The
+       other VC waits.
    * - Several inputs requesting one output
      - 8:1 round-robin at the output picks one input. The others wait.
    * - Two heads wanting one output VC
@@ -718,7 +722,7 @@ stated or stated to be free.
 
 Verification can therefore rely on the order of packets within one input VC
 and one output VC, and on whole packets on every output VC. The interleaving of
-VCs on a link and the order between inputs follow the round-robin arbiters.
+VCs on a link and the order between inputs follow the arbiters.
 
 8. Resets
 =========

@@ -97,11 +97,12 @@ The spine units are listed in the following table.
      - Function
    * - Route tables
      - four banks of fakeram_256x64 behind the SRAM wrapper, 4,096 entries of
-       16 bits, one operation a bank a cycle, per-port repeat cache,
+       16 bits, one operation a bank a cycle, a repeat cache of four entries
+       for each port,
        hardware clear after reset (section 7)
    * - Switch allocator
-     - separable input-first allocation, 4:1 round-robin over the VCs of each
-       input, 8:1 round-robin at each output, registered grant, output-VC
+     - separable input-first allocation, oldest packet first over the VCs of
+       each input, 8:1 round-robin at each output, registered grant, output-VC
        ownership from head grant to tail grant, one credit counter for each
        output VC (section 5.3)
    * - Crossbar
@@ -339,7 +340,11 @@ captured at edge t can be granted at edge t+1.
 
 The allocator works in two stages in one cycle.
 
-1. Each input picks one of its requesting VCs by 4:1 round-robin.
+1. Each input picks one of its requesting VCs, oldest packet first. A packet's
+   age counts from the cycle in which its head first requests, and among heads
+   that first request in one cycle the lower VC is older. A head that requests
+   for the first time waits behind every packet of that input already in
+   progress.
 2. Each output picks one of the inputs that chose it by 8:1 round-robin.
 
 A request counts only when the credit counter of its output VC is above zero and
@@ -469,8 +474,10 @@ bank serves one operation a cycle, in the following order of priority.
 
 1. The clear or BIST, which own all four banks while they run.
 2. An APB table access, its read and then the write of its read-modify-write.
-3. Lookups, by round-robin over the requesters whose ID maps to the bank,
-   leaving out those whose lookup is in flight.
+3. Lookups from the requesters whose ID maps to the bank, leaving out those
+   whose lookup is in flight. Requests that lost at the previous edge go
+   first, by round-robin among them, and new requests follow by round-robin,
+   so a bank serves close to arrival order.
 
 A lookup is arbitrated at edge 2, the macro captures the address there, and the
 reply register is loaded at edge 3. A requester is masked from edge 2 until the
@@ -479,12 +486,13 @@ edge after its reply.
 7.3 Repeat cache
 ----------------
 
-The spine keeps, for each port, the last ID looked up by any VC of that port
-and its entry. A request whose ID equals its port's cached ID is answered from
-the cache with the same timing, reply at edge 3, and takes no bank slot. Every
-APB table write, the clear and BIST invalidate all eight caches. The cache
-keeps a port with a fixed destination at full rate when several ports' fixed
-destinations share one bank. The eight IDs 0x000, 0x005, 0x00A, 0x00F, 0x011,
+The spine keeps, for each port, the last four IDs that the banks answered for
+any VC of that port, with their entries, and replaces the oldest. A request
+whose ID equals one of its port's cached IDs is answered from the cache with
+the same timing, reply at edge 3, and takes no bank slot. Every APB table
+write, the clear and BIST invalidate all eight caches. The cache keeps a port
+whose packets go to one or a few destinations at full rate when the
+destinations of several ports share one bank. The eight IDs 0x000, 0x005, 0x00A, 0x00F, 0x011,
 0x014, 0x01B and 0x01E, for example, all fall in bank 0, which alone serves only
 one lookup a cycle against the two that the permutation needs.
 
