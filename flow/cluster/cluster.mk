@@ -9,7 +9,7 @@ CLUSTER_SIGN    := signoff/$(CLUSTER).toml
 CLUSTER_TILE    := build/floe_tile
 
 .PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-cts \
-        cluster-grt cluster-route cluster-final cluster-early cluster-image cluster-targets cluster-ci \
+        cluster-grt cluster-route cluster-fill cluster-final cluster-early cluster-image cluster-targets cluster-ci \
         cluster-bumps
 
 cluster-synth:     $(CLUSTER_BUILD)/synth.v
@@ -19,6 +19,7 @@ cluster-place:     $(CLUSTER_BUILD)/3_place.odb cluster-check
 cluster-cts:       $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt:       $(CLUSTER_BUILD)/5_grt.odb
 cluster-route:     $(CLUSTER_BUILD)/6_route.odb
+cluster-fill:      $(CLUSTER_BUILD)/7_fill.odb
 cluster-final:     $(CLUSTER_BUILD)/final.gds
 
 # CI: the top's synthesized netlist against its limits in every mode
@@ -115,7 +116,8 @@ $(CLUSTER_BUILD)/2_gplace.odb: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/gpl
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/place.tcl,3_place)
 
-$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb flow/cluster/cts.tcl $(CLUSTER_SETUP)
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_trunk.tcl \
+                            $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/cts.tcl,4_cts)
 
 $(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CLUSTER_SETUP)
@@ -124,16 +126,41 @@ $(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CL
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/route.tcl,6_route)
 
+$(CLUSTER_BUILD)/7_fill.odb: $(CLUSTER_BUILD)/6_route.odb flow/cluster/fill.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/fill.tcl,7_fill)
+
+$(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/7_fill.odb flow/cluster/final.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/cluster/final.tcl,final)
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def flow/cluster/gds.py $(CLUSTER_TILE)/final.gds
+	klayout -zz -rd design_def=$< -rd lyt=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF)" \
+	    -rd gds="$(CELL_GDS) $(CLUSTER_TILE)/final.gds" -rd empty=fakeram_256x64 \
+	    -rd out_gds=$@ -r flow/cluster/gds.py
+
 cluster-check: $(CLUSTER_BUILD)/3_place.odb
 	$(CLUSTER_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(CLUSTER_BUILD)/logs/check_3_place.log)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets of both levels
+# ------------------------------------------------------------------------------
+CHECK_LEFS := $(foreach lef,$(CELL_LEFS) $(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF),--lef $(lef))
+
+cluster-targets: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_TILE)/3_place.odb
+	python3 flow/check_targets.py --level tile --def $(CLUSTER_TILE)/3_place.def $(CHECK_LEFS) \
+	    --routing flow/tile/grt.tcl --sizes $(CLUSTER_TILE)/floorplan_sizes.tcl \
+	    --scan-pins $(CLUSTER_TILE)/scan_pins.txt --scan-chains $(CLUSTER_TILE)/scan_chains.txt
+	python3 flow/check_targets.py --level cluster --def $(CLUSTER_BUILD)/3_place.def $(CHECK_LEFS) \
+	    --routing flow/cluster/grt.tcl \
+	    --scan-pins $(CLUSTER_BUILD)/scan_pins.txt --scan-chains $(CLUSTER_BUILD)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
 cluster-image: runs/cluster_placed.png
 
-runs/cluster_placed.png: $(CLUSTER_BUILD)/3_place.def flow/cluster/image.tcl
-	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) IMAGE_DEF=$< IMAGE_FILE=$@ \
+runs/cluster_placed.png: $(CLUSTER_BUILD)/3_place.odb flow/cluster/image.tcl
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) IMAGE_DEF=$(CLUSTER_BUILD)/3_place.def IMAGE_FILE=$@ \
 	    openroad -no_splash -exit flow/cluster/image.tcl > $(CLUSTER_BUILD)/logs/image.log 2>&1 \
 	    || { tail -20 $(CLUSTER_BUILD)/logs/image.log; exit 1; }
 

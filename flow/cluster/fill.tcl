@@ -1,0 +1,13 @@
+# ==============================================================================
+# fill.tcl : filler and decap cells
+# ==============================================================================
+
+source flow/common.tcl
+set clock_tree_built 1
+load_stage 6_route
+
+filler_placement $env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage 7_fill

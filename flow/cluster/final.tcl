@@ -1,0 +1,18 @@
+# ==============================================================================
+# final.tcl : extraction, netlist and final timing
+# ==============================================================================
+
+source flow/common.tcl
+set clock_tree_built 1
+load_stage 7_fill
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/final.v
+
+report_stage final
+report_clock_skew > $build/reports/final_skew.txt
