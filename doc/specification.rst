@@ -616,8 +616,10 @@ The 555 spine-edge pins on 92 um need one pin every 0.33 um on each of M3 and
 M5, about every ninth M3 track and every seventh M5 track. The clock pin is at
 the middle of the spine edge.
 
-The cluster pins are placed as given in the next table, on M5 and M7 on the
-north and south edges and on M4 and M6 on the west edge.
+The cluster pins are placed as given in the next table. Each link pin is on
+M5, straight out from the tile pin that it feeds. The west pins are on M4, with
+clk on the spine's center line, the APB inputs above it and the other west pins
+below it.
 
 =============  ==================================================================
 Cluster edge   Pins
