@@ -20,7 +20,7 @@ after which the chains are stitched in placement order. The clock gates
 is clocked during shift. After stitching, scan_en is given a buffer tree with
 at most 32 loads on a net. Later repair steps resize and regroup that tree
 within the library's slew and capacitance limits, and the routed tile has up
-to 55 loads on one of its nets.
+to 54 loads on one of its nets.
 
 SDFHx1 has only an inverted output (QN), which also drives the functional
 logic. Every flop on a chain therefore inverts the bit that it passes on,
@@ -43,14 +43,15 @@ and back along the other, in rows one flop pitch deep, so that it starts and
 ends near the pins. Chain 0 holds the western slice, and the chain number
 rises towards the east, in the order of the pins on the edge.
 
-The routed tile holds 3,073 scan flops, and its chain lengths are listed in
-the next table. The longest and shortest chain differ by one flop (0.26 %).
+The routed tile holds 4,170 scan flops, and its chain lengths are listed in
+the next table. The longest and shortest chain differ by one flop (0.19 %).
+The scan connections add up to about 5,350 um of wire, 1.3 um a flop.
 
 =======  ==========  ===========  =====  ==================
 Chain    Input       Output       Flops  Output is inverted
 =======  ==========  ===========  =====  ==================
-0        scan_in[0]  scan_out[0]  385    yes
-1 to 7   scan_in[k]  scan_out[k]  384    no
+0, 1     scan_in[k]  scan_out[k]  522    no
+2 to 7   scan_in[k]  scan_out[k]  521    yes
 =======  ==========  ===========  =====  ==================
 
 2.2 Cluster
@@ -78,14 +79,14 @@ second stage. Its output then feeds only that flop in every mode, and no
 segment ends on it.
 
 The lengths of the cluster chains are listed in the next table. They come
-from the placed cluster, with 3,368 scan flops in the top, stitched against
-the routed tile's chain order. Every chain passes ten lockup latches.
+from the routed cluster, with 3,360 scan flops in the top. Every chain passes
+ten lockup latches.
 
 =======  ===========  ===========  ===========  ==================
 Chain    Top segment  Tile chains  Whole chain  Output is inverted
 =======  ===========  ===========  ===========  ==================
-0        414          8 x 385      3,494        no
-1 to 7   422          8 x 384      3,494        no
+0, 1     414          8 x 522      4,590        no
+2 to 7   422          8 x 521      4,590        no
 =======  ===========  ===========  ===========  ==================
 
 3. Test pins
@@ -138,14 +139,14 @@ transparent while clk is low. The output changes after the falling edge of
 clk and is strobed before the next rising edge. scan_in[k] feeds the first
 flop of the top segment and must be steady ahead of the rising edge.
 
-The next table shows the pattern 0011 on tile chain 0 (L = 385, odd) and on
-tile chain 1 (L = 384, even).
+The next table shows the pattern 0011 on tile chain 0 (L = 522, even) and on
+tile chain 2 (L = 521, odd).
 
 ====================  ==============  =================  =================
-Cycles                scan_in[k]      scan_out[0]        scan_out[1]
+Cycles                scan_in[k]      scan_out[0]        scan_out[2]
 ====================  ==============  =================  =================
 n to n + 3            0, 0, 1, 1      earlier data       earlier data
-n + L to n + L + 3    next pattern    1, 1, 0, 0         0, 0, 1, 1
+n + L to n + L + 3    next pattern    0, 0, 1, 1         1, 1, 0, 0
 ====================  ==============  =================  =================
 
 5. Chain order and pin map files
@@ -182,10 +183,10 @@ The shift simulation has been run on the netlists in the next table.
 ==========================================  ========  ===============
 Netlist                                     Result    Strobes checked
 ==========================================  ========  ===============
-routed tile                                 pass      3,585
-placed cluster with the routed tile         pass      28,464
-routed cluster                              not run
+routed tile                                 pass      4,682
+routed cluster with the routed tile         pass      37,232
 ==========================================  ========  ===============
 
-Both testbenches were also run on a copy of the netlist in which the scan
-inputs of two flops had been exchanged, and both failed.
+Both testbenches were also run on copies of the routed netlists in which the
+scan inputs of two flops had been exchanged. The tile run failed with 786 of
+4,682 strobes wrong and the cluster run with 2,325 of 37,232.
