@@ -13,13 +13,14 @@ TILE_M6_SHARE      := 0.3334
 # Placement
 TILE_PLACE_DENSITY := 0.62
 
-# Repair margins, in ps. The hold margin covers the few ps by which hold
-# inside a block reads worse when the cluster is timed flat.
+# Repair margins, in ps
 TILE_SETUP_MARGIN  := 10
 
 # Setup read about 25 ps worse after extraction than on global routes, so
 # the repair on global routes keeps that much in hand.
 TILE_ROUTED_MARGIN := 25
+
+# Hold inside a block reads a few ps worse when the cluster is timed flat
 TILE_HOLD_MARGIN   := 15
 
 TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \

@@ -1,0 +1,25 @@
+run,vc_depth,stage,wns_ps,tns_ps,hold_ps,overflow,router_drc,cells,cell_area_um2,utilization_pct
+tile_r1,4,synth,-3,,,,,8359,1553.2,
+tile_r1,4,3_place,44.7,0.0,-11.0,,,9545,1883.9,54.7
+tile_r1,4,4_cts,29.2,0.0,10.0,,,11634,2089.9,60.6
+tile_r1,4,5_grt,12.8,0.0,10.0,0,,11883,2105.4,61.1
+tile_r1,4,final,14.8,0.0,8.7,0,0,11883,2105.4,61.1
+tile_r2,6,synth,2,,,,,9678,1915.0,
+tile_r2,6,3_place,53.6,0.0,-11.0,,,11157,2362.3,54.4
+tile_r2,6,5_grt,19.5,0.0,10.0,0,,14043,2641.7,60.9
+tile_r2,6,final,-3.5,-7.1,8.2,0,0,14043,2641.7,60.9
+tile_r3,6,3_place,53.6,0.0,-11.0,,,11157,2362.3,54.4
+tile_r3,6,4_cts,22.1,0.0,10.0,,,13720,2614.2,60.2
+tile_r3,6,5_grt,30.5,0.0,10.0,0,,14050,2639.3,60.8
+tile_r3,6,6_route,24.5,0.0,2.7,0,0,14050,2639.3,60.8
+tile_r3,6,final,20.3,0.0,8.4,0,0,14050,2639.3,60.8
+tile_r4,6,synth,,,,,,10115,,
+tile_r4,6,3_place,49.2,0.0,-10.6,,,11604,2430.2,54.9
+tile_r4,6,4_cts,19.0,0.0,7.6,,,14303,2683.9,60.6
+tile_r4,6,5_grt,25.9,0.0,10.0,0,,15027,2751.1,62.1
+tile_r4,6,final,28.4,0.0,6.1,0,0,15027,2751.1,62.1
+tile_r4,6,signoff,57.9,,5.8,,0,15027,2751.1,62.6
+tile_r5,6,3_place,49.2,0.0,-10.6,,,11604,2430.2,54.9
+tile_r5,6,5_grt,27.6,0.0,15.0,0,,15958,2834.9,64.0
+tile_r5,6,final,29.3,0.0,12.0,0,0,15958,2834.9,64.0
+tile_r5,6,signoff,61.6,,11.6,,0,15958,2834.9,64.5
