@@ -115,12 +115,13 @@ LIBS_ff := $(LIBS_FF)
 $(TILE_BUILD)/final.def: $(TILE_BUILD)/7_fill.odb flow/tile/final.tcl $(TILE_SETUP)
 	$(call tile_stage,flow/tile/final.tcl,final)
 
-# Timing views read the constraints without driving cells
-$(TILE_BUILD)/views/func.sdc: $(TILE_SDC)/func.sdc $(TILE_SDC)/tile.sdc
+# Timing views read the flow's constraints without driving cells. With
+# scan_en and test_mode free, one view holds the arcs of every mode.
+$(TILE_BUILD)/views/flow.sdc: $(TILE_SDC)/flow.sdc $(TILE_SDC)/tile.sdc
 	@mkdir -p $(@D)
 	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/views/func.sdc flow/tile/views.tcl
+$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/views/flow.sdc flow/tile/views.tcl
 	$(TILE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" \
 	    $(call pnr,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
 

@@ -11,7 +11,7 @@ foreach lib $env(VIEW_LIBS) { read_liberty $lib }
 read_db $build/final.odb
 
 set clock_tree_built 1
-read_sdc $build/views/func.sdc
+read_sdc $build/views/flow.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
