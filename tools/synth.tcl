@@ -29,6 +29,10 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, so the
+# depth of the clock tree is not charged to port paths.
+set_layout_estimate -figures {latency 0}
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
