@@ -62,6 +62,7 @@ proc save_stage {name} {
 proc stage_figures {} {
     set block [ord::get_db_block]
     set cells 0
+    set slvt 0
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -69,6 +70,9 @@ proc stage_figures {} {
             continue
         }
         incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
     set units [$block getDbUnitsPerMicron]
@@ -76,7 +80,8 @@ proc stage_figures {} {
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
     return [list cells $cells cell_area_um2 [format %.1f $area] \
-                 utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]]]
+                 utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]] \
+                 slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]]
 }
 
 proc report_stage {name} {

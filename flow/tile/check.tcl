@@ -77,8 +77,16 @@ foreach net {VDD VSS} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Threshold voltage mix
+# ------------------------------------------------------------------------------
+set slvt_pct [dict get [stage_figures] slvt_pct]
+if {$slvt_pct > $env(FLOW_SLVT_MAX_PCT)} {
+    lappend faults "SLVT cells are $slvt_pct% of all, above $env(FLOW_SLVT_MAX_PCT)%"
+}
+
 if {[llength $faults]} {
     foreach fault $faults { puts "CHECK FAIL: $fault" }
     exit 1
 }
-puts "CHECK PASS: $stage"
+puts "CHECK PASS: $stage, SLVT $slvt_pct%"
