@@ -525,6 +525,7 @@ and CRC trees short of upper-layer routing. The plan took about 2,900 um2 for
 synthesized netlist. It snaps the core width to eight sites and the core
 height to two rows, and adds a core margin of 1.08 um on each side. The
 following table gives the plan and the outline at the first synthesis count.
+Later builds follow the same rule, and the runs record their outlines.
 
 ==============================  ======================  ===========================
 Item                            Plan                    First synthesis count
@@ -800,7 +801,8 @@ Bumps lie on a 50 um pitch over the whole cluster, with 16 um pads in an array
 centred on the die and VDD and VSS alternating in both directions. The array
 has floor((W - 16) / 50) + 1 columns and floor((H - 16) / 50) + 1 rows. That is
 8 x 4 bumps with 16 on VDD in the plan outline, and 7 x 4 with 14 on VDD at the
-first synthesis count. Each bump is modeled as source points over its full pad
+first synthesis count. The layout flow derives the array from the die of each
+build, and a die of 366 um or more in width has 8 columns again. Each bump is modeled as source points over its full pad
 footprint on the M9 straps under it.
 
 The tile grid has M1 and M2 rails, M5 straps and M6 straps outside the reserved
