@@ -855,7 +855,7 @@ Current a VDD bump          8.0 mA (10.0 mA at 1.25 times)   9.2 mA (11.5 mA at 
 Area fed by a VDD bump      4,573 um2                        4,480 um2
 ==========================  ===============================  ===============================
 
-The IR limit is shared out between the levels as the next table shows.
+The IR limit is divided between the levels as the next table shows.
 
 ==============================================  ====================================
 Item                                            Value
