@@ -492,9 +492,10 @@ whose ID equals one of its port's cached IDs is answered from the cache with
 the same timing, reply at edge 3, and takes no bank slot. Every APB table
 write, the clear and BIST invalidate all eight caches. The cache keeps a port
 whose packets go to one or a few destinations at full rate when the
-destinations of several ports share one bank. The eight IDs 0x000, 0x005, 0x00A, 0x00F, 0x011,
-0x014, 0x01B and 0x01E, for example, all fall in bank 0, which alone serves only
-one lookup a cycle against the two that the permutation needs.
+destinations of several ports share one bank. The eight IDs 0x000, 0x005,
+0x00A, 0x00F, 0x011, 0x014, 0x01B and 0x01E, for example, all fall in bank 0,
+which alone serves only one lookup a cycle against the two that the
+permutation needs.
 
 7.4 Clear and BIST
 ------------------
