@@ -30,5 +30,5 @@ Router violations        0           0           0
 =======================  ==========  ==========  ==========
 
 The estimate is still above the tile's 0.4% share, and each further halving
-gains less, since the M1 and M2 rails then carry a growing part of the drop. Sign-off's ir check, on
+gains less. Sign-off's ir check, on
 the workload's own activity, decides, and it has not yet run.
