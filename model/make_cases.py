@@ -178,10 +178,11 @@ class Case:
         assert self.phase < 256
         return self.phase
 
-    def packet(self, port, flits, gap=0, probe=False, optional=False, levels=None):
+    def packet(self, port, flits, gap=0, probe=False, optional=False, levels=None, spread=0):
+        """spread puts that many idle cycles between the flits of the packet."""
         outcome = self.model.send(port, flits, levels)
         for index, flit in enumerate(flits):
-            self.rx.append((self.phase, port, probe and index == 0, gap if index == 0 else 0, flit))
+            self.rx.append((self.phase, port, probe and index == 0, gap if index == 0 else spread, flit))
         if outcome.out_flits:
             self.expect(port, outcome.out_port, outcome.out_flits, optional, probe)
         return outcome
@@ -292,13 +293,25 @@ def run_latency():
         case.send(2000)
     case.command(OP_LATENCY, c=model.HEADER_LATENCY_LIMIT)
 
-    # lone packets on one VC of every port, far enough apart that each finds the VC idle
+    # lone packets, two after each other on every VC of every port, far enough
+    # apart that each finds its VC idle, and the ports staggered so that no two
+    # lookups meet on a bank
     lone = {0x200 + port: model.make_entry((port + 3) % 8) for port in range(8)}
     case.write_routes(lone)
     case.new_phase()
     for port in range(8):
         for number, length in enumerate([1, 2, 1, 4, 3, 1, 4, 2]):
-            case.packet(port, case.make(0x200 + port, port % 4, length), gap=40, probe=True)
+            case.packet(port, case.make(0x200 + port, number // 2, length), gap=40 if number else 5 * port + 1,
+                        probe=True)
+    case.send(5000)
+    case.command(OP_LATENCY, c=model.HEADER_LATENCY_LIMIT)
+
+    # packets whose flits arrive with gaps between them
+    case.new_phase()
+    for port in range(8):
+        for number in range(8):
+            case.packet(port, case.make(0x200 + port, number % 4, case.random.randint(2, 6)),
+                        spread=case.random.choice([1, 2, 5]))
     case.send(5000)
 
     # credit to grant on a starved output VC
@@ -313,12 +326,13 @@ def run_latency():
     case.command(OP_TX_HOLD, a=2, b=0b0010, c=0)
     case.drain(2000)
 
-    # single VC, four-flit packets
+    # one VC alone on every port, four-flit packets, measured at output 4 from port 1
     case.new_phase()
-    for _ in range(150):
-        case.packet(1, case.make(0x0A5, 3, 4))
+    for port in range(8):
+        for _ in range(150):
+            case.packet(port, case.make(0x200 + port, port % 4, 4))
     case.send()
-    case.command(OP_WINDOW, a=FIGURE_SINGLE_VC, b=1 << 2, c=SINGLE_VC_RANGE[1] << 16 | 100, d=1000, e=SINGLE_VC_RANGE[0])
+    case.command(OP_WINDOW, a=FIGURE_SINGLE_VC, b=1 << 4, c=SINGLE_VC_RANGE[1] << 16 | 100, d=1000, e=SINGLE_VC_RANGE[0])
     case.drain()
     case.check_counters()
     return case
@@ -407,6 +421,31 @@ def run_contention():
     case.packet(7, case.make(0x444, 3, 2), levels=levels)
     case.send(2000)
     case.command(OP_TX_HOLD, a=4, b=0b1000, c=0)
+    case.wait(20)
+
+    # the alternate port of every input VC, with output 1 held two credits low on every VC
+    case.command(OP_TX_HOLD, a=1, b=0b1111, c=1)
+    case.new_phase()
+    for vc in range(4):
+        case.packet(3, case.make(0x333, vc, 2))
+    case.send(2000)
+    for vc in range(4):
+        levels[1][vc] = LINK_DEPTH - 2
+    case.wait(20)
+    alternates = {}
+    for port in range(8):
+        for vc in range(4):
+            alternate = [0, 2, 3, 4, 5, 6, 7][(port + 3 * vc) % 7]
+            alternates[(port, vc)] = alternate
+            case.write_routes({0x600 + 4 * port + vc: model.make_entry(1, alternate),
+                               0x700 + 4 * port + vc: model.make_entry(alternate, 1)})
+    case.new_phase()
+    for port in range(8):
+        for vc in range(4):
+            case.packet(port, case.make(0x600 + 4 * port + vc, vc, 1), gap=40 if vc else 6 * port, levels=levels)
+            case.packet(port, case.make(0x700 + 4 * port + vc, vc, 1), gap=40, levels=levels)
+    case.send(4000)
+    case.command(OP_TX_HOLD, a=1, b=0b1111, c=0)
     case.wait(20)
     case.check_counters()
     return case
@@ -698,6 +737,19 @@ def run_tables():
         case.write(4 * ident, case.random.getrandbits(16))
         case.read(4 * ident)
     for ident in chosen[:4]:
+        case.read(4 * ident)
+    case.drain()
+
+    # table accesses on every bank while lookups reach all four
+    spread = case.random.sample([ident for ident in range(64, model.TABLE_N) if ident not in case.routes], 96)
+    pools = [spread[8 * port:8 * port + 8] for port in range(8)]
+    case.write_routes({ident: model.make_entry(targets[port]) for port in range(8) for ident in pools[port]})
+    case.new_phase()
+    full_load(case, pools, 150, choose=lambda port, number: pools[port][number % 8])
+    case.send()
+    case.wait(40)
+    for ident in spread[64:]:
+        case.write(4 * ident, case.random.getrandbits(16))
         case.read(4 * ident)
     case.drain()
 
