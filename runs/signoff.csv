@@ -7,14 +7,14 @@ floe_tile,bench_single_vc_flits_per_kcycle,445
 floe_tile,bench_stride_16_flits_per_kcycle,8000
 floe_tile,bench_stride_1_flits_per_kcycle,8000
 floe_tile,bench_stride_4_flits_per_kcycle,8000
-floe_tile,cell_area_um2,2834.89
+floe_tile,cell_area_um2,2839.69
 floe_tile,core_area_um2,4429.52
 floe_tile,die_area_um2,4727.42
 floe_tile,excepted_endpoints,0
 floe_tile,exceptions,6
-floe_tile,hold_slack_ns,0.011573
+floe_tile,hold_slack_ns,0.012349
 floe_tile,period_ns,1
-floe_tile,setup_slack_ns,0.06156
+floe_tile,setup_slack_ns,0.051907
 floe_tile,synth_cells,10115
 floe_tile,timed_endpoints,26244
-floe_tile,wire_length_um,95188.8
+floe_tile,wire_length_um,95618.2

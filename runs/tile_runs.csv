@@ -24,3 +24,4 @@ tile_r5,6,5_grt,27.6,0.0,15.0,0,,15958,2834.9,64.0
 tile_r5,6,final,29.3,0.0,12.0,0,0,15958,2834.9,64.0
 tile_r5,6,signoff,61.6,,11.6,,0,15958,2834.9,64.5
 tile_r6,6,final,28.8,0.0,12.5,0,0,15994,2839.7,64.1
+tile_r6,6,signoff,51.9,,12.3,,0,15994,2839.7,64.6
