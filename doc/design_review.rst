@@ -15,6 +15,16 @@ Findings R1 to R13 come from the first review, and R14 to R18 from a second
 review of the corrected plan. Every fix is part of the relay cluster
 specification and the interface specification. No requirement was eased.
 
+Findings R19 to R21 come from a review of three later changes to the spine,
+made because the workload fell short of 8,000 flits per 1,000 cycles. Each
+input of the allocator now grants its oldest packet first, each bank serves a
+lookup that lost the last arbitration ahead of new ones, and the repeat cache
+holds four entries for each port instead of one. These three rows are open.
+Starvation and fairness under the new input order, output-VC ownership with
+the back-to-back grant rule, and table writes, the clear and BIST against the
+cache were worked through case by case without a failing case, and every
+testbench run but workload passes at the current revision.
+
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
 otherwise. Testbench runs are named by their test (the plusarg +test=NAME of
@@ -181,3 +191,112 @@ The findings are listed in the following table.
      - A reply for each VC, a four-bit ev_route_miss and a counter that adds
        the number of bits set.
      - testbench run errors (two misses of one port in one cycle)
+   * - R19
+     - The repeat cache does not always keep the last four IDs that the banks
+       answered. (1) VC0 of port 0 is arbitrated for ID 0x010 at edge n and
+       VC1 hits the cached ID 0x020 at edge n+1, where the reply would be
+       stored. The reply is dropped, not delayed, and a later lookup of 0x010
+       takes a bank cycle. (2) When two VCs of one port get bank replies at one
+       edge (0x010 and 0x020), only the lower VC's ID is stored. (3) Two VCs of
+       one port that look up 0x010 while the cache does not hold it are served
+       at edges n and n+1, and both replies are stored, so 0x010 takes two
+       entries and the port keeps at most three IDs. In the workload 13 of
+       1,463 bank replies were not stored.
+     - low
+     - Open. A trial that stores the replies of cases 1 and 3 left the
+       workload at 7,995 and every stride run at 8,000, so the loss is in
+       rate only and small. Either the route table stores these replies or
+       the specification, section 7.3, states the three cases.
+     - no testbench run checks which IDs the cache holds (planned)
+   * - R20
+     - The four-entry cache and waiting-first arbitration raise the route
+       table from 6,339 to 13,552 cells, and the age matrix raises the
+       allocator from 4,057 to 5,044 cells, in trial synthesis at SS. The
+       8,200 cells fall on a top that the first cluster synthesis counted at
+       22,097 against the planned 17,000. On the workload the two route-table
+       changes gain 2 flits per 1,000 cycles (7,993 to 7,995), and no version
+       reaches 8,000 (section 3).
+     - medium
+     - Open, to be settled with the fix of R21. If the four entries and
+       waiting-first arbitration still gain nothing then, the route table
+       goes back to one entry and plain round-robin. The age matrix stays,
+       because with round-robin over the VCs the one-bank stride run falls to
+       7,772, and to 7,721 with the earlier route table, where the workload
+       gives 7,966.
+     - trial synthesis of both modules at SS, testbench runs workload and
+       stride on each version (section 3)
+   * - R21
+     - The workload with random destination IDs delivers 7,995 flits in 1,000
+       cycles against the required 8,000. Over the run, 2,531 of 3,040
+       lookups were answered without a wait, 390 waited one cycle, 97 two, 20
+       three and 2 four. A port whose standing backlog is only the lookup
+       latency loses a cycle to each lookup that waits, and a few waits meet
+       such a port (5 flits in the measured 1,000 cycles). With every lookup
+       answered without a wait, from a copy of the tables outside the banks,
+       the same run gives 8,000.
+     - high
+     - Open. None of the three changes removes the loss (section 3). The
+       wait must be hidden behind the packet ahead, for example by a lookup
+       for the next head of a VC while the current packet drains. No fix has
+       been tried.
+     - testbench run workload (fails at 7,995)
+
+3. Spine change trials
+======================
+
+The figures behind R20 and R21 are given in the following table. Cells come
+from trial synthesis of the route table and the allocator alone at SS with the
+flow's synthesis script. Flit rates, in flits per 1,000 cycles, come from the
+testbench runs workload and stride at the current revision, with only the named
+changes undone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Version
+     - Route table cells
+     - Allocator cells
+     - Workload flits
+     - One-bank flits
+   * - Current (oldest first, waiting first, four entries)
+     - 13,552
+     - 5,044
+     - 7,995
+     - 8,000
+   * - One cache entry
+     - 7,839
+     - 5,044
+     - 7,994
+     - 8,000
+   * - Round-robin on the banks
+     - 11,909
+     - 5,044
+     - 7,995
+     - 8,000
+   * - One cache entry and round-robin on the banks
+     - 6,339
+     - 5,044
+     - 7,993
+     - 8,000
+   * - Round-robin over the VCs
+     - 13,552
+     - 4,057
+     - 7,994
+     - 7,772
+   * - All three changes undone
+     - 6,339
+     - 4,057
+     - 7,966
+     - 7,721
+   * - Every lookup answered without a wait (simulation only)
+     - none
+     - 5,044
+     - 8,000
+     - not run
+
+Every synthesized version meets 1.0 GHz at SS by the synthesis estimate of the
+layout, with 0 to 14 ps to spare. None of them has been placed, so the timing
+of the changed allocator loop and of the lookup path to the SRAM pins after
+placement is still open. The stride runs with strides 1, 4 and 16 give 8,000
+in every version that ran them.
