@@ -16,10 +16,11 @@ review of the corrected plan. Every fix is part of the relay cluster
 specification and the interface specification. No requirement was eased.
 
 Findings R19 to R21 come from a review of three later changes to the spine,
-made because the workload fell short of 8,000 flits per 1,000 cycles. Each
-input of the allocator now grants its oldest packet first, each bank serves a
+made because the workload fell short of 8,000 flits per 1,000 cycles: each
+input of the allocator grants its oldest packet first, each bank serves a
 lookup that lost the last arbitration ahead of new ones, and the repeat cache
-holds four entries for each port instead of one. These three rows are open.
+holds four entries for each port instead of one. After the review the last two
+were undone and the age matrix kept. R21 stays open.
 Starvation and fairness under the new input order, output-VC ownership with
 the back-to-back grant rule, and table writes, the clear and BIST against the
 cache were worked through case by case without a failing case, and every
@@ -203,11 +204,11 @@ The findings are listed in the following table.
        entries and the port keeps at most three IDs. In the workload 13 of
        1,463 bank replies were not stored.
      - low
-     - Open. A trial that stores the replies of cases 1 and 3 left the
-       workload at 7,995 and every stride run at 8,000, so the loss is in
-       rate only and small. Either the route table stores these replies or
-       the specification, section 7.3, states the three cases.
-     - no testbench run checks which IDs the cache holds (planned)
+     - Closed with R20: the cache is back to one entry for each port
+       (commit fc2d09c), so cases 1 and 3 no longer arise, and the specification,
+       section 7.3, states that the lowest VC's reply is kept when several
+       arrive together and that a fill waits behind a hit of the same port.
+     - testbench run stride (one-bank IDs answered from the cache)
    * - R20
      - The four-entry cache and waiting-first arbitration raise the route
        table from 6,339 to 13,552 cells, and the age matrix raises the
@@ -217,9 +218,8 @@ The findings are listed in the following table.
        changes gain 2 flits per 1,000 cycles (7,993 to 7,995), and no version
        reaches 8,000 (section 3).
      - medium
-     - Open, to be settled with the fix of R21. If the four entries and
-       waiting-first arbitration still gain nothing then, the route table
-       goes back to one entry and plain round-robin. The age matrix stays,
+     - Fixed: the route table went back to one entry and plain round-robin
+       (commit fc2d09c), which gives 7,993 on the workload. The age matrix stays,
        because with round-robin over the VCs the one-bank stride run falls to
        7,772, and to 7,721 with the earlier route table, where the workload
        gives 7,966.
@@ -259,7 +259,7 @@ changes undone.
      - Allocator cells
      - Workload flits
      - One-bank flits
-   * - Current (oldest first, waiting first, four entries)
+   * - Reviewed (oldest first, waiting first, four entries)
      - 13,552
      - 5,044
      - 7,995
@@ -274,7 +274,7 @@ changes undone.
      - 5,044
      - 7,995
      - 8,000
-   * - One cache entry and round-robin on the banks
+   * - One cache entry and round-robin on the banks (kept)
      - 6,339
      - 5,044
      - 7,993

@@ -668,12 +668,11 @@ stated or stated to be free.
        waits at most for the bank operation already started.
    * - Several lookups on one bank
      - One a cycle from the requesters whose ID maps to the bank, leaving out
-       those in flight. Requests that lost at the previous edge go first, by
-       round-robin among them, then new ones by round-robin. Every requester is
-       served within 32 of the bank's free cycles.
+       those in flight, by round-robin. Every requester is served within 32 of
+       the bank's free cycles.
    * - Two VCs of one port with one ID, cache not valid
      - Each gets its own reply with the same entry. The order is free.
-   * - Lookup whose ID equals one of its port's four cached IDs
+   * - Lookup whose ID equals its port's cached ID
      - Answered from the cache at edge 3, with no bank cycle.
    * - Table write and the repeat cache
      - Every APB table write invalidates all eight caches at the edge at which

@@ -97,7 +97,7 @@ The spine units are listed in the following table.
      - Function
    * - Route tables
      - four banks of fakeram_256x64 behind the SRAM wrapper, 4,096 entries of
-       16 bits, one operation a bank a cycle, a repeat cache of four entries
+       16 bits, one operation a bank a cycle, a repeat cache of one entry
        for each port,
        hardware clear after reset (section 7)
    * - Switch allocator
@@ -475,9 +475,7 @@ bank serves one operation a cycle, in the following order of priority.
 1. The clear or BIST, which own all four banks while they run.
 2. An APB table access, its read and then the write of its read-modify-write.
 3. Lookups from the requesters whose ID maps to the bank, leaving out those
-   whose lookup is in flight. Requests that lost at the previous edge go
-   first, by round-robin among them, and new requests follow by round-robin,
-   so a bank serves close to arrival order.
+   whose lookup is in flight, by round-robin.
 
 A lookup is arbitrated at edge 2, the macro captures the address there, and the
 reply register is loaded at edge 3. A requester is masked from edge 2 until the
@@ -486,12 +484,14 @@ edge after its reply.
 7.3 Repeat cache
 ----------------
 
-The spine keeps, for each port, the last four IDs that the banks answered for
-any VC of that port, with their entries, and replaces the oldest. A request
-whose ID equals one of its port's cached IDs is answered from the cache with
+The spine keeps, for each port, the last ID that a bank answered for any VC of
+that port, with its entry. When several VCs of a port get bank replies at one
+edge, the lowest VC's is kept, and a fill waits while a cache hit of the same
+port is being answered. A request whose ID equals its port's cached ID is
+answered from the cache with
 the same timing, reply at edge 3, and takes no bank slot. Every APB table
 write, the clear and BIST invalidate all eight caches. The cache keeps a port
-whose packets go to one or a few destinations at full rate when the
+whose packets go to one destination at full rate when the
 destinations of several ports share one bank. The eight IDs 0x000, 0x005,
 0x00A, 0x00F, 0x011, 0x014, 0x01B and 0x01E, for example, all fall in bank 0,
 which alone serves only one lookup a cycle against the two that the
