@@ -10,10 +10,26 @@ include flow/asap7.mk
 include flow/tile/config.mk
 -include flow/cluster/cluster.mk
 include tools/scan/scan.mk
+include tools/sim/sim.mk
 
 STAMP := python3 flow/stamp.py
 
 export FLOW_HOME PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS PNR_DONT_USE TAP_CELL FILL_CELLS
+
+.PHONY: ci signoff
+
+# Landing checks, as CI runs them
+ci:
+	bash .ci/steps.sh
+
+# Every level to GDS, then sign-off and the project's own scripts. The tile
+# goes first, since the cluster's sign-off needs the tile's passed run.
+signoff: tile-final cluster-final
+	status=0; \
+	signoff run signoff/floe_tile.toml || status=1; \
+	signoff run signoff/floe_cluster.toml || status=1; \
+	$(MAKE) tile-shift cluster-shift sim-xcheck cluster-targets || status=1; \
+	exit $$status
 
 # ==============================================================================
 # Tile
