@@ -14,7 +14,7 @@ Hold slack, func, FF              +5.8 ps             0
 Setup slack, shift, SS            +62.9 ps            0
 Clock latency, SS                 206 ps
 Clock skew                        11.5 ps             80 ps
-Port register skew                4.9 ps              30 ps
+Port register skew                4.9 ps              5% or 30 ps
 Clock pin slew                    31 ps               60 ps
 Utilization                       62.6%
 Router violations                 0                   0
