@@ -1,5 +1,5 @@
 # ==============================================================================
-# tile.sdc : floe_tile constraints shared by every mode
+# tile.sdc : floe_tile constraints common to every mode
 # ==============================================================================
 # Times in ps, capacitance in fF. The mode file has created clk and set the
 # case analysis before this file is read.

@@ -10,7 +10,7 @@ load_stage 4_cts
 # Layers
 # ------------------------------------------------------------------------------
 # The tile routes on M2 to M6, with clock nets kept to M4 and above. M6
-# capacity outside the reserved bands is shared with the supply straps.
+# capacity outside the reserved bands also carries the supply straps.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
