@@ -1,6 +1,7 @@
 # ==============================================================================
 # synth.tcl : synthesis of a hardened block at the slow corner
 # ==============================================================================
+
 set top     $env(SYNTH_TOP)
 set out_dir $env(SYNTH_OUT)
 file mkdir $out_dir
@@ -14,6 +15,9 @@ set_thread_count $env(SYNTH_THREADS)
 read_liberty $env(SYNTH_LIBS)
 read_lef $env(SYNTH_LEFS)
 set_dont_use $env(SYNTH_DONT_USE)
+
+# The clock gates that the RTL instantiates stay, although ICG cells are
+# barred from use, so no further gates are inferred.
 
 # ------------------------------------------------------------------------------
 # Design rules and register policy
