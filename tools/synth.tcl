@@ -14,10 +14,10 @@ set_thread_count $env(SYNTH_THREADS)
 # The RVT files come first, so flops and clock cells default to RVT.
 read_liberty $env(SYNTH_LIBS)
 read_lef $env(SYNTH_LEFS)
-set_dont_use $env(SYNTH_DONT_USE)
 
-# The clock gates that the RTL instantiates stay, although ICG cells are
-# barred from use, so no further gates are inferred.
+# ICG cells are barred so that no gate is inferred. The clock gates that the
+# RTL instantiates stay all the same.
+set_dont_use $env(SYNTH_DONT_USE)
 
 # ------------------------------------------------------------------------------
 # Design rules and register policy
