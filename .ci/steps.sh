@@ -51,7 +51,7 @@ step cluster_early make cluster-early
 # Floorplan and scan targets, four-state check, chain shift
 step targets make cluster-targets
 step xcheck make sim-xcheck
-step tile_shift make tile-shift
+step tile_shift make tile-shift SCAN_TILE_NETLIST=build/floe_tile/3_place.v
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
