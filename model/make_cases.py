@@ -178,18 +178,26 @@ class Case:
         assert self.phase < 256
         return self.phase
 
-    def packet(self, port, flits, gap=0, probe=False, optional=False, levels=None, spread=0):
-        """spread puts that many idle cycles between the flits of the packet."""
+    def packet(self, port, flits, gap=0, probe=False, optional=False, levels=None, spread=0, after_head=0,
+               back_to_back=None):
+        """spread puts idle cycles between all flits, after_head only between the head and the next.
+
+        A probe packet has its header latency measured and must leave in consecutive cycles.
+        back_to_back names the first flit that must leave in the cycle after the one before it.
+        """
         outcome = self.model.send(port, flits, levels)
         for index, flit in enumerate(flits):
-            self.rx.append((self.phase, port, probe and index == 0, gap if index == 0 else spread, flit))
+            idle = gap if index == 0 else after_head if index == 1 and after_head else spread
+            self.rx.append((self.phase, port, probe and index == 0, idle, flit))
         if outcome.out_flits:
-            self.expect(port, outcome.out_port, outcome.out_flits, optional, probe)
+            first = 0 if probe else len(flits) if back_to_back is None else back_to_back
+            self.expect(port, outcome.out_port, outcome.out_flits, optional, first)
         return outcome
 
-    def expect(self, port, out_port, flits, optional=False, probe=False):
+    def expect(self, port, out_port, flits, optional=False, back_to_back=None):
+        back_to_back = len(flits) if back_to_back is None else back_to_back
         for index, flit in enumerate(flits):
-            flags = (index == 0) | (index == len(flits) - 1) << 1 | optional << 2 | probe << 3
+            flags = (index == 0) | (index == len(flits) - 1) << 1 | optional << 2 | (index >= back_to_back) << 3
             self.tx.append((self.phase, port, out_port, flags, flit))
 
     def payload(self, length):
@@ -300,7 +308,7 @@ def run_latency():
     case.write_routes(lone)
     case.new_phase()
     for port in range(8):
-        for number, length in enumerate([1, 2, 1, 4, 3, 1, 4, 2]):
+        for number, length in enumerate([2, 1, 1, 1, 4, 1, 3, 1]):
             case.packet(port, case.make(0x200 + port, number // 2, length), gap=40 if number else 5 * port + 1,
                         probe=True)
     case.send(5000)
@@ -312,6 +320,15 @@ def run_latency():
         for number in range(8):
             case.packet(port, case.make(0x200 + port, number % 4, case.random.randint(2, 6)),
                         spread=case.random.choice([1, 2, 5]))
+    case.send(5000)
+
+    # the head routed and read before the rest of its packet arrives, so the
+    # later flits pass straight from the receive register
+    case.new_phase()
+    for port in range(8):
+        for vc in range(4):
+            case.packet(port, case.make(0x200 + port, vc, 4), gap=30 if vc else 5 * port + 1, after_head=12,
+                        back_to_back=2)
     case.send(5000)
 
     # credit to grant on a starved output VC
@@ -374,6 +391,27 @@ def run_contention():
             for number in range(len(order)):
                 ident = order[(number + 5 * vc + 3 * port) % len(order)]
                 case.packet(port, case.make(ident, vc, 1))
+    case.send(20000)
+
+    # each requester alone looks up two new IDs of one bank after each other,
+    # in every bank, so that its second lookup wins the bank's round-robin from
+    # behind its own last grant
+    pairs = {}
+    taken = set(case.routes)
+    for port in range(8):
+        for bank in range(4):
+            found = [ident for ident in range(0x800, model.TABLE_N) if model.bank_of(ident) == bank and ident not in taken]
+            chosen_pair = case.random.sample(found[:400], 2)
+            taken.update(chosen_pair)
+            pairs[(port, bank)] = chosen_pair
+    case.write_routes({ident: model.make_entry((port + 5) % 8) for (port, _), pair in pairs.items() for ident in pair})
+    case.new_phase()
+    for port in range(8):
+        for vc in range(4):
+            for bank in range(4):
+                for number, ident in enumerate(pairs[(port, bank)]):
+                    first = vc == 0 and bank == 0 and number == 0
+                    case.packet(port, case.make(ident, vc, 1), gap=3 * port + 1 if first else 14)
     case.send(20000)
 
     # every input at one output VC together
@@ -442,8 +480,8 @@ def run_contention():
     case.new_phase()
     for port in range(8):
         for vc in range(4):
-            case.packet(port, case.make(0x600 + 4 * port + vc, vc, 1), gap=40 if vc else 6 * port, levels=levels)
-            case.packet(port, case.make(0x700 + 4 * port + vc, vc, 1), gap=40, levels=levels)
+            case.packet(port, case.make(0x600 + 4 * port + vc, vc, 3), gap=40 if vc else 6 * port, levels=levels)
+            case.packet(port, case.make(0x700 + 4 * port + vc, vc, 2), gap=40, levels=levels)
     case.send(4000)
     case.command(OP_TX_HOLD, a=1, b=0b1111, c=0)
     case.wait(20)
