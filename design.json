@@ -85,11 +85,12 @@
   "spec": "doc/specification.rst",
   "model": "model/floe_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "floe_tile"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/cluster/config.mk",
+    "config": "flow/cluster/cluster.mk",
     "sdc": [
       "constraints/floe_cluster/func.sdc"
     ]
