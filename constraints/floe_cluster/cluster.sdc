@@ -71,11 +71,13 @@ set_output_delay {*}$core_outside -min 0           $scan_outputs
 
 # The tester changes scan_en and scan_in and strobes scan_out only at its
 # 100 MHz shift rate, ten core periods, so at 1 GHz these port paths get ten
-# cycles. scan_en is held by case analysis in the at-speed modes.
+# cycles. scan_en is held by case analysis in the at-speed modes. The input
+# cycles count on the launching clk, since scan_en also reaches the APB
+# side's scan flops.
 set shift_cycles [expr {int(round(10000 / $core_period))}]
 if {$shift_cycles > 1} {
-    set_multicycle_path -setup $shift_cycles -from $scan_inputs
-    set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from $scan_inputs
+    set_multicycle_path -setup -start $shift_cycles -from $scan_inputs
+    set_multicycle_path -hold  -start [expr {$shift_cycles - 1}] -from $scan_inputs
     set_multicycle_path -setup $shift_cycles -to $scan_outputs
     set_multicycle_path -hold  [expr {$shift_cycles - 1}] -to $scan_outputs
 }
