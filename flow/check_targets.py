@@ -10,9 +10,9 @@ import sys
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-TILE_UTILIZATION = 0.52         # floorplan target, synthesized cells over core
+TILE_UTILIZATION = 0.52         # routed cells over core
 TILE_UTILIZATION_SLACK = 0.02
-PLACED_UTILIZATION_MAX = 0.75   # after buffers, taps and sizing
+PLACED_UTILIZATION_MAX = 0.75   # any stage, after buffers and sizing
 M6_RESERVED_SHARE = 1 / 3
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 0.02
@@ -160,18 +160,22 @@ def standard_cell_area(design, sizes):
 # ------------------------------------------------------------------------------
 # Tile
 # ------------------------------------------------------------------------------
-def check_tile(design, sizes, settings):
+def check_tile(design, sizes, settings, final):
     die = design["die"]
     core = [float(v) for v in settings["core_box"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    planned = float(settings["cell_area"]) / core_area
-    figures.append(f"floorplan utilization {100 * planned:.1f}%")
+    planned = float(settings["planned_area"]) / core_area
+    figures.append(f"planned utilization {100 * planned:.1f}%")
     check(abs(planned - TILE_UTILIZATION) <= TILE_UTILIZATION_SLACK,
-          f"floorplan utilization {100 * planned:.1f}%, target {100 * TILE_UTILIZATION:.0f}%")
+          f"planned utilization {100 * planned:.1f}%, target {100 * TILE_UTILIZATION:.0f}%")
     placed = standard_cell_area(design, sizes) / core_area
-    figures.append(f"placed utilization {100 * placed:.1f}%")
-    check(placed <= PLACED_UTILIZATION_MAX, f"placed utilization {100 * placed:.1f}%")
+    stage = "final" if final else "placed"
+    figures.append(f"{stage} utilization {100 * placed:.1f}%")
+    check(placed <= PLACED_UTILIZATION_MAX, f"{stage} utilization {100 * placed:.1f}%")
+    if final:
+        check(abs(placed - TILE_UTILIZATION) <= TILE_UTILIZATION_SLACK,
+              f"final utilization {100 * placed:.1f}%, target {100 * TILE_UTILIZATION:.0f}%")
 
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     check(abs(aspect - 1.5) <= 0.05, f"tile aspect {aspect:.2f}, target 1.5")
@@ -325,6 +329,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--routing", required=True, help="flow script that sets the routing layers")
     parser.add_argument("--sizes", help="tile floorplan settings")
+    parser.add_argument("--final", action="store_true", help="the DEF is the routed layout")
     parser.add_argument("--scan-pins", required=True)
     parser.add_argument("--scan-chains", required=True)
     args = parser.parse_args()
@@ -335,7 +340,7 @@ def main():
         lengths, members = read_scan(args.scan_pins, args.scan_chains)
         check_common(args.level, design, sizes, args.routing)
         if args.level == "tile":
-            check_tile(design, sizes, read_settings(args.sizes))
+            check_tile(design, sizes, read_settings(args.sizes), args.final)
         else:
             check_cluster(design, sizes)
         check_scan(args.level, design, lengths, members)

@@ -7,6 +7,11 @@
 TILE_UTILIZATION   := 0.52
 TILE_ASPECT        := 1.5
 TILE_CORE_MARGIN   := 1.08
+
+# Scan flops, the clock tree, repair buffers and ties grew the cell area by a
+# quarter from the floorplan to the routed tile (run tile_r6: 52.0% planned
+# on the scan netlist, 64.6% routed), so the core is sized for the routed area.
+TILE_AREA_GROWTH   := 1.24
 TILE_M6_BANDS      := 4
 TILE_M6_SHARE      := 0.3334
 
@@ -25,7 +30,8 @@ TILE_ROUTED_MARGIN := 25
 TILE_HOLD_MARGIN   := 15
 
 TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
-                      FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) FLOW_M6_BANDS=$(TILE_M6_BANDS) \
+                      FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) \
+                      FLOW_AREA_GROWTH=$(TILE_AREA_GROWTH) FLOW_M6_BANDS=$(TILE_M6_BANDS) \
                       FLOW_M6_SHARE=$(TILE_M6_SHARE) FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
                       FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
                       FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT)

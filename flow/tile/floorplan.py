@@ -21,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cell-area", type=float, required=True, help="um2")
     parser.add_argument("--utilization", type=float, default=0.52)
+    parser.add_argument("--growth", type=float, default=1.0, help="routed over scan netlist area")
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--margin", type=float, default=1.08, help="core to die, um")
     parser.add_argument("--bands", type=int, default=4)
@@ -28,8 +29,9 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    # Core from the netlist's cell area
-    core_area = args.cell_area / args.utilization
+    # Core from the routed tile's expected cell area
+    planned_area = args.cell_area * args.growth
+    core_area = planned_area / args.utilization
     core_width = snap_up(math.sqrt(core_area * args.aspect), 8 * SITE_WIDTH)
     core_height = snap_up(core_width / args.aspect, 2 * ROW_HEIGHT)
     die_width = core_width + 2 * args.margin
@@ -59,6 +61,7 @@ def main():
 
     with open(args.output, "w") as stream:
         stream.write(f"set cell_area        {args.cell_area:.1f}\n")
+        stream.write(f"set planned_area     {planned_area:.1f}\n")
         stream.write(f"set die_box          {{0 0 {die_width:.3f} {die_height:.3f}}}\n")
         stream.write(f"set core_box         {{{args.margin:.3f} {args.margin:.3f} "
                      f"{args.margin + core_width:.3f} {args.margin + core_height:.3f}}}\n")

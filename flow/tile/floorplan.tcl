@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 
 exec python3 flow/tile/floorplan.py --cell-area $cell_area \
-    --utilization $env(FLOW_UTILIZATION) --aspect $env(FLOW_ASPECT) --margin $env(FLOW_CORE_MARGIN) \
+    --utilization $env(FLOW_UTILIZATION) --growth $env(FLOW_AREA_GROWTH) --aspect $env(FLOW_ASPECT) --margin $env(FLOW_CORE_MARGIN) \
     --bands $env(FLOW_M6_BANDS) --band-share $env(FLOW_M6_SHARE) --output $build/floorplan_sizes.tcl
 source $build/floorplan_sizes.tcl
 
@@ -48,8 +48,8 @@ foreach band $m6_bands {
     lassign $band low high
     odb::dbObstruction_create $block $m6 0 [expr {round($low * $units)}] $die_width [expr {round($high * $units)}]
 }
-puts [format "floorplan: %.1f um2 of cells, die %s, %d of %d M6 tracks reserved" \
-    $cell_area $die_box $m6_band_tracks $m6_tracks]
+puts [format "floorplan: %.1f um2 of cells, %.1f um2 planned, die %s, %d of %d M6 tracks reserved" \
+    $cell_area $planned_area $die_box $m6_band_tracks $m6_tracks]
 
 # ------------------------------------------------------------------------------
 # Pins
