@@ -22,9 +22,12 @@ export FLOW_HOME PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS PNR_DONT_USE TA
 ci:
 	bash .ci/steps.sh
 
-# Every level to GDS, then sign-off and the project's own scripts. The tile
-# goes first, since the cluster's sign-off needs the tile's passed run.
-signoff: tile-final cluster-final
+# Every level to GDS, then sign-off and the project's own scripts. The
+# cluster is made after the tile in a make of its own, so that it reads the
+# tile's routed views, and its sign-off needs the tile's run.
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) cluster-final
 	status=0; \
 	signoff run signoff/floe_tile.toml || status=1; \
 	signoff run signoff/floe_cluster.toml || status=1; \
@@ -104,6 +107,9 @@ $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_grt.odb flow/tile/route.tcl $(TILE_SE
 
 $(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_route.odb flow/tile/fill.tcl $(TILE_SETUP)
 	$(call tile_stage,flow/tile/fill.tcl,7_fill)
+
+# The chain order is written when the chains are stitched
+$(TILE_BUILD)/scan_chains.txt $(TILE_BUILD)/scan_pins.txt: $(TILE_BUILD)/2_gplace.odb
 
 tile-check: $(TILE_BUILD)/3_place.odb
 	$(TILE_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(TILE_BUILD)/logs/check_3_place.log)

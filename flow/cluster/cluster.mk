@@ -106,11 +106,11 @@ define cluster_stage
 endef
 
 $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v flow/cluster/floorplan.tcl flow/cluster/floorplan.py \
-                                  flow/cluster/pdn.tcl $(wildcard flow/scan/swap*) $(CLUSTER_SETUP)
+                                  flow/cluster/pdn.tcl $(wildcard flow/scan/*.tcl) $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/floorplan.tcl,1_floorplan)
 
 $(CLUSTER_BUILD)/2_gplace.odb: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/gplace.tcl \
-                               $(wildcard flow/scan/stitch*) $(CLUSTER_SETUP)
+                               $(wildcard flow/scan/*.tcl) $(CLUSTER_TILE)/scan_chains.txt $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/gplace.tcl,2_gplace)
 
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.tcl $(CLUSTER_SETUP)
