@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/asap7.mk
 include flow/tile/config.mk
 -include flow/cluster/cluster.mk
+include flow/checks.mk
 include tools/scan/scan.mk
 include tools/sim/sim.mk
 
@@ -31,7 +32,7 @@ signoff:
 	status=0; \
 	signoff run signoff/floe_tile.toml || status=1; \
 	signoff run signoff/floe_cluster.toml || status=1; \
-	$(MAKE) tile-shift cluster-shift sim-xcheck cluster-targets || status=1; \
+	$(MAKE) tile-shift cluster-shift sim-xcheck cluster-targets flat-timing clock-skew slvt-share || status=1; \
 	exit $$status
 
 # ==============================================================================
