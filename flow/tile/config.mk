@@ -15,6 +15,12 @@ TILE_AREA_GROWTH   := 1.24
 TILE_M6_BANDS      := 4
 TILE_M6_SHARE      := 0.3334
 
+# Pins: at the cluster each SRAM pair stands in front of the outer 21 um of
+# the spine edge of the tiles beside it, where the top has M5 and above only.
+# Spine pins keep clear of that stretch at both ends, because every tile is
+# the same layout and its neighbouring pair may stand on either side.
+TILE_SPINE_PIN_MARGIN := 23.0
+
 # Placement, with the specification's ceiling on SLVT cells
 TILE_PLACE_DENSITY := 0.62
 TILE_SLVT_MAX_PCT  := 32
@@ -31,7 +37,8 @@ TILE_HOLD_MARGIN   := 15
 
 TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
                       FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) \
-                      FLOW_AREA_GROWTH=$(TILE_AREA_GROWTH) FLOW_M6_BANDS=$(TILE_M6_BANDS) \
+                      FLOW_AREA_GROWTH=$(TILE_AREA_GROWTH) FLOW_SPINE_PIN_MARGIN=$(TILE_SPINE_PIN_MARGIN) \
+                      FLOW_M6_BANDS=$(TILE_M6_BANDS) \
                       FLOW_M6_SHARE=$(TILE_M6_SHARE) FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
                       FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
                       FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT)

@@ -60,7 +60,8 @@ foreach bterm [$block getBTerms] {
 }
 close $stream
 exec python3 flow/tile/pins.py --ports $build/ports.txt \
-    --width [lindex $die_box 2] --height [lindex $die_box 3] --output $build/pins.tcl
+    --width [lindex $die_box 2] --height [lindex $die_box 3] \
+    --spine-margin $env(FLOW_SPINE_PIN_MARGIN) --output $build/pins.tcl
 source $build/pins.tcl
 
 # ------------------------------------------------------------------------------

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--ports", required=True, help="one port name a line")
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--spine-margin", type=float, default=1.0, help="spine edge kept free at each end, um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -69,9 +70,10 @@ def main():
     placed = []
     placed += [("north", name, x) for name, x in spread(bits_of(ports, NORTH_WEST), edge_gap, middle - edge_gap)]
     placed += [("north", name, x) for name, x in spread(bits_of(ports, NORTH_EAST), middle + edge_gap, args.width - edge_gap)]
-    placed += [("south", name, x) for name, x in spread(bits_of(ports, SOUTH_WEST), edge_gap, middle - 0.5)]
+    placed += [("south", name, x) for name, x in spread(bits_of(ports, SOUTH_WEST), args.spine_margin, middle - 0.5)]
     placed += [("south", "clk", middle)]
-    placed += [("south", name, x) for name, x in spread(bits_of(ports, SOUTH_EAST), middle + 0.5, args.width - edge_gap)]
+    placed += [("south", name, x) for name, x in spread(bits_of(ports, SOUTH_EAST), middle + 0.5,
+                                                          args.width - args.spine_margin)]
 
     left = set(ports) - {name for _, name, _ in placed}
     if left:
