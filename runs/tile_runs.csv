@@ -25,3 +25,14 @@ tile_r5,6,final,29.3,0.0,12.0,0,0,15958,2834.9,64.0
 tile_r5,6,signoff,61.6,,11.6,,0,15958,2834.9,64.5
 tile_r6,6,final,28.8,0.0,12.5,0,0,15994,2839.7,64.1
 tile_r6,6,signoff,51.9,,12.3,,0,15994,2839.7,64.6
+tile_r7,6,synth,10,,,,,10115,1970.7,
+tile_r7,6,4_cts,15.6,0.0,9.6,,,14428,2670.3,48.9
+tile_r7,6,5_grt,24.5,0.0,15.0,0,,15714,2793.5,51.2
+tile_r7,6,6_route,51.2,0.0,3.0,0,0,15714,2793.5,51.2
+tile_r7,6,final,32.6,0.0,11.6,0,0,15714,2793.5,51.2
+tile_r7,6,signoff,41.3,,11.7,,0,15714,2793.5,51.2
+tile_r8,6,3_place,53.5,0.0,-10.5,,,11564,2427.5,44.5
+tile_r8,6,4_cts,10.1,0.0,8.8,,,14407,2703.8,49.5
+tile_r8,6,5_grt,33.4,0.0,15.0,0,,15890,2823.5,51.7
+tile_r8,6,6_route,38.9,0.0,2.0,0,0,15890,2823.5,51.7
+tile_r8,6,final,33.6,0.0,13.2,0,0,15890,2823.5,51.7

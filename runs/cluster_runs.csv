@@ -1,0 +1,6 @@
+run,tile_run,stage,wns_ps,tns_ps,hold_ps,overflow,router_drc,cells,cell_area_um2,utilization_pct
+cluster_r1,tile_r7,synth,,,,,,22723,,
+cluster_r1,tile_r7,3_place,57.5,0.0,7.0,,,37626,53770.3,72.4
+cluster_r1,tile_r7,4_cts,0.7,0.0,10.0,,,37667,53842.1,72.5
+cluster_r1,tile_r7,5_grt,-90.7,-2373.9,10.0,12% of die over capacity,,49248,54889.5,73.9
+cluster_r1,tile_r7,6_route,72.1,0.0,-2.4,,125,49248,54889.5,73.9
