@@ -71,6 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=latency",
       "+test=contention",
       "+test=stride",

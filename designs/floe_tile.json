@@ -50,6 +50,7 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=latency",
       "+test=contention",
       "+test=stride",

@@ -226,20 +226,27 @@ The findings are listed in the following table.
      - trial synthesis of both modules at SS, testbench runs workload and
        stride on each version (section 3)
    * - R21
-     - The workload with random destination IDs delivers 7,995 flits in 1,000
-       cycles against the required 8,000. Over the run, 2,531 of 3,040
-       lookups were answered without a wait, 390 waited one cycle, 97 two, 20
-       three and 2 four. A port whose standing backlog is only the lookup
-       latency loses a cycle to each lookup that waits, and a few waits meet
-       such a port (5 flits in the measured 1,000 cycles). With every lookup
-       answered without a wait, from a copy of the tables outside the banks,
-       the same run gives 8,000.
+     - The workload with random destination IDs delivers 7,993 flits in 1,000
+       cycles against the required 8,000. The ports run in lockstep, so every
+       four cycles eight heads of one VC ask for lookups together. Of 3,040
+       lookups, 1,679 were answered without a wait, 818 waited one cycle, 380
+       two, 137 three, 19 four, 6 five and 1 six. In steady state the header
+       path has no slack, and a port's backlog grows only by the cycles that
+       it loses, so a port loses a flit each time a lookup waits longer than
+       every earlier one at that port. The loss of each port is bounded, but
+       rare long waits keep coming, and later windows of longer runs still
+       lose 0 to 3 flits.
      - high
-     - Open. None of the three changes removes the loss (section 3). The
-       wait must be hidden behind the packet ahead, for example by a lookup
-       for the next head of a VC while the current packet drains. No fix has
-       been tried.
-     - testbench run workload (fails at 7,995)
+     - Open, listed as a miss. No order of bank arbitration can remove the
+       loss, because a bank that receives n lookups in one cycle gives one of
+       them a wait of n - 1. Over 24 seeds of the workload, simulation trials
+       gave 8,000 in 1 seed with arbitration by the smallest routed backlog,
+       in 1 seed with a copy of each route in a fixed partner bank, and in 10
+       with the partner bank chosen by ID[4]. Only answering every lookup
+       without a wait passed every seed. A repeat cache that holds each
+       port's working set would cost about 13,000 cells, and a second copy of
+       each route would change what APB reads back from the table.
+     - testbench run workload (fails at 7,993)
 
 3. Spine change trials
 ======================

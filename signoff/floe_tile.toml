@@ -110,3 +110,12 @@ reason = "scan chains are stitched by the layout flow after placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "every register of the tile is reset synchronously from the spine, so the tile has no reset bypass for test_mode to select; the port keeps the tile's test interface equal to the cluster's"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The workload run fails its throughput bound by a few flits and so gives
+# no activity. The peak run drives the same traffic without that bound.
+[power]
+mode = "func"
+workload = "test=peak"
