@@ -50,7 +50,7 @@ TILE_SETUP := flow/common.tcl flow/asap7.mk flow/tile/config.mk tools/tools.mk t
 TILE_SCAN  := $(wildcard flow/scan/*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \
-        tile-route tile-fill tile-final tile-views tile-equiv tile-early tile-ci tile-image
+        tile-route tile-eco tile-fill tile-final tile-views tile-equiv tile-early tile-ci tile-image
 
 tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
@@ -59,6 +59,7 @@ tile-place:     $(TILE_BUILD)/3_place.odb tile-check
 tile-cts:       $(TILE_BUILD)/4_cts.odb
 tile-grt:       $(TILE_BUILD)/5_grt.odb
 tile-route:     $(TILE_BUILD)/6_route.odb
+tile-eco:       $(TILE_BUILD)/6_eco.odb
 tile-fill:      $(TILE_BUILD)/7_fill.odb
 tile-final:     $(TILE_BUILD)/final.gds tile-views
 
@@ -106,7 +107,12 @@ $(TILE_BUILD)/5_grt.odb: $(TILE_BUILD)/4_cts.odb flow/tile/grt.tcl $(TILE_SETUP)
 $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_grt.odb flow/tile/route.tcl $(TILE_SETUP)
 	$(call tile_stage,flow/tile/route.tcl,6_route)
 
-$(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_route.odb flow/tile/fill.tcl $(TILE_SETUP)
+$(TILE_BUILD)/6_eco.odb: $(TILE_BUILD)/6_route.odb flow/eco.tcl $(TILE_SETUP)
+	$(call tile_stage,flow/eco.tcl,6_eco)
+
+$(TILE_BUILD)/6_eco.odb: private TILE_ENV += FLOW_TOP_LAYER=M6 FLOW_ECO_HOLD_MARGIN=10
+
+$(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_eco.odb flow/tile/fill.tcl $(TILE_SETUP)
 	$(call tile_stage,flow/tile/fill.tcl,7_fill)
 
 # The chain order is written when the chains are stitched

@@ -9,7 +9,7 @@ CLUSTER_SIGN    := signoff/$(CLUSTER).toml
 CLUSTER_TILE    := build/floe_tile
 
 .PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-cts \
-        cluster-grt cluster-route cluster-fill cluster-final cluster-early cluster-image cluster-targets cluster-ci \
+        cluster-grt cluster-route cluster-eco cluster-fill cluster-final cluster-early cluster-image cluster-targets cluster-ci \
         cluster-bumps
 
 cluster-synth:     $(CLUSTER_BUILD)/synth.v
@@ -19,6 +19,7 @@ cluster-place:     $(CLUSTER_BUILD)/3_place.odb cluster-check
 cluster-cts:       $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt:       $(CLUSTER_BUILD)/5_grt.odb
 cluster-route:     $(CLUSTER_BUILD)/6_route.odb
+cluster-eco:       $(CLUSTER_BUILD)/6_eco.odb
 cluster-fill:      $(CLUSTER_BUILD)/7_fill.odb
 cluster-final:     $(CLUSTER_BUILD)/final.gds
 
@@ -126,7 +127,12 @@ $(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CL
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/route.tcl,6_route)
 
-$(CLUSTER_BUILD)/7_fill.odb: $(CLUSTER_BUILD)/6_route.odb flow/cluster/fill.tcl $(CLUSTER_SETUP)
+$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/eco.tcl,6_eco)
+
+$(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10
+
+$(CLUSTER_BUILD)/7_fill.odb: $(CLUSTER_BUILD)/6_eco.odb flow/cluster/fill.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/fill.tcl,7_fill)
 
 $(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/7_fill.odb flow/cluster/final.tcl $(CLUSTER_SETUP)

@@ -27,9 +27,12 @@ global_route -congestion_report_file $build/reports/5_grt_congestion.rpt \
 # ------------------------------------------------------------------------------
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
+# Slew and load limits are left to the routed repair. Repairing them here
+# buffered 9,500 nets into or over the tiles against neighbours' coupling,
+# which no limit asks for, and the buffers crowded the tiles' pin rows until
+# detailed routing failed (cluster runs 1 and 2).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 {*}[tool_options repair_timing]
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 set clock_tree_built 1
-load_stage 6_route
+load_stage 6_eco
 
 filler_placement $env(FILL_CELLS)
 check_placement -verbose
