@@ -4,3 +4,7 @@ cluster_r1,tile_r7,3_place,57.5,0.0,7.0,,,37626,53770.3,72.4
 cluster_r1,tile_r7,4_cts,0.7,0.0,10.0,,,37667,53842.1,72.5
 cluster_r1,tile_r7,5_grt,-90.7,-2373.9,10.0,12% of die over capacity,,49248,54889.5,73.9
 cluster_r1,tile_r7,6_route,72.1,0.0,-2.4,,125,49248,54889.5,73.9
+cluster_r2,tile_r8,3_place,57.5,0.0,10.2,,,36555,53723.1,72.3
+cluster_r2,tile_r8,4_cts,5.5,0.0,10.0,,,37166,53839.8,72.5
+cluster_r2,tile_r8,5_grt,-55.8,-567.2,10.7,11% of die over capacity,,48098,54764.6,73.7
+cluster_r2,tile_r8,6_route,,,,,631,48098,54764.6,73.7
