@@ -518,46 +518,50 @@ after a read.
 8.1 Tile outline
 ----------------
 
-The tile outline follows from its cell area at 52 % utilization and an aspect
-ratio of 1.5:1. The utilization is low for ASAP7 because one third of the
-tile's M6 is given to the top (section 8.4), which leaves the buffer read muxes
-and CRC trees short of upper-layer routing. The plan took about 2,900 um2 for
-22,000 cells. The layout flow applies the same rule to the cell area of every
-synthesized netlist. It snaps the core width to eight sites and the core
-height to two rows, and adds a core margin of 1.08 um on each side. The
-following table gives the plan and the outline at the first synthesis count.
-Later builds follow the same rule, and the runs record their outlines.
+The tile outline follows from its routed cell area at 52 % utilization and an
+aspect ratio of 1.5:1. The utilization is low for ASAP7 because one third of
+the tile's M6 is given to the top (section 8.4), which leaves the buffer read
+muxes and CRC trees short of upper-layer routing. The plan took about
+2,900 um2 of routed cells for 22,000 cells.
+
+Scan flops, the clock tree, repair buffers and tie cells add about a quarter to
+the cell area between the floorplan and the routed tile, so the layout flow
+multiplies the scan netlist's cell area by a growth of 1.24 before it divides
+by 0.52. The growth was measured on a routed tile whose core had been sized
+from the scan netlist alone (64.6 % routed where 52 % was planned). The flow
+snaps the core width to eight sites and the core height to two rows, and adds
+a core margin of 1.08 um on each side. The following table gives the plan and
+the outline at RTL freeze.
 
 ==============================  ======================  ===========================
-Item                            Plan                    First synthesis count
+Item                            Plan                    RTL freeze (VC_DEPTH = 6)
 ==============================  ======================  ===========================
-Cell area                       2,900 um2               2,218 um2 (VC_DEPTH = 6)
-Core area at 52 %               5,577 um2               4,265 um2
-Core width, sqrt(area x 1.5)    91.5 um                 80.0 um, snapped to 80.35 um
-Core height, width / 1.5        61.0 um                 53.6 um, snapped to 54.0 um
-Outline                         92 x 61 um              82.5 x 56.2 um
-Core utilization                51.7 %                  51.1 %
+Scan netlist cell area          none                    2,274.7 um2
+Routed cell area                2,900 um2               2,820.6 um2 planned
+Core area at 52 %               5,577 um2               5,424 um2
+Core, snapped                   91.5 x 61.0 um          90.288 x 60.480 um
+Outline                         92 x 61 um              92.448 x 62.640 um (5,791 um2)
 ==============================  ======================  ===========================
 
 8.2 Cluster outline
 -------------------
 
 The cluster outline follows from the tile outline (w x h), the channels
-between tiles and the spine, as the following table shows.
+between tiles and the spine, as the following table shows. The layout flow
+snaps every place to the cell grid, so the channels come out at 7.8 to 8.2 um.
 
-==============================  ===============================  ==========  ================
-Item                            Rule                             Plan        First synthesis
-                                                                             count
-==============================  ===============================  ==========  ================
-Width                           5 + 4 w + 3 x 8 + 5              402 um      364.1 um
-Height                          5 + 2 h + 50 + 5                 182 um      172.5 um
-Area                                                             73,164 um2  62,800 um2
-Tile column c, west edge        x = 5 + c (w + 8)                5, 105,     5, 95.5,
-                                                                 205, 305    186.0, 276.5
-South row                       y = 5 to 5 + h, MX               5 to 66     5 to 61.2
-Spine                           y = 5 + h to 55 + h              66 to 116   61.2 to 111.2
-North row                       y = 55 + h to 55 + 2 h, R0       116 to 177  111.2 to 167.3
-==============================  ===============================  ==========  ================
+==============================  ===============================  ==========  ======================
+Item                            Rule                             Plan        RTL freeze
+==============================  ===============================  ==========  ======================
+Width                           5 + 4 w + 3 x 8 + 5              402 um      403.812 um
+Height                          5 + 2 h + 50 + 5                 182 um      185.490 um
+Area                                                             73,164 um2  74,903 um2
+Tile column c, west edge        x = 5 + c (w + 8)                5, 105,     5.2, 105.4,
+                                                                 205, 305    206.1, 306.3
+South row                       y = 5 to 5 + h, MX               5 to 66     5.1 to 67.8
+Spine                           y = 5 + h to 55 + h              66 to 116   67.8 to 117.7
+North row                       y = 55 + h to 55 + 2 h, R0       116 to 177  117.7 to 180.4
+==============================  ===============================  ==========  ======================
 
 The channels between tiles are 8 um, within the limit of 10 um, and the 5 um
 edge margins hold the port buffers. The spine is 50 um high, for the 42 um SRAM
@@ -614,9 +618,15 @@ Spine edge     ``xb_out_`` west, ``xb_in_`` east, and in the middle ``rt_``,    
                ``sa_``, ``cr_``, ``ev_``, clk, rst_n, scan and test pins
 =============  ==================================================================  =====
 
-The 555 spine-edge pins on 92 um need one pin every 0.33 um on each of M3 and
-M5, about every ninth M3 track and every seventh M5 track. The clock pin is at
-the middle of the spine edge.
+Each SRAM pair covers the outer 21 um of the spine edge of the two tiles
+beside it, and over an SRAM the top has only M5 and above. Because every tile
+is the same layout, and its neighbouring pair may stand on either side, the
+spine-edge pins keep clear of the outer 23 um at both ends (the covered
+stretch and the macro halo). The 555 spine-edge pins then share the middle
+46.4 um, one pin every 0.17 um on each of M3 and M5, about every fifth M3
+track and every fourth M5 track. The clock pin is at the middle of the spine
+edge. A first layout with the pins spread over the whole edge left 125 router
+violations at the pins in front of the SRAMs.
 
 The cluster pins are placed as given in the next table. Each link pin is on
 M5, straight out from the tile pin that it feeds. The west pins are on M4, with
@@ -649,8 +659,7 @@ The spine is too narrow for the crossbar and route buses that run east and west
 along the cluster. Each tile therefore keeps one third of its M6 tracks free,
 as four horizontal bands of routing blockage, one centred in each quarter of
 its height, which its abstract leaves open to the top. That is 318 of 953
-tracks at the 64 nm pitch in the plan outline, and 296 of 878 at the first
-synthesis count. Supply straps on M6 lie outside the bands.
+tracks at the 64 nm pitch in the plan outline, and 328 of 979 at RTL freeze. Supply straps on M6 lie outside the bands.
 
 The busiest cut is the one through the west SRAM pair. The two tiles west of it
 (tiles 0 and 4) bring about 535 signal wires each to the spine center, and the
@@ -658,7 +667,7 @@ register block and BIST add about 80, so about 1,150 wires cross the cut. The
 SRAMs block M1 to M4 over 42 um of the spine's height. The horizontal tracks
 that remain are the spine's M6 (781), the reserved M6 bands over the two tiles
 (636) and M4 in the 8 um beside the macros (167), about 1,580 before power
-straps in the plan outline and about 1,540 at the first synthesis count.
+straps in the plan outline and about 1,600 at RTL freeze.
 
 9. Clocks and modes
 ===================
@@ -801,9 +810,8 @@ SLVT cells                      at most 32 % of cells
 Bumps lie on a 50 um pitch over the whole cluster, with 16 um pads in an array
 centred on the die and VDD and VSS alternating in both directions. The array
 has floor((W - 16) / 50) + 1 columns and floor((H - 16) / 50) + 1 rows. That is
-8 x 4 bumps with 16 on VDD in the plan outline, and 7 x 4 with 14 on VDD at the
-first synthesis count. The layout flow derives the array from the die of each
-build, and a die of 366 um or more in width has 8 columns again. Each bump is modeled as source points over its full pad
+8 x 4 bumps with 16 on VDD in the plan outline and at RTL freeze. The layout
+flow derives the array from the die of each build. Each bump is modeled as source points over its full pad
 footprint on the M9 straps under it.
 
 The tile grid has M1 and M2 rails, M5 straps and M6 straps outside the reserved
@@ -847,13 +855,13 @@ The estimate is below the plan's 90 mW, which the power grid and the IR budget
 keep. The supply figures at 90 mW follow in the next table.
 
 ==========================  ===============================  ===============================
-Item                        Plan outline                     First synthesis count
+Item                        Plan outline                     RTL freeze
 ==========================  ===============================  ===============================
-Power density               90 mW / 0.0732 mm2 = 1.23 W/mm2  90 mW / 0.0628 mm2 = 1.43 W/mm2
+Power density               90 mW / 0.0732 mm2 = 1.23 W/mm2  90 mW / 0.0749 mm2 = 1.20 W/mm2
 Supply current              90 mW / 0.7 V = 129 mA           129 mA
-VDD bumps                   16                               14
-Current a VDD bump          8.0 mA (10.0 mA at 1.25 times)   9.2 mA (11.5 mA at 1.25 times)
-Area fed by a VDD bump      4,573 um2                        4,480 um2
+VDD bumps                   16                               16
+Current a VDD bump          8.0 mA (10.0 mA at 1.25 times)   8.0 mA (10.0 mA at 1.25 times)
+Area fed by a VDD bump      4,573 um2                        4,681 um2
 ==========================  ===============================  ===============================
 
 The IR limit is divided between the levels as the next table shows.
