@@ -163,12 +163,17 @@ cluster-targets: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_TILE)/3_place.odb
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
-cluster-image: runs/cluster_placed.png
+cluster-image: runs/cluster_placed.png runs/cluster_routed.png
 
 runs/cluster_placed.png: $(CLUSTER_BUILD)/3_place.odb flow/cluster/image.tcl
-	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) IMAGE_DEF=$(CLUSTER_BUILD)/3_place.def IMAGE_FILE=$@ \
-	    openroad -no_splash -exit flow/cluster/image.tcl > $(CLUSTER_BUILD)/logs/image.log 2>&1 \
-	    || { tail -20 $(CLUSTER_BUILD)/logs/image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) IMAGE_DEF=$(CLUSTER_BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_STAGE=placed \
+	    openroad -no_splash -exit flow/cluster/image.tcl > $(CLUSTER_BUILD)/logs/image_placed.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/image_placed.log; exit 1; }
+
+runs/cluster_routed.png: $(CLUSTER_BUILD)/final.def flow/cluster/image.tcl
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) IMAGE_DEF=$(CLUSTER_BUILD)/final.def IMAGE_FILE=$@ IMAGE_STAGE=routed \
+	    openroad -no_splash -exit flow/cluster/image.tcl > $(CLUSTER_BUILD)/logs/image_routed.log 2>&1 \
+	    || { tail -20 $(CLUSTER_BUILD)/logs/image_routed.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the synthesized top
