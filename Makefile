@@ -32,7 +32,7 @@ signoff:
 	status=0; \
 	signoff run signoff/floe_tile.toml || status=1; \
 	signoff run signoff/floe_cluster.toml || status=1; \
-	$(MAKE) tile-shift cluster-shift sim-xcheck cluster-targets flat-timing clock-skew slvt-share || status=1; \
+	$(MAKE) tile-shift cluster-shift sim-xcheck cluster-targets tile-targets flat-timing clock-skew slvt-share || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -50,7 +50,7 @@ TILE_SETUP := flow/common.tcl flow/asap7.mk flow/tile/config.mk tools/tools.mk t
 TILE_SCAN  := $(wildcard flow/scan/*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \
-        tile-route tile-eco tile-fill tile-final tile-views tile-equiv tile-early tile-ci tile-image
+        tile-route tile-eco tile-fill tile-targets tile-final tile-views tile-equiv tile-early tile-ci tile-image
 
 tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
@@ -117,6 +117,13 @@ $(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_eco.odb flow/tile/fill.tcl $(TILE_SETU
 
 # The chain order is written when the chains are stitched
 $(TILE_BUILD)/scan_chains.txt $(TILE_BUILD)/scan_pins.txt: $(TILE_BUILD)/2_gplace.odb
+
+# The routed tile against the floorplan and scan targets, utilization included
+tile-targets:
+	python3 flow/check_targets.py --level tile --final --def $(TILE_BUILD)/final.def \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --routing flow/tile/grt.tcl \
+	    --sizes $(TILE_BUILD)/floorplan_sizes.tcl \
+	    --scan-pins $(TILE_BUILD)/scan_pins.txt --scan-chains $(TILE_BUILD)/scan_chains.txt
 
 tile-check: $(TILE_BUILD)/3_place.odb
 	$(TILE_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(TILE_BUILD)/logs/check_3_place.log)
