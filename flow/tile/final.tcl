@@ -23,7 +23,10 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     }
 }
 file mkdir $build/views
-write_abstract_lef $build/views/$design.lef
+# The abstract keeps the wires' own shapes. Grown and merged shapes closed the
+# gaps between the dense spine pins, so the cluster's wires could reach the
+# pins only through the obstruction.
+write_abstract_lef -bloat_factor 0 $build/views/$design.lef
 
 report_stage final
 report_clock_skew > $build/reports/final_skew.txt
