@@ -8,3 +8,9 @@ cluster_r2,tile_r8,3_place,57.5,0.0,10.2,,,36555,53723.1,72.3
 cluster_r2,tile_r8,4_cts,5.5,0.0,10.0,,,37166,53839.8,72.5
 cluster_r2,tile_r8,5_grt,-55.8,-567.2,10.7,11% of die over capacity,,48098,54764.6,73.7
 cluster_r2,tile_r8,6_route,,,,,631,48098,54764.6,73.7
+cluster_r3,tile_r8,5_grt,16.1,0.0,10.2,70 edges over by 70 tracks,,38635,54134.3,72.9
+cluster_r3,tile_r8,6_route,69.8,0.0,-10.2,,377,38635,54134.3,72.9
+cluster_r3,tile_r8,6_eco,3.5,0.0,10.3,,366,39037,54158.7,72.9
+cluster_r4,tile_r9,3_place,79.9,0.0,8.8,,,36369,53702.9,72.3
+cluster_r4,tile_r9,4_cts,1.5,0.0,10.0,,,39241,53981.2,72.7
+cluster_r4,tile_r9,5_grt,8.4,0.0,10.8,20 edges over by 20 tracks,,41047,54252.9,73.1
