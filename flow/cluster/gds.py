@@ -2,13 +2,17 @@
 # gds.py : routed cluster DEF merged with cell and tile layouts
 # ==============================================================================
 
+import os
+
 import pya
 
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder, where it finds no
+# tile abstract and draws the mirrored tiles off the die.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 
