@@ -1,53 +1,75 @@
 # ==============================================================================
 # floe_cluster_bumps.toml : bump feed points for static IR drop
 # ==============================================================================
-# 7 x 3 bumps on a 50 um pitch, VDD and VSS alternating, with 16 um pads.
+# 8 x 4 bumps on a 50 um pitch, VDD and VSS alternating, with 16 um pads.
 # Written by flow/cluster/bumps.py from the floorplan's grid.
 
 [power]
 sources.VDD = [
-    ["M9", 20.540, 24.325], ["M9", 20.540, 28.325], ["M9", 20.540, 32.325], ["M9", 20.540, 36.325],
-    ["M9", 13.340, 24.325], ["M9", 13.340, 28.325], ["M9", 13.340, 32.325], ["M9", 13.340, 36.325],
-    ["M9", 121.340, 24.325], ["M9", 121.340, 28.325], ["M9", 121.340, 32.325], ["M9", 121.340, 36.325],
-    ["M9", 114.140, 24.325], ["M9", 114.140, 28.325], ["M9", 114.140, 32.325], ["M9", 114.140, 36.325],
-    ["M9", 214.940, 24.325], ["M9", 214.940, 28.325], ["M9", 214.940, 32.325], ["M9", 214.940, 36.325],
-    ["M9", 207.740, 24.325], ["M9", 207.740, 28.325], ["M9", 207.740, 32.325], ["M9", 207.740, 36.325],
-    ["M9", 315.740, 24.325], ["M9", 315.740, 28.325], ["M9", 315.740, 32.325], ["M9", 315.740, 36.325],
-    ["M9", 308.540, 24.325], ["M9", 308.540, 28.325], ["M9", 308.540, 32.325], ["M9", 308.540, 36.325],
-    ["M9", 70.940, 74.325], ["M9", 70.940, 78.325], ["M9", 70.940, 82.325], ["M9", 70.940, 86.325],
-    ["M9", 63.740, 74.325], ["M9", 63.740, 78.325], ["M9", 63.740, 82.325], ["M9", 63.740, 86.325],
-    ["M9", 171.740, 74.325], ["M9", 171.740, 78.325], ["M9", 171.740, 82.325], ["M9", 171.740, 86.325],
-    ["M9", 164.540, 74.325], ["M9", 164.540, 78.325], ["M9", 164.540, 82.325], ["M9", 164.540, 86.325],
-    ["M9", 265.340, 74.325], ["M9", 265.340, 78.325], ["M9", 265.340, 82.325], ["M9", 265.340, 86.325],
-    ["M9", 258.140, 74.325], ["M9", 258.140, 78.325], ["M9", 258.140, 82.325], ["M9", 258.140, 86.325],
-    ["M9", 20.540, 124.325], ["M9", 20.540, 128.325], ["M9", 20.540, 132.325], ["M9", 20.540, 136.325],
-    ["M9", 13.340, 124.325], ["M9", 13.340, 128.325], ["M9", 13.340, 132.325], ["M9", 13.340, 136.325],
-    ["M9", 121.340, 124.325], ["M9", 121.340, 128.325], ["M9", 121.340, 132.325], ["M9", 121.340, 136.325],
-    ["M9", 114.140, 124.325], ["M9", 114.140, 128.325], ["M9", 114.140, 132.325], ["M9", 114.140, 136.325],
-    ["M9", 214.940, 124.325], ["M9", 214.940, 128.325], ["M9", 214.940, 132.325], ["M9", 214.940, 136.325],
-    ["M9", 207.740, 124.325], ["M9", 207.740, 128.325], ["M9", 207.740, 132.325], ["M9", 207.740, 136.325],
-    ["M9", 315.740, 124.325], ["M9", 315.740, 128.325], ["M9", 315.740, 132.325], ["M9", 315.740, 136.325],
-    ["M9", 308.540, 124.325], ["M9", 308.540, 128.325], ["M9", 308.540, 132.325], ["M9", 308.540, 136.325],
+    ["M9", 27.740, 11.745], ["M9", 27.740, 15.745], ["M9", 27.740, 19.745], ["M9", 27.740, 23.745],
+    ["M9", 20.540, 11.745], ["M9", 20.540, 15.745], ["M9", 20.540, 19.745], ["M9", 20.540, 23.745],
+    ["M9", 128.540, 11.745], ["M9", 128.540, 15.745], ["M9", 128.540, 19.745], ["M9", 128.540, 23.745],
+    ["M9", 121.340, 11.745], ["M9", 121.340, 15.745], ["M9", 121.340, 19.745], ["M9", 121.340, 23.745],
+    ["M9", 229.340, 11.745], ["M9", 229.340, 15.745], ["M9", 229.340, 19.745], ["M9", 229.340, 23.745],
+    ["M9", 222.140, 11.745], ["M9", 222.140, 15.745], ["M9", 222.140, 19.745], ["M9", 222.140, 23.745],
+    ["M9", 330.140, 11.745], ["M9", 330.140, 15.745], ["M9", 330.140, 19.745], ["M9", 330.140, 23.745],
+    ["M9", 322.940, 11.745], ["M9", 322.940, 15.745], ["M9", 322.940, 19.745], ["M9", 322.940, 23.745],
+    ["M9", 78.140, 61.745], ["M9", 78.140, 65.745], ["M9", 78.140, 69.745], ["M9", 78.140, 73.745],
+    ["M9", 70.940, 61.745], ["M9", 70.940, 65.745], ["M9", 70.940, 69.745], ["M9", 70.940, 73.745],
+    ["M9", 178.940, 61.745], ["M9", 178.940, 65.745], ["M9", 178.940, 69.745], ["M9", 178.940, 73.745],
+    ["M9", 171.740, 61.745], ["M9", 171.740, 65.745], ["M9", 171.740, 69.745], ["M9", 171.740, 73.745],
+    ["M9", 279.740, 61.745], ["M9", 279.740, 65.745], ["M9", 279.740, 69.745], ["M9", 279.740, 73.745],
+    ["M9", 272.540, 61.745], ["M9", 272.540, 65.745], ["M9", 272.540, 69.745], ["M9", 272.540, 73.745],
+    ["M9", 380.540, 61.745], ["M9", 380.540, 65.745], ["M9", 380.540, 69.745], ["M9", 380.540, 73.745],
+    ["M9", 373.340, 61.745], ["M9", 373.340, 65.745], ["M9", 373.340, 69.745], ["M9", 373.340, 73.745],
+    ["M9", 27.740, 111.745], ["M9", 27.740, 115.745], ["M9", 27.740, 119.745], ["M9", 27.740, 123.745],
+    ["M9", 20.540, 111.745], ["M9", 20.540, 115.745], ["M9", 20.540, 119.745], ["M9", 20.540, 123.745],
+    ["M9", 128.540, 111.745], ["M9", 128.540, 115.745], ["M9", 128.540, 119.745], ["M9", 128.540, 123.745],
+    ["M9", 121.340, 111.745], ["M9", 121.340, 115.745], ["M9", 121.340, 119.745], ["M9", 121.340, 123.745],
+    ["M9", 229.340, 111.745], ["M9", 229.340, 115.745], ["M9", 229.340, 119.745], ["M9", 229.340, 123.745],
+    ["M9", 222.140, 111.745], ["M9", 222.140, 115.745], ["M9", 222.140, 119.745], ["M9", 222.140, 123.745],
+    ["M9", 330.140, 111.745], ["M9", 330.140, 115.745], ["M9", 330.140, 119.745], ["M9", 330.140, 123.745],
+    ["M9", 322.940, 111.745], ["M9", 322.940, 115.745], ["M9", 322.940, 119.745], ["M9", 322.940, 123.745],
+    ["M9", 78.140, 161.745], ["M9", 78.140, 165.745], ["M9", 78.140, 169.745], ["M9", 78.140, 173.745],
+    ["M9", 70.940, 161.745], ["M9", 70.940, 165.745], ["M9", 70.940, 169.745], ["M9", 70.940, 173.745],
+    ["M9", 178.940, 161.745], ["M9", 178.940, 165.745], ["M9", 178.940, 169.745], ["M9", 178.940, 173.745],
+    ["M9", 171.740, 161.745], ["M9", 171.740, 165.745], ["M9", 171.740, 169.745], ["M9", 171.740, 173.745],
+    ["M9", 279.740, 161.745], ["M9", 279.740, 165.745], ["M9", 279.740, 169.745], ["M9", 279.740, 173.745],
+    ["M9", 272.540, 161.745], ["M9", 272.540, 165.745], ["M9", 272.540, 169.745], ["M9", 272.540, 173.745],
+    ["M9", 380.540, 161.745], ["M9", 380.540, 165.745], ["M9", 380.540, 169.745], ["M9", 380.540, 173.745],
+    ["M9", 373.340, 161.745], ["M9", 373.340, 165.745], ["M9", 373.340, 169.745], ["M9", 373.340, 173.745],
 ]
 sources.VSS = [
-    ["M9", 67.340, 24.325], ["M9", 67.340, 28.325], ["M9", 67.340, 32.325], ["M9", 67.340, 36.325],
-    ["M9", 60.140, 24.325], ["M9", 60.140, 28.325], ["M9", 60.140, 32.325], ["M9", 60.140, 36.325],
-    ["M9", 168.140, 24.325], ["M9", 168.140, 28.325], ["M9", 168.140, 32.325], ["M9", 168.140, 36.325],
-    ["M9", 160.940, 24.325], ["M9", 160.940, 28.325], ["M9", 160.940, 32.325], ["M9", 160.940, 36.325],
-    ["M9", 268.940, 24.325], ["M9", 268.940, 28.325], ["M9", 268.940, 32.325], ["M9", 268.940, 36.325],
-    ["M9", 261.740, 24.325], ["M9", 261.740, 28.325], ["M9", 261.740, 32.325], ["M9", 261.740, 36.325],
-    ["M9", 16.940, 74.325], ["M9", 16.940, 78.325], ["M9", 16.940, 82.325], ["M9", 16.940, 86.325],
-    ["M9", 9.740, 74.325], ["M9", 9.740, 78.325], ["M9", 9.740, 82.325], ["M9", 9.740, 86.325],
-    ["M9", 117.740, 74.325], ["M9", 117.740, 78.325], ["M9", 117.740, 82.325], ["M9", 117.740, 86.325],
-    ["M9", 110.540, 74.325], ["M9", 110.540, 78.325], ["M9", 110.540, 82.325], ["M9", 110.540, 86.325],
-    ["M9", 218.540, 74.325], ["M9", 218.540, 78.325], ["M9", 218.540, 82.325], ["M9", 218.540, 86.325],
-    ["M9", 211.340, 74.325], ["M9", 211.340, 78.325], ["M9", 211.340, 82.325], ["M9", 211.340, 86.325],
-    ["M9", 319.340, 74.325], ["M9", 319.340, 78.325], ["M9", 319.340, 82.325], ["M9", 319.340, 86.325],
-    ["M9", 312.140, 74.325], ["M9", 312.140, 78.325], ["M9", 312.140, 82.325], ["M9", 312.140, 86.325],
-    ["M9", 67.340, 124.325], ["M9", 67.340, 128.325], ["M9", 67.340, 132.325], ["M9", 67.340, 136.325],
-    ["M9", 60.140, 124.325], ["M9", 60.140, 128.325], ["M9", 60.140, 132.325], ["M9", 60.140, 136.325],
-    ["M9", 168.140, 124.325], ["M9", 168.140, 128.325], ["M9", 168.140, 132.325], ["M9", 168.140, 136.325],
-    ["M9", 160.940, 124.325], ["M9", 160.940, 128.325], ["M9", 160.940, 132.325], ["M9", 160.940, 136.325],
-    ["M9", 268.940, 124.325], ["M9", 268.940, 128.325], ["M9", 268.940, 132.325], ["M9", 268.940, 136.325],
-    ["M9", 261.740, 124.325], ["M9", 261.740, 128.325], ["M9", 261.740, 132.325], ["M9", 261.740, 136.325],
+    ["M9", 81.740, 11.745], ["M9", 81.740, 15.745], ["M9", 81.740, 19.745], ["M9", 81.740, 23.745],
+    ["M9", 74.540, 11.745], ["M9", 74.540, 15.745], ["M9", 74.540, 19.745], ["M9", 74.540, 23.745],
+    ["M9", 182.540, 11.745], ["M9", 182.540, 15.745], ["M9", 182.540, 19.745], ["M9", 182.540, 23.745],
+    ["M9", 175.340, 11.745], ["M9", 175.340, 15.745], ["M9", 175.340, 19.745], ["M9", 175.340, 23.745],
+    ["M9", 283.340, 11.745], ["M9", 283.340, 15.745], ["M9", 283.340, 19.745], ["M9", 283.340, 23.745],
+    ["M9", 276.140, 11.745], ["M9", 276.140, 15.745], ["M9", 276.140, 19.745], ["M9", 276.140, 23.745],
+    ["M9", 376.940, 11.745], ["M9", 376.940, 15.745], ["M9", 376.940, 19.745], ["M9", 376.940, 23.745],
+    ["M9", 369.740, 11.745], ["M9", 369.740, 15.745], ["M9", 369.740, 19.745], ["M9", 369.740, 23.745],
+    ["M9", 31.340, 61.745], ["M9", 31.340, 65.745], ["M9", 31.340, 69.745], ["M9", 31.340, 73.745],
+    ["M9", 24.140, 61.745], ["M9", 24.140, 65.745], ["M9", 24.140, 69.745], ["M9", 24.140, 73.745],
+    ["M9", 132.140, 61.745], ["M9", 132.140, 65.745], ["M9", 132.140, 69.745], ["M9", 132.140, 73.745],
+    ["M9", 124.940, 61.745], ["M9", 124.940, 65.745], ["M9", 124.940, 69.745], ["M9", 124.940, 73.745],
+    ["M9", 232.940, 61.745], ["M9", 232.940, 65.745], ["M9", 232.940, 69.745], ["M9", 232.940, 73.745],
+    ["M9", 225.740, 61.745], ["M9", 225.740, 65.745], ["M9", 225.740, 69.745], ["M9", 225.740, 73.745],
+    ["M9", 333.740, 61.745], ["M9", 333.740, 65.745], ["M9", 333.740, 69.745], ["M9", 333.740, 73.745],
+    ["M9", 326.540, 61.745], ["M9", 326.540, 65.745], ["M9", 326.540, 69.745], ["M9", 326.540, 73.745],
+    ["M9", 81.740, 111.745], ["M9", 81.740, 115.745], ["M9", 81.740, 119.745], ["M9", 81.740, 123.745],
+    ["M9", 74.540, 111.745], ["M9", 74.540, 115.745], ["M9", 74.540, 119.745], ["M9", 74.540, 123.745],
+    ["M9", 182.540, 111.745], ["M9", 182.540, 115.745], ["M9", 182.540, 119.745], ["M9", 182.540, 123.745],
+    ["M9", 175.340, 111.745], ["M9", 175.340, 115.745], ["M9", 175.340, 119.745], ["M9", 175.340, 123.745],
+    ["M9", 283.340, 111.745], ["M9", 283.340, 115.745], ["M9", 283.340, 119.745], ["M9", 283.340, 123.745],
+    ["M9", 276.140, 111.745], ["M9", 276.140, 115.745], ["M9", 276.140, 119.745], ["M9", 276.140, 123.745],
+    ["M9", 376.940, 111.745], ["M9", 376.940, 115.745], ["M9", 376.940, 119.745], ["M9", 376.940, 123.745],
+    ["M9", 369.740, 111.745], ["M9", 369.740, 115.745], ["M9", 369.740, 119.745], ["M9", 369.740, 123.745],
+    ["M9", 31.340, 161.745], ["M9", 31.340, 165.745], ["M9", 31.340, 169.745], ["M9", 31.340, 173.745],
+    ["M9", 24.140, 161.745], ["M9", 24.140, 165.745], ["M9", 24.140, 169.745], ["M9", 24.140, 173.745],
+    ["M9", 132.140, 161.745], ["M9", 132.140, 165.745], ["M9", 132.140, 169.745], ["M9", 132.140, 173.745],
+    ["M9", 124.940, 161.745], ["M9", 124.940, 165.745], ["M9", 124.940, 169.745], ["M9", 124.940, 173.745],
+    ["M9", 232.940, 161.745], ["M9", 232.940, 165.745], ["M9", 232.940, 169.745], ["M9", 232.940, 173.745],
+    ["M9", 225.740, 161.745], ["M9", 225.740, 165.745], ["M9", 225.740, 169.745], ["M9", 225.740, 173.745],
+    ["M9", 333.740, 161.745], ["M9", 333.740, 165.745], ["M9", 333.740, 169.745], ["M9", 333.740, 173.745],
+    ["M9", 326.540, 161.745], ["M9", 326.540, 165.745], ["M9", 326.540, 169.745], ["M9", 326.540, 173.745],
 ]
