@@ -19,3 +19,15 @@ proc routed_repair {rules hold_margin} {
 proc routed_finish {} {
     return [finish_route]
 }
+
+# ------------------------------------------------------------------------------
+# Design settings (after each load)
+# ------------------------------------------------------------------------------
+# Setup repair takes out buffers that do not pay for themselves, port
+# buffers included, unless they are kept. Sign-off wants one between every
+# port and the logic, so a level that asks for it keeps them.
+proc design_settings {} {
+    if {[info exists ::env(FLOW_KEEP_PORT_BUFFERS)] && $::env(FLOW_KEEP_PORT_BUFFERS)} {
+        set_opt_config -keep_port_buffers 1
+    }
+}
