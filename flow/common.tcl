@@ -46,6 +46,9 @@ proc load_stage {name} {
     read_libraries
     read_db $::build/$name.odb
     read_constraints
+    if {[info procs design_settings] ne ""} {
+        design_settings
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -3,6 +3,10 @@
 # ==============================================================================
 
 include = ["signoff/floe_cluster.limits.toml", "signoff/floe_cluster_bumps.toml"]
+
+# The routing rules deck ran past three times its time-out on one window of
+# the cluster
+patience = 8
 design = "design.json"
 
 # ------------------------------------------------------------------------------

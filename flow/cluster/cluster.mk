@@ -67,7 +67,8 @@ $(CLUSTER_TILE_SS) $(CLUSTER_TILE_FF): $(CLUSTER_TILE_LEF)
 CLUSTER_DONT_USE := $(DONT_USE_ROUTING) DFFHQx4* DFFHQNx2* DFFHQNx3* DHL* DLL* SDFL* ICG* SDFH*
 
 # Layout: libraries with both macros, four rows of keep-out around every
-# macro, and the top's scan segment ahead of the first tile boundary latch
+# macro, and the top's scan segment after the last tile boundary latch, so
+# that the RTL's lockup latches keep their inputs
 CLUSTER_LIBS_SS := $(LIBS_SS) $(CLUSTER_TILE_SS) $(CLUSTER_SRAM_LIB)
 CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
@@ -76,8 +77,9 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                TILE_LEF=$(CLUSTER_TILE_LEF) SRAM_LEF=$(CLUSTER_SRAM_LEF) \
                MACRO_LEFS="$(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF)" MACRO_HALO=1.08 \
                SCAN_CLOCK_ORDER="clk apb_pclk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
-               SCAN_SEGMENT_END=u_lockup_c%d_s0.u_latch \
-               SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt
+               SCAN_SEGMENT_START=u_lockup_c%d_s8.u_latch \
+               SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
+               FLOW_KEEP_PORT_BUFFERS=1
 
 CLUSTER_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
                  $(wildcard $(CLUSTER_SDC)/*.sdc) $(CLUSTER_TILE_LEF)

@@ -138,7 +138,7 @@ proc scan_trace_partitions {iterm k in_port out_port} {
 
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $out_name} {
-                return [list $partitions $latches]
+                return [list $partitions $latches $inst]
             }
         }
         set loads {}
@@ -164,6 +164,7 @@ set in_port        [scan_setting SCAN_IN_PORT scan_in]
 set out_port       [scan_setting SCAN_OUT_PORT scan_out]
 set clock_order    [scan_setting SCAN_CLOCK_ORDER clk]
 set segment_end    [scan_setting SCAN_SEGMENT_END ""]
+set segment_start  [scan_setting SCAN_SEGMENT_START ""]
 set partition_file [scan_setting SCAN_PARTITION_CHAINS ""]
 set sync_first     [scan_setting SCAN_SYNC_FIRST *first_stage*]
 set lockup_format  [scan_setting SCAN_LOCKUP_NAME u_lockup_c%d_domain%d.u_latch]
@@ -236,6 +237,49 @@ if {$segment_end ne ""} {
             lset extra $k [expr {[llength $passed] * [llength [dict get $inner $k]]}]
         }
         puts "scan: chain $k continues through [join $passed {, }] and $latches boundary latches"
+    }
+}
+
+# Where the RTL carries each chain from its scan input through hardened
+# partitions to a last latch ahead of the scan output, the top's own flops
+# form a segment after that latch. The RTL's latches then keep their inputs.
+set start_latches [dict create]
+if {$segment_start ne "" && $segment_end ne ""} {
+    error "scan: SCAN_SEGMENT_START and SCAN_SEGMENT_END exclude each other"
+}
+if {$segment_start ne ""} {
+    set names [lmap inst [$block getInsts] {$inst getName}]
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set pattern [format $segment_start $k]
+        set matches [lsearch -all -inline -glob $names $pattern]
+        if {[llength $matches] != 1} {
+            error "scan: '$pattern' matches [llength $matches] cells, not one"
+        }
+        set latch [$block findInst [lindex $matches 0]]
+        set in_net [scan_port_input_net $block "$in_port\[$k\]"]
+        set loads {}
+        foreach iterm [$in_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "scan: $in_port\[$k\] drives [llength $loads] pins before stitching"
+        }
+        lassign [scan_trace_partitions [lindex $loads 0] $k $in_port $out_port] passed latches last
+        if {$last ne $latch} {
+            error "scan: chain $k reaches $out_port\[$k\] from [$last getName], not from [$latch getName]"
+        }
+        dict set start_latches $k $latch
+        dict set partitions $k $passed
+        lset boundary $k $latches
+        if {[llength $passed] > 0} {
+            if {![dict exists $inner $k]} {
+                error "scan: chain $k passes partitions, but SCAN_PARTITION_CHAINS gives no chain $k"
+            }
+            lset extra $k [expr {[llength $passed] * [llength [dict get $inner $k]]}]
+        }
+        puts "scan: chain $k passes [join $passed {, }] and $latches boundary latches ahead of the top's flops"
     }
 }
 
@@ -420,8 +464,30 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
     set in_net   [scan_port_input_net $block "$in_port\[$k\]"]
     set previous $in_net
+    set position 0
 
-    set position  0
+    # After the partitions, the top's flops take over the scan output from
+    # the last latch.
+    if {[dict exists $start_latches $k]} {
+        foreach partition [dict get $partitions $k] {
+            foreach name [dict get $inner $k] {
+                lappend order_lines "$k $position $partition/$name"
+                incr position
+            }
+        }
+        set previous [[[dict get $start_latches $k] findITerm Q] getNet]
+        set port     [$block findBTerm "$out_port\[$k\]"]
+        if {[$port getNet] eq $previous} {
+            $port disconnect
+        } else {
+            foreach iterm [$previous getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                }
+            }
+        }
+    }
+
     set last_flop ""
     foreach clock $clock_order {
         set order [dict get $groups $clock $k]
@@ -474,7 +540,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 
     # partitions further down the chain
-    if {[dict exists $partitions $k]} {
+    if {[dict exists $partitions $k] && ![dict exists $start_latches $k]} {
         foreach partition [dict get $partitions $k] {
             foreach name [dict get $inner $k] {
                 lappend order_lines "$k $position $partition/$name"
