@@ -14,3 +14,7 @@ cluster_r3,tile_r8,6_eco,3.5,0.0,10.3,,366,39037,54158.7,72.9
 cluster_r4,tile_r9,3_place,79.9,0.0,8.8,,,36369,53702.9,72.3
 cluster_r4,tile_r9,4_cts,1.5,0.0,10.0,,,39241,53981.2,72.7
 cluster_r4,tile_r9,5_grt,8.4,0.0,10.8,20 edges over by 20 tracks,,41047,54252.9,73.1
+cluster_r4,tile_r9,6_route,72.0,0.0,-9.6,,8,41047,54252.9,73.1
+cluster_r4,tile_r9,6_eco,24.4,0.0,10.7,,0,41048,54253.0,73.1
+cluster_r4,tile_r9,final,24.1,0.0,10.7,,0,41048,54253.0,73.1
+cluster_r4,tile_r9,signoff,,,-268.1 (shift),,0,41048,54253.0,73.1
