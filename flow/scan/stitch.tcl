@@ -114,6 +114,7 @@ proc scan_sync_second {inst} {
 proc scan_trace_partitions {iterm k in_port out_port} {
     set partitions {}
     set latches    0
+    set last_latch ""
     set out_name   "$out_port\[$k\]"
     for {set step 0} {$step < 1000} {incr step} {
         set inst   [$iterm getInst]
@@ -126,7 +127,7 @@ proc scan_trace_partitions {iterm k in_port out_port} {
             set net [[$inst findITerm "$out_port\[$k\]"] getNet]
         } else {
             switch -glob [$master getName] {
-                DLL*    { incr latches; set net [[$inst findITerm Q] getNet] }
+                DLL*    { incr latches; set last_latch $inst; set net [[$inst findITerm Q] getNet] }
                 BUF*    -
                 HB*     { set net [[$inst findITerm Y] getNet] }
                 default { error "scan: chain $k passes [$inst getName] ([$master getName])" }
@@ -138,7 +139,7 @@ proc scan_trace_partitions {iterm k in_port out_port} {
 
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $out_name} {
-                return [list $partitions $latches $inst]
+                return [list $partitions $latches $last_latch]
             }
         }
         set loads {}
@@ -268,7 +269,7 @@ if {$segment_start ne ""} {
         }
         lassign [scan_trace_partitions [lindex $loads 0] $k $in_port $out_port] passed latches last
         if {$last ne $latch} {
-            error "scan: chain $k reaches $out_port\[$k\] from [$last getName], not from [$latch getName]"
+            error "scan: the last latch of chain $k is not [$latch getName]"
         }
         dict set start_latches $k $latch
         dict set partitions $k $passed
