@@ -24,7 +24,8 @@ were undone and the age matrix kept. R21 stays open.
 Starvation and fairness under the new input order, output-VC ownership with
 the back-to-back grant rule, and table writes, the clear and BIST against the
 cache were worked through case by case without a failing case, and every
-testbench run but workload passes at the current revision.
+testbench run but workload passes at the current revision. Findings R22 and
+R23 come from the first whole sign-off of the cluster.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -247,6 +248,30 @@ The findings are listed in the following table.
        port's working set would cost about 13,000 cells, and a second copy of
        each route would change what APB reads back from the table.
      - testbench run workload (fails at 7,993)
+
+   * - R22
+     - The planned chain order put the top's segment between scan_in[k] and
+       the first boundary latch. The RTL carries each chain from scan_in[k]
+       through the latches, so stitching changed the input of
+       u_lockup_c<k>_s0, and sign-off's equivalence of netlist and RTL failed
+       on all eight. The segment also ended on APB flops ahead of that clk
+       latch, an unlisted crossing in every mode.
+     - medium
+     - The top segment follows the last boundary latch and ends at
+       scan_out[k], which the layout rewires. The chain still starts and ends
+       on the west edge (specification, section 11.1).
+     - sign-off equiv, rtl and crossings at the cluster (run 5), chain shift
+       simulation on the final cluster netlist
+   * - R23
+     - In shift apb_pclk and clk are driven in phase and timed as one clock,
+       but apb_pclk's small tree reached its registers after 88 ps and clk's
+       spine registers after 394 ps, so hold from APB flops into the clk
+       domain and into the lockup latches failed by up to 268 ps at 827
+       endpoints.
+     - high
+     - The clock tree stage puts buffers at the apb_pclk root until its mean
+       arrival is within 20 ps of clk's at the spine's registers.
+     - sign-off shift hold at SS, TT and FF, flat timing in shift (run 5)
 
 3. Spine change trials
 ======================

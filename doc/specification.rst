@@ -908,20 +908,27 @@ instances of the cluster RTL, named as in the table. The top's scan script
 places those inside the top segment, and a chain never ends on the first stage
 of a synchronizer.
 
+The top segment follows the tiles. The RTL already carries each chain from
+scan_in[k] through the boundary latches and tiles to scan_out[k], so a top
+segment ahead of tile 0 would change the input of u_lockup_c<k>_s0, which the
+equivalence of netlist and RTL compares with scan_en low, and would end on
+APB flops ahead of a clk latch in every mode. After the last latch only the
+scan output, a port that the layout rewires, changes.
+
 ========  ===================================================================
 Position  Chain k
 ========  ===================================================================
 1         scan_in[k]
-2         top segment k, about 420 flops with its own lockup latches
-3         lockup latch u_lockup_c<k>_s0, then tile 0 chain k
-4         u_lockup_c<k>_s1, tile 1 chain k
-5         u_lockup_c<k>_s2, tile 2 chain k
-6         u_lockup_c<k>_s3, tile 3 chain k
-7         u_lockup_c<k>_s4, tile 7 chain k
-8         u_lockup_c<k>_s5, tile 6 chain k
-9         u_lockup_c<k>_s6, tile 5 chain k
-10        u_lockup_c<k>_s7, tile 4 chain k
-11        u_lockup_c<k>_s8, then scan_out[k]
+2         lockup latch u_lockup_c<k>_s0, then tile 0 chain k
+3         u_lockup_c<k>_s1, tile 1 chain k
+4         u_lockup_c<k>_s2, tile 2 chain k
+5         u_lockup_c<k>_s3, tile 3 chain k
+6         u_lockup_c<k>_s4, tile 7 chain k
+7         u_lockup_c<k>_s5, tile 6 chain k
+8         u_lockup_c<k>_s6, tile 5 chain k
+9         u_lockup_c<k>_s7, tile 4 chain k
+10        u_lockup_c<k>_s8, then top segment k, about 420 flops with its own
+          lockup latch, then scan_out[k]
 ========  ===================================================================
 
 A cluster chain holds about 420 + 8 x 520 = 4,580 flops, or 45.8 us of shift
