@@ -110,7 +110,8 @@ $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_grt.odb flow/tile/route.tcl $(TILE_SE
 $(TILE_BUILD)/6_eco.odb: $(TILE_BUILD)/6_route.odb flow/eco.tcl $(TILE_SETUP)
 	$(call tile_stage,flow/eco.tcl,6_eco)
 
-$(TILE_BUILD)/6_eco.odb: private TILE_ENV += FLOW_TOP_LAYER=M6 FLOW_ECO_HOLD_MARGIN=10
+$(TILE_BUILD)/6_eco.odb: private TILE_ENV += FLOW_TOP_LAYER=M6 FLOW_ECO_HOLD_MARGIN=10 \
+                                            FLOW_ECO_FROM=6_route FLOW_ECO_TO=6_eco
 
 $(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_eco.odb flow/tile/fill.tcl $(TILE_SETUP)
 	$(call tile_stage,flow/tile/fill.tcl,7_fill)
@@ -155,7 +156,7 @@ $(TILE_BUILD)/final.def: $(TILE_BUILD)/7_fill.odb flow/tile/final.tcl $(TILE_SET
 # scan_en and test_mode free, one view holds the arcs of every mode.
 $(TILE_BUILD)/views/flow.sdc: $(TILE_SDC)/flow.sdc $(TILE_SDC)/tile.sdc
 	@mkdir -p $(@D)
-	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	for file in $^; do python3 flow/strip_driving_cells.py $$file > $(@D)/$$(basename $$file); done
 
 $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/views/flow.sdc flow/tile/views.tcl
 	$(TILE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" \

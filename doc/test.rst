@@ -57,22 +57,24 @@ Chain    Input       Output       Flops  Output is inverted
 2.2 Cluster
 -----------
 
-Cluster chain k starts at scan_in[k] with the top's own segment k, runs
-through chain k of tiles 0, 1, 2, 3, 7, 6, 5 and 4, and ends at scan_out[k].
-Both ends lie on the west edge. The nine lockup latches u_lockup_c<k>_s0 to
-u_lockup_c<k>_s8 at the tile boundaries are part of the cluster RTL, and the
-stitching traces every chain through them and through the tiles, so that a
-wiring fault in the RTL stops the flow.
+Cluster chain k starts at scan_in[k], runs through chain k of tiles 0, 1, 2,
+3, 7, 6, 5 and 4, then through the top's own segment k, and ends at
+scan_out[k]. Both ends lie on the west edge. The nine lockup latches
+u_lockup_c<k>_s0 to u_lockup_c<k>_s8 at the tile boundaries are part of the
+cluster RTL, and the stitching traces every chain through them and through
+the tiles, so that a wiring fault in the RTL stops the flow. The top segment
+follows u_lockup_c<k>_s8, so that every latch of the RTL keeps its input and
+only the scan output, which the layout rewires, changes.
 
-A top segment holds the flops of the core clock (clk) first and those of the
-APB side (apb_pclk) after them. The lockup latch between the two is
-u_lockup_c<k>_domain1.u_latch (DLLx1), clocked by clk and transparent while
-clk is low, so that the first apb_pclk flop captures on the next rising edge
-what the last clk flop launched. The segment then ends at u_lockup_c<k>_s0,
-which does the same for the step back to clk in tile 0. The 56 flops of the
-TAP (40 plain flops and 16 with an asynchronous reset, all on jtag_tck) are
-not scanned. The segments are sized so that the whole cluster chains,
-tiles included, differ by one flop at most.
+A top segment holds the flops of the APB side (apb_pclk) first and those of
+the core clock (clk) after them, so that it ends on a clk flop, as the scan
+outputs are timed on clk. The lockup latch between the two groups is
+u_lockup_c<k>_domain1.u_latch (DLLx1), clocked by apb_pclk and transparent
+while it is low, so that the first clk flop captures on the next rising edge
+what the last apb_pclk flop launched. The 56 flops of the TAP (40 plain flops
+and 16 with an asynchronous reset, all on jtag_tck) are not scanned. The
+segments are sized so that the whole cluster chains, tiles included, differ by
+one flop at most.
 
 A synchronizer's first stage is placed in its chain directly ahead of its
 second stage. Its output then feeds only that flop in every mode, and no

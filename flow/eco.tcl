@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 set clock_tree_built 1
-load_stage 6_route
+load_stage $env(FLOW_ECO_FROM)
 
 set_routing_layers -signal M2-$env(FLOW_TOP_LAYER) -clock M4-$env(FLOW_TOP_LAYER)
 
@@ -18,5 +18,5 @@ set cells_after [llength [get_cells *]]
 
 puts [format "eco: %d cells before, %d after, %d router markers left" \
     $cells_before $cells_after $drc_left]
-report_check_types -max_slew -max_capacitance -violators > $build/reports/6_eco_limits.txt
-save_stage 6_eco
+report_check_types -max_slew -max_capacitance -violators > $build/reports/$env(FLOW_ECO_TO)_limits.txt
+save_stage $env(FLOW_ECO_TO)

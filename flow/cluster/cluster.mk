@@ -9,7 +9,7 @@ CLUSTER_SIGN    := signoff/$(CLUSTER).toml
 CLUSTER_TILE    := build/floe_tile
 
 .PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-cts \
-        cluster-grt cluster-route cluster-eco cluster-fill cluster-final cluster-early cluster-image cluster-targets cluster-ci \
+        cluster-grt cluster-route cluster-eco cluster-fill cluster-final cluster-views cluster-early cluster-image cluster-targets cluster-ci \
         cluster-bumps
 
 cluster-synth:     $(CLUSTER_BUILD)/synth.v
@@ -21,7 +21,7 @@ cluster-grt:       $(CLUSTER_BUILD)/5_grt.odb
 cluster-route:     $(CLUSTER_BUILD)/6_route.odb
 cluster-eco:       $(CLUSTER_BUILD)/6_eco.odb
 cluster-fill:      $(CLUSTER_BUILD)/7_fill.odb
-cluster-final:     $(CLUSTER_BUILD)/final.gds
+cluster-final:     $(CLUSTER_BUILD)/final.gds cluster-views
 
 # CI: the top's synthesized netlist against its limits in every mode
 cluster-ci: cluster-early
@@ -68,7 +68,8 @@ CLUSTER_DONT_USE := $(DONT_USE_ROUTING) DFFHQx4* DFFHQNx2* DFFHQNx3* DHL* DLL* S
 
 # Layout: libraries with both macros, four rows of keep-out around every
 # macro, and the top's scan segment after the last tile boundary latch, so
-# that the RTL's lockup latches keep their inputs
+# that the RTL's lockup latches keep their inputs. The segment takes the APB
+# flops first and ends on clk flops, because the scan outputs are timed on clk.
 CLUSTER_LIBS_SS := $(LIBS_SS) $(CLUSTER_TILE_SS) $(CLUSTER_SRAM_LIB)
 CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
@@ -76,7 +77,7 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                LIBS_SS="$(CLUSTER_LIBS_SS)" LIBS_FF="$(CLUSTER_LIBS_FF)" \
                TILE_LEF=$(CLUSTER_TILE_LEF) SRAM_LEF=$(CLUSTER_SRAM_LEF) \
                MACRO_LEFS="$(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF)" MACRO_HALO=1.08 \
-               SCAN_CLOCK_ORDER="clk apb_pclk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
+               SCAN_CLOCK_ORDER="apb_pclk clk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
                SCAN_SEGMENT_START=u_lockup_c%d_s8.u_latch \
                SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
                FLOW_KEEP_PORT_BUFFERS=1
@@ -129,16 +130,46 @@ $(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CL
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/route.tcl,6_route)
 
-$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLUSTER_SETUP)
+# The routed repair runs twice: on the flow's constraints, and then on the
+# shift constraints, which time clk and apb_pclk as one clock and so give
+# hold repair to the paths between them.
+$(CLUSTER_BUILD)/6_eco_func.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/eco.tcl,6_eco_func)
+
+$(CLUSTER_BUILD)/6_eco_func.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10 \
+                                               FLOW_ECO_FROM=6_route FLOW_ECO_TO=6_eco_func
+
+$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/eco.tcl,6_eco)
 
-$(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10
+$(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=5 \
+                                          FLOW_ECO_FROM=6_eco_func FLOW_ECO_TO=6_eco \
+                                          FLOW_SDC=$(CLUSTER_SDC)/shift.sdc
 
 $(CLUSTER_BUILD)/7_fill.odb: $(CLUSTER_BUILD)/6_eco.odb flow/cluster/fill.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/fill.tcl,7_fill)
 
 $(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/7_fill.odb flow/cluster/final.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/final.tcl,final)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Liberty for each corner, one corner a session, from the constraints without
+# driving cells, with the tiles' and SRAMs' views of the same corner
+CLUSTER_VIEW_LIBS_ss := $(LIBS_SS) $(CLUSTER_TILE_DIR)/floe_tile_ss.lib $(CLUSTER_SRAM_LIB)
+CLUSTER_VIEW_LIBS_tt := $(LIBS_TT) $(CLUSTER_TILE_DIR)/floe_tile_tt.lib $(CLUSTER_SRAM_LIB)
+CLUSTER_VIEW_LIBS_ff := $(LIBS_FF) $(CLUSTER_TILE_DIR)/floe_tile_ff.lib $(CLUSTER_SRAM_LIB)
+
+$(CLUSTER_BUILD)/views/flow.sdc: $(CLUSTER_SDC)/flow.sdc $(CLUSTER_SDC)/cluster.sdc
+	@mkdir -p $(@D)
+	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(CLUSTER_BUILD)/views/$(CLUSTER)_%.lib: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/views/flow.sdc flow/cluster/views.tcl
+	$(CLUSTER_ENV) VIEW_CORNER=$* VIEW_LIBS="$(CLUSTER_VIEW_LIBS_$*)" \
+	    $(call pnr,flow/cluster/views.tcl,$(CLUSTER_BUILD)/logs/views_$*.log)
+
+cluster-views: $(foreach corner,ss tt ff,$(CLUSTER_BUILD)/views/$(CLUSTER)_$(corner).lib)
 
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def flow/cluster/gds.py $(CLUSTER_TILE)/final.gds
 	klayout -zz -rd design_def=$< -rd lyt=$(LAYER_MAP) \

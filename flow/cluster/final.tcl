@@ -14,5 +14,8 @@ write_db      $build/final.odb
 write_def     $build/final.def
 write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/final.v
 
+file mkdir $build/views
+write_abstract_lef -bloat_factor 0 $build/views/$design.lef
+
 report_stage final
 report_clock_skew > $build/reports/final_skew.txt
