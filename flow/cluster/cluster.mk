@@ -163,7 +163,7 @@ CLUSTER_VIEW_LIBS_ff := $(LIBS_FF) $(CLUSTER_TILE_DIR)/floe_tile_ff.lib $(CLUSTE
 
 $(CLUSTER_BUILD)/views/flow.sdc: $(CLUSTER_SDC)/flow.sdc $(CLUSTER_SDC)/cluster.sdc
 	@mkdir -p $(@D)
-	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	for file in $^; do python3 flow/strip_driving_cells.py $$file > $(@D)/$$(basename $$file); done
 
 $(CLUSTER_BUILD)/views/$(CLUSTER)_%.lib: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/views/flow.sdc flow/cluster/views.tcl
 	$(CLUSTER_ENV) VIEW_CORNER=$* VIEW_LIBS="$(CLUSTER_VIEW_LIBS_$*)" \
