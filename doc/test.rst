@@ -81,14 +81,14 @@ second stage. Its output then feeds only that flop in every mode, and no
 segment ends on it.
 
 The lengths of the cluster chains are listed in the next table. They come
-from the routed cluster, with 3,360 scan flops in the top. Every chain passes
-ten lockup latches.
+from the routed cluster of run 6, with 3,464 scan flops in the top. Every
+chain passes ten lockup latches.
 
 =======  ===========  ===========  ===========  ==================
-Chain    Top segment  Tile chains  Whole chain  Output is inverted
+Chain    Tile chains  Top segment  Whole chain  Output is inverted
 =======  ===========  ===========  ===========  ==================
-0, 1     414          8 x 522      4,590        no
-2 to 7   422          8 x 521      4,590        no
+0, 1     8 x 522      427          4,603        yes
+2 to 7   8 x 521      435          4,603        yes
 =======  ===========  ===========  ===========  ==================
 
 3. Test pins
