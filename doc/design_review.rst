@@ -30,8 +30,8 @@ R23 come from the first whole sign-off of the cluster.
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
 otherwise. Testbench runs are named by their test (the plusarg +test=NAME of
-the cluster testbench). Sign-off and own-script runs marked planned have not
-run yet.
+the cluster testbench). Sign-off and own-script runs are named by level and
+run number, as recorded in runs/.
 
 2. Findings
 ===========
@@ -74,7 +74,8 @@ The findings are listed in the following table.
      - TAP controller, instruction register and test-mode register reset
        asynchronously and left out of scan.
      - testbench run tap (random start, TCK stopped), sign-off gate-level runs
-       from random starts (planned)
+       from three random starts and all ones (tile run 9 and cluster run 6:
+       every run passes but workload)
    * - R4
      - The platform's SRAM model ORs a write into the old word and gives
        unknown data when not enabled. The clear leaves unknowns, BIST fails
@@ -133,8 +134,11 @@ The findings are listed in the following table.
      - high
      - Whole-path budget of 870 ps with 50 ps of skew between tile and spine
        registers, split by interface in the specification, section 9.3.
-     - flat timing across the hierarchy at SS and FF in every mode, own script
-       (planned), sign-off timing and skew at both levels (planned)
+     - flat timing across the hierarchy at SS and FF in every mode (make
+       flat-timing, cluster run 6, passes with +1.1 ps of setup at SS), skew
+       script (make clock-skew, cluster run 6, 60.1 ps between tile and spine
+       registers at SS, listed), sign-off timing and port skew at both levels
+       (tile run 9, cluster run 6, pass)
    * - R11
      - The first IR split gave the tile 0.8 % of the 2.4 % at the measured load,
        four times what it needs, and the top 1.6 % (2.0 % at 1.25 times), below
@@ -142,15 +146,17 @@ The findings are listed in the following table.
      - medium
      - Split changed to 0.4 % tile and 2.0 % top at the measured load. Bumps
        modeled over their pad footprint.
-     - sign-off IR drop at both levels on the workload (planned)
+     - sign-off IR drop at both levels on the peak run, the workload's
+       traffic without its bound (tile run 9, 0.13 %; cluster run 6, @IR@)
    * - R12
      - apb_pclk and clk are asynchronous, yet a chain passes between them, and
        a lockup latch does not make an asynchronous crossing safe in shift.
      - medium
      - In shift both clocks are driven in phase from one source and timed as
        one group.
-     - sign-off shift timing (planned), chain shift simulation on the final
-       netlists, own script (planned)
+     - sign-off shift timing at both levels (tile run 9, cluster run 6, pass),
+       chain shift simulation on the final netlists (make tile-shift and
+       cluster-shift, pass)
    * - R13
      - Counters could only be cleared by a write, so 32-bit saturation could
        never be reached in simulation.
