@@ -32,7 +32,7 @@ signoff:
 	status=0; \
 	signoff run signoff/floe_tile.toml || status=1; \
 	signoff run signoff/floe_cluster.toml || status=1; \
-	$(MAKE) tile-shift cluster-shift sim-xcheck cluster-targets tile-targets flat-timing clock-skew slvt-share || status=1; \
+	$(MAKE) -k tile-shift cluster-shift sim-xcheck cluster-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -50,7 +50,7 @@ TILE_SETUP := flow/common.tcl flow/asap7.mk flow/tile/config.mk tools/tools.mk t
 TILE_SCAN  := $(wildcard flow/scan/*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \
-        tile-route tile-eco tile-fill tile-targets tile-final tile-views tile-equiv tile-early tile-ci tile-image
+        tile-route tile-eco tile-fill tile-targets route-markers tile-final tile-views tile-equiv tile-early tile-ci tile-image
 
 tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
@@ -118,6 +118,12 @@ $(TILE_BUILD)/7_fill.odb: $(TILE_BUILD)/6_eco.odb flow/tile/fill.tcl $(TILE_SETU
 
 # The chain order is written when the chains are stitched
 $(TILE_BUILD)/scan_chains.txt $(TILE_BUILD)/scan_pins.txt: $(TILE_BUILD)/2_gplace.odb
+
+# Router markers left on the final layouts of both levels, read from the last
+# ECO stage's log
+route-markers:
+	python3 flow/route_markers.py $(TILE_BUILD)/logs/6_eco.log
+	python3 flow/route_markers.py build/floe_cluster/logs/6_eco.log
 
 # The routed tile against the floorplan and scan targets, utilization included
 tile-targets:
