@@ -750,9 +750,13 @@ Registers anywhere in the cluster              100 ps
 Tile against spine registers, boundary path    50 ps
 =============================================  ==========
 
-apb_pclk and jtag_tck have small trees at the west end. Clock gates are the
-ASAP7 ICG cell behind a wrapper, with scan_en on the test enable. Each tile has
-one gate for each buffer slot.
+apb_pclk and jtag_tck have small trees at the west end. In shift apb_pclk and
+clk are driven in phase and timed as one clock, so buffers at the apb_pclk
+root bring its mean arrival at its registers within 20 ps of clk's at the
+spine's registers (twelve buffers at RTL freeze). Each SRAM clock pin has a
+buffer of its own beside the nearest leaf buffer of the register tree, fed from
+the same net. Clock gates are the ASAP7 ICG cell behind a wrapper, with scan_en
+on the test enable. Each tile has one gate for each buffer slot.
 
 9.3 Boundary timing budget
 --------------------------
