@@ -147,7 +147,7 @@ The findings are listed in the following table.
      - Split changed to 0.4 % tile and 2.0 % top at the measured load. Bumps
        modeled over their pad footprint.
      - sign-off IR drop at both levels on the peak run, the workload's
-       traffic without its bound (tile run 9, 0.13 %; cluster run 6, @IR@)
+       traffic without its bound (tile run 9, 0.13 %; cluster run 6, 1.14 %)
    * - R12
      - apb_pclk and clk are asynchronous, yet a chain passes between them, and
        a lockup latch does not make an asynchronous crossing safe in shift.

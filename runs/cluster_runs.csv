@@ -18,3 +18,16 @@ cluster_r4,tile_r9,6_route,72.0,0.0,-9.6,,8,41047,54252.9,73.1
 cluster_r4,tile_r9,6_eco,24.4,0.0,10.7,,0,41048,54253.0,73.1
 cluster_r4,tile_r9,final,24.1,0.0,10.7,,0,41048,54253.0,73.1
 cluster_r4,tile_r9,signoff,,,-268.1 (shift),,0,41048,54253.0,73.1
+cluster_r5,tile_r9,3_place,62.9,0.0,8.7,,,37171,53745.8,72.4
+cluster_r5,tile_r9,4_cts,6.2,0.0,10.0,,,39472,54000.5,72.7
+cluster_r5,tile_r9,5_grt,29.9,0.0,10.0,,,40231,54248.0,73.0
+cluster_r5,tile_r9,6_eco,41.6,0.0,6.8,,0,40231,54248.0,73.0
+cluster_r5,tile_r9,final,41.6,0.0,6.9,,0,40231,54248.0,73.0
+cluster_r5,tile_r9,signoff,,,-35.1 (shift),,,40231,54248.0,73.0
+cluster_r6,tile_r9,3_place,64.0,0.0,8.6,,,37104,53744.5,72.4
+cluster_r6,tile_r9,4_cts,1.7,0.0,10.0,,,38083,53880.4,72.5
+cluster_r6,tile_r9,5_grt,24.9,0.0,10.0,,,39891,54178.1,72.9
+cluster_r6,tile_r9,6_eco_func,0.7,0.0,12.5,,0,41296,54274.5,73.1
+cluster_r6,tile_r9,6_eco,392.7 (shift),0.0,12.5,,0,41491,54290.4,73.1
+cluster_r6,tile_r9,final,0.4,0.0,12.5,,0,41491,54290.4,73.1
+cluster_r6,tile_r9,signoff,pass (84 items),,pass,,0,41491,54290.4,73.1

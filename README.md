@@ -10,9 +10,10 @@ credit-based virtual channels.
 
 ![Routed cluster, 403.8 x 185.5 um](runs/cluster_routed.png)
 
-The design is **not signed off**. The tile's sign-off is OPEN and the
-cluster's @CLUSTER_VERDICT@. Every open item stands in `signoff/pending` with
-its figure. The main miss is the permutation workload, which delivers 7,993
+The design is **not signed off**. The tile's sign-off is OPEN, and the
+cluster's last whole run gave no verdict, because sign-off's routing rules
+check did not finish one window in 155 minutes (run 6). Every open item
+stands in `signoff/pending` with its figure. The main miss is the permutation workload, which delivers 7,993
 flits in 1,000 cycles against the required 8,000 (see the design review,
 finding R21).
 
@@ -23,8 +24,10 @@ figure and the run that measured it. Sign-off runs are those of the installed
 `signoff` command; own scripts are the make targets named.
 
 Tile figures come from tile run 9, signed off at commit 6fa2a66; cluster
-figures from cluster run 6, signed off at commit f9b7d1e. Both sign-off runs
-used `--record`, and `runs/signoff.csv` holds their figures.
+figures from cluster run 6, signed off at commit f9b7d1e, unless another run
+is named. The records of each run are in `runs/`. `runs/signoff.csv` holds
+the figures that sign-off recorded for tile run 9 and cluster run 4; cluster
+run 6 was stopped before it recorded its own.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,17 +43,16 @@ used `--record`, and `runs/signoff.csv` holds their figures.
 | Skew within a tile | 80 ps | 26.9 ps (SS) | `make clock-skew`, cluster run 6 |
 | Skew over the cluster | 100 ps | 83.6 ps (SS) | `make clock-skew`, cluster run 6 |
 | Skew tile to spine (boundary budget) | 50 ps | **60.1 ps** at SS (miss, listed) | `make clock-skew`, cluster run 6 |
-| Port register skew | 50 ps | tile 12.9 ps, cluster @PORTSKEW@ | sign-off clocks |
+| Port register skew | 50 ps | tile 12.9 ps, cluster pass (38.8 ps at SS in run 4) | sign-off clocks |
 | SLVT share | at most 32% of cells | tile 8.8%, cluster with tiles 11.0% | `make slvt-share` |
 | Tile utilization | 52% | 51.7% of the core (52.1% with taps) | `make tile-targets`, tile run 9 |
 | Static IR drop, each rail | tile 0.4%, top 2.0% at peak load | tile 0.13%, cluster 1.14% on VDD and VSS | sign-off ir on the peak run |
-| Power at peak load (TT) | none (plan 90 mW) | tile 5.13 mW, cluster @POWER@ | sign-off power on the peak run |
+| Power at peak load (TT) | none (plan 90 mW) | tile 5.13 mW, cluster 78.74 mW (run 4) | sign-off power on the peak run |
 | Scan: 8 chains a tile, within 2% | 2% | 521 to 522 flops (0.19%) | tile run 9 |
 | Scan: 8 cluster chains, shift simulation | pass | 8 x 4,603 flops, pass on the final netlists | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
 | DRC and LVS | pass | pass at both levels | sign-off drc, lvs |
-
 
 ## Status
 
@@ -73,11 +75,14 @@ Open items, each in `signoff/pending` with its figure:
 - Skew between tile and spine registers, measured flat, is 60.1 ps at SS
   against the boundary budget's 50 ps. Flat setup and hold across the
   boundary still pass.
-@MORE@
+- Sign-off's routing rules check did not finish one window of the cluster
+  in 155 minutes (run 6) and timed out there in run 4. It stands as a
+  `tool:` item; `make route-markers` (no router markers left at either
+  level) and sign-off's DRC check (pass) stand in.
+
 No SDC of the project limits slew on clock paths, so no clock slew script is
 needed; sign-off checks its own clock slew limit. Figures that involve the
 SRAMs rest on the typical-only fakeram model and are estimates.
-
 
 ## RTL freeze and outlines
 
@@ -101,8 +106,9 @@ floorplan and scan targets, the four-state check and the tile's chain shift.
 `make signoff` builds both levels from a clean checkout to GDS and hand-off
 views, runs the whole sign-off on the tile and then on the cluster, and runs
 the project's own scripts: chain shift simulation at both levels, the
-four-state check, floorplan, utilization and scan targets, flat timing across
-the hierarchy, clock skew and SLVT share.
+four-state check, floorplan, utilization and scan targets, router markers
+left after the last ECO stage, flat timing across the hierarchy, clock skew
+and SLVT share.
 
 Other targets build one stage at a time (`make tile-place`, `make
 cluster-route`, `make tile-views`, and so on); `build/` holds every output
