@@ -100,8 +100,9 @@ The findings are listed in the following table.
        stayed at zero. With rst_n alone a sender that kept two old credits got
        four new ones and overwrote two flits.
      - medium
-     - Every tile and the spine leave reset at one edge, N = 4 after the
-       synchronizer. Partners share rst_n and are silent until N+1.
+     - Every tile and the spine leave reset at one edge, N after the
+       synchronizer (N = 6 since the reset retiming of R24). Partners share
+       rst_n and are silent until N+1.
      - testbench run resets
    * - R7
      - The per-VC figures were wrong. A new packet on a VC waits about five
@@ -174,8 +175,9 @@ The findings are listed in the following table.
      - A link partner that leaves reset one or two cycles after the cluster
        misses the initial credits, and its VCs stay blocked.
      - high
-     - Partners accept credits from the cycle after edge k+6. The tile holds
-       its first credits until two cycles after its reset ends.
+     - Partners accept credits from the cycle after edge k+8 (k+6 before the
+       reset retiming of R24). The tile holds its first credits until two
+       cycles after its reset ends.
      - testbench runs tables (late link partner reset) and resets
    * - R16
      - apb_presetn alone while a table access waits for the clear or BIST

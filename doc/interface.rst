@@ -747,7 +747,7 @@ The effect of each reset applied alone is given in the following table.
    * - Reset
      - Effect
    * - rst_n
-     - The assertion reaches every tile and the spine four clk edges after the
+     - The assertion reaches every tile and the spine six clk edges after the
        pin and clears every clk-domain register. Flits in flight are lost. Link
        ports accept nothing (section 8.4). The counters, STATUS and the BIST
        engine are cleared, and BIST in progress stops. A waiting APB access ends
@@ -789,12 +789,13 @@ clock periods and with the clocks running.
      - Derivation
      - Minimum
    * - rst_n
-     - Two synchronizer stages and two pipeline stages bring it to every
-       register (4 clk cycles), which must see it for one edge (1 cycle). The
-       spine's reset state then takes 1 clk cycle to its synchronizer in the
-       APB side, which needs up to 3 apb_pclk cycles to end a waiting access
-       and drop its request. The request must be low before the clk side
-       leaves reset, which the four release edges cover. 6 ns + 30 ns = 36 ns.
+     - Two synchronizer stages, two retiming stages and two pipeline stages
+       bring it to every register (6 clk cycles), which must see it for one
+       edge (1 cycle). The spine's reset state then takes 1 clk cycle to its
+       synchronizer in the APB side, which needs up to 3 apb_pclk cycles to end
+       a waiting access and drop its request. The request must be low before
+       the clk side leaves reset, which the six release edges cover.
+       8 ns + 30 ns = 38 ns.
      - 50 ns (50 clk cycles)
    * - apb_presetn
      - It must be sampled low at two successive edges to hold the request and
@@ -837,13 +838,14 @@ following table gives the state of each port group.
      - Test-Logic-Reset, no instruction or data register loads
    * - scan
      - none
-     - in shift and capture the resets follow the pins directly
+     - in shift and capture the resets follow the pins through the two
+       retiming stages
 
 8.5 First access after a reset
 ------------------------------
 
 The first cycle after each reset behaves as follows. A flit or credit sent by a
-link partner in the cycle after edge k+4 is accepted (the specification,
+link partner in the cycle after edge k+6 is accepted (the specification,
 section 4.2). An APB access whose setup cycle is the first after rst_n rises
 can end with PSLVERR or be carried out, and a table access that is carried out
 waits for the clear. An APB access in the first cycle after apb_presetn rises

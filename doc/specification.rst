@@ -254,30 +254,34 @@ a credit in the cycle after it captures the flit.
 -----------------
 
 The tiles receive a synchronous reset from a pipelined reset tree in the spine,
-so that every tile and the spine leave reset in the same clk cycle. Edge k is
-the first clk edge at which the first stage of the reset synchronizer samples
-rst_n high. The pin can add one edge of uncertainty to k. The sequence below
-gives N = 4, the number of edges from k to the first functional edge.
+so that every tile and the spine leave reset in the same clk cycle. The reset
+synchronizer retimes the selected reset through two more flops after its
+test-mode bypass, so that the pin reaches no register but that chain. Edge k
+is the first clk edge at which the first stage of the reset synchronizer
+samples rst_n high. The pin can add one edge of uncertainty to k. The sequence
+below gives N = 6, the number of edges from k to the first functional edge.
 
 =========  ==========================================================================
 Edge       Event
 =========  ==========================================================================
 k          synchronizer stage 1 samples rst_n high
 k+1        synchronizer stage 2 high
-k+2        reset pipeline stage A high
-k+3        reset pipeline stage B high at every tile and at the spine core
-k+4        first functional edge of every tile and the spine, route-table clear starts
-k+5        first edge that may sample a flit or credit from a link partner
-k+6        rx_credit = 4'b1111 is driven in the cycle after this edge
-k+5+D      last edge after which rx_credit = 4'b1111 is driven (D = VC_DEPTH)
+k+2        retiming stage A high
+k+3        retiming stage B high
+k+4        reset pipeline stage A high
+k+5        reset pipeline stage B high at every tile and at the spine core
+k+6        first functional edge of every tile and the spine, route-table clear starts
+k+7        first edge that may sample a flit or credit from a link partner
+k+8        rx_credit = 4'b1111 is driven in the cycle after this edge
+k+7+D      last edge after which rx_credit = 4'b1111 is driven (D = VC_DEPTH)
 =========  ==========================================================================
 
 The link partners share rst_n. They send no flit and no credit before the
-cycle after edge k+4, and they must accept credits from the cycle after edge
-k+6 on. The tile holds its initial credits until two cycles after its own reset
+cycle after edge k+6, and they must accept credits from the cycle after edge
+k+8 on. The tile holds its initial credits until two cycles after its own reset
 ends, so that a partner that leaves reset one or two cycles after the cluster
 loses none of them. At VC_DEPTH = 6, rx_credit is 4'b1111 in the six cycles
-after edges k+6 to k+11.
+after edges k+8 to k+13.
 
 While its reset is asserted the tile ignores rx_valid and tx_credit, and drives
 rx_credit and tx_valid low.
@@ -894,7 +898,8 @@ dominate.
 
 Every flop is scanned except those of the TAP, which holds test_mode during
 scan. The SCAN_MODE instruction sets test_mode, which bypasses the reset
-synchronizers so that the reset pins control the resets directly. scan_en
+synchronizers so that the reset pins control the resets through the two
+retiming stages that follow the bypass. scan_en
 drives the test enable of every clock gate.
 
 Each tile has eight chains, stitched in placement order and balanced within
