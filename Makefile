@@ -186,3 +186,8 @@ runs/tile_routed.png: $(TILE_BUILD)/final.def flow/image.tcl
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
 tile-image: runs/tile_placed.png runs/tile_routed.png
+
+# ==============================================================================
+# Hand-off folders of both levels
+# ==============================================================================
+include flow/handoff.mk
