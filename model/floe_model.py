@@ -238,7 +238,7 @@ def march_operations(words=WORD_N):
 # -----------------------------------------------------------------------------
 # Pipeline figures
 # -----------------------------------------------------------------------------
-RESET_EDGES = 4
+RESET_EDGES = 6
 HEADER_LATENCY_LIMIT = 10
 CREDIT_TO_GRANT_LIMIT = 4
 PERMUTATION_MIN_FLITS = 8000
