@@ -10,9 +10,9 @@ set tool_options(clock_tree_synthesis) {-max_skew 80}
 # ------------------------------------------------------------------------------
 # The router's own repair extracts, repairs setup, hold, slew and load, routes
 # the changes and extracts again, and undoes a round that made things worse.
-proc routed_repair {rules hold_margin} {
+proc routed_repair {rules hold_margin {setup_margin 0}} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -hold_margin $hold_margin
+        -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
 # Mends the markers that detailed routing left and returns how many remain
