@@ -71,7 +71,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=peak",
       "+test=latency",
       "+test=contention",
       "+test=stride",

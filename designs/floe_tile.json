@@ -50,7 +50,6 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=peak",
       "+test=latency",
       "+test=contention",
       "+test=stride",

@@ -25,7 +25,9 @@ Starvation and fairness under the new input order, output-VC ownership with
 the back-to-back grant rule, and table writes, the clear and BIST against the
 cache were worked through case by case without a failing case, and every
 testbench run but workload passes at the current revision. Findings R22 and
-R23 come from the first whole sign-off of the cluster.
+R23 come from the first whole sign-off of the cluster. Finding R25 comes from
+the testbench, whose workload run repeated the throughput bound of the
+cluster's sign-off goal.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -254,8 +256,13 @@ The findings are listed in the following table.
        with the partner bank chosen by ID[4]. Only answering every lookup
        without a wait passed every seed. A repeat cache that holds each
        port's working set would cost about 13,000 cells, and a second copy of
-       each route would change what APB reads back from the table.
-     - testbench run workload (fails at 7,993)
+       each route would change what APB reads back from the table. The bound
+       of 8,000 is judged once, by the cluster's sign-off goal
+       bench_permutation_flits_per_kcycle in the locked limits, and the
+       testbench no longer repeats it (R25). The specification, section 6.1,
+       derives each port's loss from the lookup waits.
+     - sign-off goal bench_permutation_flits_per_kcycle at the cluster, on the
+       figure of testbench run workload (7,993, listed as a miss)
 
    * - R22
      - The planned chain order put the top's segment between scan_in[k] and
@@ -280,6 +287,23 @@ The findings are listed in the following table.
      - The clock tree stage puts buffers at the apb_pclk root until its mean
        arrival is within 20 ps of clk's at the spine's registers.
      - sign-off shift hold at SS, TT and FF, flat timing in shift (run 5)
+   * - R25
+     - The workload run failed when its figure was below 8,000, the same
+       bound that the cluster's sign-off goal holds. At 7,993, 0.09 % short,
+       the testbench and gate-level checks failed at both levels, sign-off
+       judged neither coverage nor mutants, the goal had no figure, and power
+       needed a copy of the run without the bound. A lost flit or a weak test
+       could then have passed unseen behind the known miss.
+     - medium
+     - The workload run prints the figure and fails only on functional
+       errors (a flit lost, duplicated, reordered or corrupted, a wrong
+       counter, a time-out). The goal in the locked limits judges the figure
+       and lists the miss. The stride run keeps its bound of 8,000, which
+       strided IDs (R8) and a repeated ID that takes no bank cycle (R14) must
+       always meet. The copy of the run is removed, and
+       power and IR drop take their activity from the workload run.
+     - sign-off bench, coverage and mutants at both levels, sign-off goals at
+       the cluster
 
 3. Spine change trials
 ======================

@@ -434,6 +434,74 @@ which is how the workload drives it. Each VC then needs a quarter of a flit a
 cycle, well inside the figures above. Under full permutation load each port
 sends one head every four cycles, so the cluster needs two lookups a cycle.
 
+6.1 Permutation workload
+------------------------
+
+The testbench's workload run measures the cluster's throughput with the
+traffic given in the following table.
+
+======================  ===========================================================
+Item                    Value
+======================  ===========================================================
+Destinations            a random permutation of the ports, no port to itself
+Route IDs               eight random IDs for each port, routed to its destination
+Packets                 380 four-flit packets on each port, sent back to back
+VCs                     the packets of a port in turn on VC0 to VC3
+Destination ID          drawn for each packet from the port's eight
+Payload                 random, with hop counts from 1 to 255
+Warm-up                 300 cycles from the start of traffic
+Window                  1,000 cycles, flits counted at all eight tx ports
+Seed                    101 in the case generator
+======================  ===========================================================
+
+The run prints FIGURE permutation_flits_per_kcycle, the flits counted in the
+window for each 1,000 cycles, and the window's start and end times for the
+power analysis. It fails on every functional error (a flit lost, duplicated,
+reordered or corrupted, a wrong counter or STATUS, a time-out) but not on the
+figure. The figure is judged once, against the bound of 8,000, by the
+cluster's sign-off goal bench_permutation_flits_per_kcycle in the locked
+limits. The stride run keeps that bound in the testbench for strided
+destination IDs and for eight fixed IDs in one bank, because there the XOR
+fold and the repeat cache must give every lookup a bank cycle at once.
+
+Because the destinations form a permutation, each output is fed by one input
+and no two inputs meet at an output. With every lookup answered at once, a
+head captured at edge t is granted at t+5 (section 5.1), its packet at four
+consecutive edges, and the port's next head, captured at t+4, at t+9, so the
+port delivers one flit a cycle. A lookup that waits w cycles delays its head's
+grant by w. Where the port has no earlier flit left to grant, its output idles
+and the flits behind stay in the buffers, so the port's queue grows by the
+cycles lost and then holds while the partner sends a flit a cycle. A later
+wait no longer than the queue costs nothing. A port therefore loses a flit
+only when a lookup waits longer than every earlier lookup of that port, and
+over a run it loses as many flits as its longest wait.
+
+That holds while the buffers keep the queue. A flit stays in its slot from
+capture to read, six cycles plus the queue, the slot is filled again two
+cycles after the read, and each VC receives a four-flit packet every 16
+cycles. Six slots a VC therefore keep a queue of up to 10 cycles at
+VC_DEPTH = 6.
+
+The bank arbitration sets the longest wait (section 7.2). A bank serves one
+lookup a cycle by round-robin over the 32 requesters, and a requester that has
+been served is masked until its reply, so a waiting lookup is passed by each
+of the other 31 requesters at most once. It waits at most 31 cycles, and two
+more for each APB table access on its bank, of which the workload makes none.
+In the workload the eight ports send the heads of one VC together, so a bank
+that is free when n of them arrive answers the last after n - 1 cycles, at
+most 7. With waits of at most 7 cycles each port loses at most 7 flits in a
+run, and the cluster at most 56. In the window it loses the growth of each
+port's longest wait during the window, added over the eight ports, so the
+figure can fall short of 8,000. Waits beyond 10 cycles, which the arbitration
+allows when the groups of heads pile up on one bank, exceed the queue and can
+cost flits again.
+
+The workload run at the current RTL gives 7,993. Its lookups wait 0 to 6
+cycles, the longest wait of a port is 4 to 6 cycles, and the longest waits of
+ports 0, 4 and 7 grow by one cycle and those of ports 1 and 5 by two during
+the window, 7 flits in all. The design review, finding R21, gives the trials
+that missed.
+
 7. Route tables
 ===============
 

@@ -55,7 +55,6 @@ FIGURE_PERMUTATION = 1
 FIGURE_STRIDE = {1: 2, 4: 3, 16: 4}
 FIGURE_ONE_BANK = 5
 FIGURE_SINGLE_VC = 6
-FIGURE_PEAK = 8
 
 # -----------------------------------------------------------------------------
 # Figures and bounds of the specification
@@ -279,21 +278,12 @@ def run_workload():
     case.new_phase()
     full_load(case, pools, 380)
     case.send()
-    case.command(OP_WINDOW, a=FIGURE_PERMUTATION, b=0xFF, c=300, d=1000, e=model.PERMUTATION_MIN_FLITS)
+    # The figure is printed without a bound here, because the cluster's goal
+    # in the locked limits judges it.
+    case.command(OP_WINDOW, a=FIGURE_PERMUTATION, b=0xFF, c=300, d=1000)
     case.drain()
     case.check_counters()
     case.read(model.STATUS_ADDR)
-    return case
-
-
-def run_peak():
-    """The workload's traffic without its throughput bound, as activity for power."""
-    case = run_workload()
-    case.name = "peak"
-    for index, word in enumerate(case.commands):
-        if word >> 120 == OP_WINDOW and (word >> 112) & 0xFF == FIGURE_PERMUTATION:
-            word = word & ~(0xFF << 112) & ~0xFFFF_FFFF | FIGURE_PEAK << 112
-            case.commands[index] = word
     return case
 
 
@@ -986,7 +976,7 @@ def run_mbist():
     return case
 
 
-RUNS = {"workload": run_workload, "peak": run_peak, "latency": run_latency, "contention": run_contention, "stride": run_stride,
+RUNS = {"workload": run_workload, "latency": run_latency, "contention": run_contention, "stride": run_stride,
         "errors": run_errors, "resets": run_resets, "tables": run_tables, "tap": run_tap, "mbist": run_mbist}
 
 

@@ -126,11 +126,9 @@ reason = "set through the TAP before scan starts and held through the whole test
 # ------------------------------------------------------------------------------
 # Bump feed points are in signoff/floe_cluster_bumps.toml, written from the
 # floorplan's M9 straps.
-# The workload run fails its throughput bound by a few flits and so gives
-# no activity. The peak run drives the same traffic without that bound.
 [power]
 mode = "func"
-workload = "test=peak"
+workload = "test=workload"
 
 [[rebuilt]]
 committed = "signoff/floe_cluster_bumps.toml"

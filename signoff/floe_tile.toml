@@ -114,8 +114,6 @@ reason = "every register of the tile is reset synchronously from the spine, so t
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-# The workload run fails its throughput bound by a few flits and so gives
-# no activity. The peak run drives the same traffic without that bound.
 [power]
 mode = "func"
-workload = "test=peak"
+workload = "test=workload"
