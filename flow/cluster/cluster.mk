@@ -73,6 +73,11 @@ CLUSTER_DONT_USE := $(DONT_USE_ROUTING) DFFHQx4* DFFHQNx2* DFFHQNx3* DHL* DLL* S
 CLUSTER_LIBS_SS := $(LIBS_SS) $(CLUSTER_TILE_SS) $(CLUSTER_SRAM_LIB)
 CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
+# Spine registers' mean clock arrival over the tiles' at the clock tree
+# stage. Cluster run 6 timed flat put the tiles 6 to 14 ps later against the
+# spine than the placement estimate did.
+CLUSTER_SPINE_LATENCY_OFFSET := 12
+
 CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLUSTER_SDC)/flow.sdc \
                LIBS_SS="$(CLUSTER_LIBS_SS)" LIBS_FF="$(CLUSTER_LIBS_FF)" \
                TILE_LEF=$(CLUSTER_TILE_LEF) SRAM_LEF=$(CLUSTER_SRAM_LEF) \
@@ -80,7 +85,7 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                SCAN_CLOCK_ORDER="apb_pclk clk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
                SCAN_SEGMENT_START=u_lockup_c%d_s8.u_latch \
                SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
-               FLOW_KEEP_PORT_BUFFERS=1
+               FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET)
 
 CLUSTER_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
                  $(wildcard $(CLUSTER_SDC)/*.sdc) $(CLUSTER_TILE_LEF)
@@ -121,7 +126,7 @@ $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.t
 	$(call cluster_stage,flow/cluster/place.tcl,3_place)
 
 $(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_trunk.tcl \
-                            $(CLUSTER_SETUP)
+                            flow/cluster/tile_insertion.py $(CLUSTER_TILE_SS) $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/cts.tcl,4_cts)
 
 $(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CLUSTER_SETUP)
@@ -136,7 +141,12 @@ $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl 
 $(CLUSTER_BUILD)/6_eco_func.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/eco.tcl,6_eco_func)
 
+# Setup is repaired to 15 ps over the tiles' views. The one-cycle grant loop
+# crosses the tile boundary twice, and timed flat with the tiles' own
+# parasitics it keeps at least 10 ps of that (cluster run 6 repaired to 0 ps
+# and kept +1.1 ps flat).
 $(CLUSTER_BUILD)/6_eco_func.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10 \
+                                               FLOW_ECO_SETUP_MARGIN=15 \
                                                FLOW_ECO_FROM=6_route FLOW_ECO_TO=6_eco_func
 
 $(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc $(CLUSTER_SETUP)
@@ -178,7 +188,7 @@ $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def flow/cluster/gds.py $(CLU
 	    -rd out_gds=$@ -r flow/cluster/gds.py
 
 cluster-check: $(CLUSTER_BUILD)/3_place.odb
-	$(CLUSTER_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(CLUSTER_BUILD)/logs/check_3_place.log)
+	$(CLUSTER_ENV) CHECK_STAGE=3_place FLOW_SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(call pnr,flow/tile/check.tcl,$(CLUSTER_BUILD)/logs/check_3_place.log)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of both levels

@@ -100,6 +100,145 @@ set clock_tree_built 1
 read_constraints
 
 # ------------------------------------------------------------------------------
+# Spine leaf latency against the tiles
+# ------------------------------------------------------------------------------
+# A tile's registers sit a whole tile tree below its clock pin, while the
+# spine's registers of the same column hang on a shallower tree below the
+# same tap, so at the boundary the spine captured and launched about 20 to
+# 50 ps ahead of the tiles. Buffers go in at the root of each column's
+# register net until the mean arrival of its spine registers at SS is within
+# 5 ps of the tiles' mean register arrival plus the set offset, or as close
+# as the buffer sizes come. The offset covers what the placement estimate
+# misses against the routed, extracted layout timed flat.
+set tap_x {}
+foreach column {0 1 2 3} {
+    lappend tap_x [lindex [[$block findInst clk_tap_$column] getLocation] 0]
+}
+
+proc column_of {inst} {
+    set x [lindex [$inst getLocation] 0]
+    set nearest 0
+    for {set column 1} {$column < 4} {incr column} {
+        if {abs($x - [lindex $::tap_x $column]) < abs($x - [lindex $::tap_x $nearest])} {
+            set nearest $column
+        }
+    }
+    return $nearest
+}
+
+# Mean SS arrival at each column's scan registers, as {mean count}
+proc spine_column_arrivals {} {
+    set sums   {0.0 0.0 0.0 0.0}
+    set counts {0 0 0 0}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match SDF* [get_property $cell ref_name]]} {
+            continue
+        }
+        set column [column_of [$::block findInst [get_full_name $cell]]]
+        lset sums $column [expr {[lindex $sums $column] + [get_property $pin arrival_max_rise]}]
+        lset counts $column [expr {[lindex $counts $column] + 1}]
+    }
+    return [lmap sum $sums count $counts {
+        if {$count == 0} {
+            error "cts: a clk column has no spine registers"
+        }
+        expr {$sum / $count}
+    }]
+}
+
+# Mean SS arrival at the tiles' registers of each column, from the tile
+# clock pins and the tile view's clock tree paths
+proc tile_column_arrivals {} {
+    set sums   {0.0 0.0 0.0 0.0}
+    set counts {0 0 0 0}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "floe_tile"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/clk]
+        set slew [get_property $pin slew_max_rise]
+        set insertion [exec python3 flow/cluster/tile_insertion.py $::env(TILE_LIB_SS) $slew]
+        set column [column_of $inst]
+        lset sums $column [expr {[lindex $sums $column] + [get_property $pin arrival_max_rise] + $insertion}]
+        lset counts $column [expr {[lindex $counts $column] + 1}]
+    }
+    return [lmap sum $sums count $counts {
+        if {$count != 2} {
+            error "cts: a clk column has $count tiles, not 2"
+        }
+        expr {$sum / $count}
+    }]
+}
+
+# One buffer added about 38 ps here at SS, more than the gap of some
+# columns, so each added buffer takes the size that leaves the smallest gap.
+proc insert_column_delay {column name} {
+    set leaf  [$::block findInst clk_registers_$column]
+    set input [$leaf findITerm A]
+    set feed  [$input getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+    return $buffer
+}
+
+proc remove_column_delay {column buffer} {
+    set input  [[$::block findInst clk_registers_$column] findITerm A]
+    set feed   [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $input connect $feed
+}
+
+estimate_parasitics -placement
+set offset        $env(FLOW_SPINE_LATENCY_OFFSET)
+set delay_sizes   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+                   BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set tile_arrivals [tile_column_arrivals]
+unset_dont_touch [get_nets {clk_tap_*_net}]
+unset_dont_touch [get_cells {clk_registers_*}]
+foreach column {0 1 2 3} tile $tile_arrivals {
+    for {set round 0} {$round < 6} {incr round} {
+        set gap [expr {$tile + $offset - [lindex [spine_column_arrivals] $column]}]
+        puts [format "cts: column %d gap %.1f ps to the tiles after %d delay buffers" $column $gap $round]
+        if {$gap < 5.0} {
+            break
+        }
+        set buffer [insert_column_delay $column clk_registers_${column}_delay_$round]
+        set best_gap  $gap
+        set best_size ""
+        foreach size $delay_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set trial [expr {$tile + $offset - [lindex [spine_column_arrivals] $column]}]
+            if {abs($trial) < abs($best_gap)} {
+                set best_gap  $trial
+                set best_size $size
+            }
+        }
+        if {$best_size eq ""} {
+            remove_column_delay $column $buffer
+            estimate_parasitics -placement
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_size]
+        estimate_parasitics -placement
+        puts [format "cts: column %d delay buffer %s leaves %.1f ps" $column $best_size $best_gap]
+    }
+}
+set_dont_touch [get_nets {clk_tap_*_net clk_registers_*_delay_*_net}]
+set_dont_touch [get_cells {clk_registers_*}]
+
+# ------------------------------------------------------------------------------
 # apb_pclk against clk
 # ------------------------------------------------------------------------------
 # In shift the tester drives apb_pclk and clk in phase, and the chains and
