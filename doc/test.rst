@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. test.rst : Floe-SW scan chains, test pins and shift procedure
+.. test.rst : Floe-SW scan chains, test pins and test procedures
 .. ---------------------------------------------------------------------------
 
 =========================================
-Floe-SW Scan Test
+Floe-SW Production Test
 =========================================
 
 1. Design
@@ -26,6 +26,10 @@ SDFHx1 has only an inverted output (QN), which also drives the functional
 logic. Every flop on a chain therefore inverts the bit that it passes on,
 while lockup latches and buffers do not.
 
+The four route-table SRAMs are tested by a March C- engine in the clk domain,
+which the TAP starts and reads (section 5). The cluster has no on-chip clock
+control, so the tester drives every shift and capture pulse at the clock pins.
+
 The rules that the chains must meet (eight chains a level, balance within
 2 %, lockup latches at tile boundaries and clock changes, the cluster's chain
 order) are those of the specification, section 11.1.
@@ -43,9 +47,10 @@ and back along the other, in rows one flop pitch deep, so that it starts and
 ends near the pins. Chain 0 holds the western slice, and the chain number
 rises towards the east, in the order of the pins on the edge.
 
-The routed tile holds 4,170 scan flops, and its chain lengths are listed in
-the next table. The longest and shortest chain differ by one flop (0.19 %).
-The scan connections add up to about 5,350 um of wire, 1.3 um a flop.
+The routed tile of tile run 9 holds 4,170 scan flops, and its chain lengths
+are listed in the next table. The longest and shortest chain differ by one
+flop (0.19 %). The scan connections add up to about 5,350 um of wire, 1.3 um
+a flop.
 
 =======  ==========  ===========  =====  ==================
 Chain    Input       Output       Flops  Output is inverted
@@ -81,8 +86,11 @@ second stage. Its output then feeds only that flop in every mode, and no
 segment ends on it.
 
 The lengths of the cluster chains are listed in the next table. They come
-from the routed cluster of run 6, with 3,464 scan flops in the top. Every
-chain passes ten lockup latches.
+from the routed cluster of run 6, with 3,464 scan flops in the top, and are
+read from its final netlist by the chain order script (section 6). Every
+chain passes ten lockup latches. The reset synchronizers gained two retiming
+flops each after run 6, so the release run stitches four more flops into the
+top segments, and this table is then refreshed from its chain order file.
 
 =======  ===========  ===========  ===========  ==================
 Chain    Tile chains  Top segment  Whole chain  Output is inverted
@@ -94,36 +102,126 @@ Chain    Tile chains  Top segment  Whole chain  Output is inverted
 3. Test pins
 ============
 
-The pin map of the cluster in shift is given in the following table. The
-pins of the tile have the same names, and test_mode is then an input.
+3.1 Pin map
+-----------
 
-===================  =========  ==============================================
-Pin                  In shift   Note
-===================  =========  ==============================================
-scan_en              1          0 for the capture cycles
-scan_in[7:0]         data       applied in the first half of the cycle
-scan_out[7:0]        data       strobed in the second half of the cycle
-clk, apb_pclk        100 MHz    one source, in phase, 50 % duty cycle
-jtag_trst_n          1          a low level clears test_mode
-jtag_tck, tms, tdi   idle       used only to load SCAN_MODE
-rst_n, apb_presetn   any        reach the resets directly while test_mode is 1
-link and APB inputs  any        not used by shift
-===================  =========  ==============================================
+Every test pin of the cluster is on the west edge, on M4, as a 0.5 x 0.024 um
+shape that runs in from the die edge (x = 0 to 0.5 um). The next table gives
+each pin's centre (y from the die's lower edge, in the routed cluster of run
+6) and its use in shift and capture. The scan pins sit on a 0.384 um pitch.
 
-4. Shift procedure
-==================
+===================  ======  ================  ==================  ==========================
+Pin                  Dir     y (um)            Shift               Capture
+===================  ======  ================  ==================  ==========================
+apb_presetn          in      94.668            1                   pattern value, static
+apb_pclk             in      94.284            100 MHz with clk    100 MHz, own pulses
+clk                  in      92.748            100 MHz             1.0 GHz pulses
+rst_n                in      91.212            1                   pattern value, static
+scan_en              in      77.772            1                   0
+scan_in[0] to [7]    in      77.388 to 74.700  data                any
+scan_out[0] to [7]   out     74.316 to 71.628  data                not strobed
+jtag_tck             in      71.244            0, stopped          0, stopped
+jtag_trst_n          in      70.860            1                   1
+jtag_tms             in      70.476            0                   0
+jtag_tdi             in      70.092            any                 any
+jtag_tdo             out     69.708            0                   0
+===================  ======  ================  ==================  ==========================
+
+test_mode has no pin at the cluster. It is set through the TAP with the
+SCAN_MODE instruction (section 4.1) and held by the TAP's own unscanned flop,
+which only jtag_trst_n or Test-Logic-Reset clears. While it is set, rst_n and
+apb_presetn bypass their synchronizers and pass two retiming flops, as in
+every other mode, so a reset pin acts two cycles of its own clock after it is
+sampled (two more for rst_n, through the reset pipeline to the tiles and the
+spine). Both retiming flops are scanned, so the resets do not disturb shift,
+and their values in capture come from the pattern.
+
+The tile's own test pins lie on its spine edge (the south edge in the tile's
+own orientation) on M3 and M5, as the next table shows for tile run 9.
+test_mode is a pin of the tile. The cluster connects it to the TAP's flop.
+
+===================  ==========  ==================================
+Pin                  Layers      x (um), y = 0.1 um
+===================  ==========  ==================================
+scan_out[0] to [7]   M5, M3      45.036 to 45.693, alternating
+clk                  M5          46.236
+scan_in[0] to [7]    M3, M5      46.773 to 47.292, alternating
+scan_en              M3          47.349
+test_mode            M5          47.436
+rst_n                M3          47.493
+===================  ==========  ==================================
+
+3.2 Tester timing
+-----------------
+
+The tester timing of each pin in shift at 100 MHz and in capture at 1.0 GHz
+is given in the next table. Times count from the rising edge of clk at its
+pin. The constraints give each port its budget from the clock as it reaches
+the registers, which follows the pin by an insertion delay of 0.38 to 0.48 ns
+at SS (section 3 of the integration notes), and the windows below keep that
+margin. In shift, clk and apb_pclk are one source in phase, since the shift
+constraints time them as one clock and leave no room for skew between the two
+pins beyond the 8 ps hold uncertainty.
+
+===================  ==========================================  =============================================
+Pin                  Shift, 10 ns cycle                          Capture, 1.0 ns pulses
+===================  ==========================================  =============================================
+clk                  rises at 0, falls at 5.0 ns                 rises at 0, falls at 0.5 ns, period 1.0 ns
+apb_pclk             same waveform as clk                        10 ns period, pulses apart from clk's
+scan_en              changes 1.0 to 4.0 ns after a rising edge   held at 0 through every capture pulse
+scan_in[7:0]         changes 1.0 to 4.0 ns after a rising edge   held
+scan_out[7:0]        strobed 7.0 to 9.5 ns after a rising edge   not strobed
+rst_n, apb_presetn   held at 1                                   set in the last shift cycle, held
+jtag_trst_n          held at 1                                   held at 1
+===================  ==========================================  =============================================
+
+The shift limits follow from the shift constraints, which give the scan
+inputs 4.0 ns (40 % of the period) after the clock edge and the scan outputs
+4.0 ns before the next one, with no hold margin asked of the tester. scan_en
+is constant in each mode's constraints, and the flow's constraints give its
+change ten core cycles at 1.0 GHz, so the clocks pause for at least one shift
+period (10 ns) between the last shift edge and the first capture pulse, and
+again before the next shift edge. scan_en changes in these pauses, 1.0 to
+4.0 ns after the last edge.
+
+The capture constraints time apb_pclk at 100 MHz and asynchronous to clk. A
+pattern therefore captures the APB flops with an apb_pclk pulse of its own,
+and the flops that take data across the two clocks are left out of its
+comparison.
+
+While the TAP is used, jtag_tck runs at 25 MHz (40 ns). jtag_tms and jtag_tdi
+change 1.0 to 18.0 ns after the rising edge of jtag_tck (45 % of the period).
+jtag_tdo changes at the falling edge, is valid 2 ns after it, and is strobed
+25 to 38 ns after the rising edge (30 ns nominal).
+
+4. Scan procedure
+=================
 
 4.1 Setup
 ---------
 
-1. Hold jtag_trst_n low for at least one TCK period and release it, so that
-   the TAP is in Test-Logic-Reset.
-2. Load the instruction SCAN_MODE (4'h2) through Shift-IR and Update-IR.
-3. Shift a 1 into the one-bit data register and pass Update-DR, which sets
-   test_mode on the falling edge of TCK. A second pass through Capture-DR
-   reads test_mode back on jtag_tdo.
-4. Leave the TAP in Run-Test/Idle and keep TCK idle.
-5. Set scan_en to 1 and start clk and apb_pclk together at 100 MHz.
+The TAP follows IEEE 1149.1, with jtag_tms and jtag_tdi sampled at the rising
+edge of jtag_tck and jtag_tdo driven from the falling edge. Registers shift
+least significant bit first. From Run-Test/Idle, an instruction scan takes
+10 TCK cycles with jtag_tms at 1, 1, 0, 0, 0, 0, 0, 1, 1, 0, and the four
+instruction bits go on jtag_tdi in cycles 5 to 8. A data scan of L bits takes
+L + 5 cycles with jtag_tms at 1, 0, 0, then L - 1 zeros and a one, then 1, 0.
+The bits go on jtag_tdi in cycles 4 to L + 3, and jtag_tdo is strobed in the
+same cycles. The instruction register captures 4'b0001.
+
+Scan mode is set with the following sequence, 17 TCK cycles after the reset.
+
+1. Hold jtag_trst_n low for at least 40 ns with jtag_tms high, and release it.
+   The TAP is in Test-Logic-Reset.
+2. One TCK cycle with jtag_tms low takes the TAP to Run-Test/Idle.
+3. Scan the instruction SCAN_MODE (4'h2), jtag_tdi 0, 1, 0, 0. jtag_tdo gives
+   1, 0, 0, 0.
+4. Scan one data bit with jtag_tdi at 1. test_mode is set at the falling
+   edge of TCK in Update-DR. jtag_tdo gives the old value of test_mode.
+5. A second one-bit scan with jtag_tdi at 1 reads test_mode back as 1
+   (6 more cycles).
+6. Stop jtag_tck low in Run-Test/Idle.
+7. Set scan_en to 1 and start clk and apb_pclk together at 100 MHz.
 
 4.2 Load and unload
 -------------------
@@ -136,10 +234,11 @@ arrives inverted when L is odd and unchanged when L is even. Loading a pattern
 of L bits takes L shift cycles, and the response of the previous pattern
 leaves in the same cycles.
 
-At the cluster, scan_out[k] comes from the latch u_lockup_c<k>_s8, which is
-transparent while clk is low. The output changes after the falling edge of
-clk and is strobed before the next rising edge. scan_in[k] feeds the first
-flop of the top segment and must be steady ahead of the rising edge.
+At the cluster, scan_in[k] feeds the latch u_lockup_c<k>_s0 ahead of tile 0,
+which is transparent while clk is low, so the bit must be steady before the
+rising edge and may change after it. scan_out[k] comes through the port
+buffer from the last clk flop of the top segment, changes after the rising
+edge and is strobed before the next one.
 
 The next table shows the pattern 0011 on tile chain 0 (L = 522, even) and on
 tile chain 2 (L = 521, odd).
@@ -151,23 +250,183 @@ n to n + 3            0, 0, 1, 1      earlier data       earlier data
 n + L to n + L + 3    next pattern    0, 0, 1, 1         1, 1, 0, 0
 ====================  ==============  =================  =================
 
-5. Chain order and pin map files
+4.3 Capture
+-----------
+
+After the last shift cycle of a load, scan_en falls, and after the pause of
+section 3.2 the tester gives the pattern's capture pulses on clk at 1.0 GHz
+(a launch and a capture pulse for a transition pattern). scan_en then rises,
+and the next load unloads the response. test_mode stays set, and jtag_tck stays
+stopped, through every load and capture.
+
+5. Memory BIST procedure
+========================
+
+5.1 Conditions
+--------------
+
+BIST runs in mbist mode: clk at 1.0 GHz, rst_n released, scan_en at 0 and
+test_mode clear (the TAP reset of step 1 clears it). apb_pclk and the APB are
+not needed. The engine waits for the route-table clear that follows rst_n,
+and that wait counts within the cycle bound, so BIST can be started at once
+after rst_n rises. jtag_trst_n stays high, and jtag_tms must not take the TAP
+through Test-Logic-Reset while BIST runs (section 5.4).
+
+5.2 Instructions and registers
+------------------------------
+
+The TAP's instructions and data registers are listed in the next table. Every
+code that the table does not name selects BYPASS.
+
+==========  ==============  =========  ==========================  ================================
+Code        Instruction     DR bits    Captured                    Loaded at Update-DR
+==========  ==============  =========  ==========================  ================================
+4'h1        IDCODE          32         0x1F10E001                  nothing
+4'h2        SCAN_MODE       1          test_mode                   test_mode
+4'h8        MBIST_CTRL      1          mbist_run                   mbist_run, 1 starts, 0 aborts
+4'h9        MBIST_STATUS    6          BIST status                 nothing
+4'hF        BYPASS          1          0                           nothing
+==========  ==============  =========  ==========================  ================================
+
+IDCODE is selected after every TAP reset, so a data scan straight from reset
+reads it. Its bits leave on jtag_tdo in the order 1000 0000 0000 0111 0000
+1000 1111 1000 (bit 0 first), whatever jtag_tdi shifts in.
+
+MBIST_STATUS captures the bits in the next table. They pass a two-flop
+synchronizer into jtag_tck, and the fail bits are sampled once, one TCK cycle
+after done has passed it, so they are stable whenever they are captured.
+
+=====  ========  ====================================================================
+Bit    Field     Meaning
+=====  ========  ====================================================================
+0      done      the last run finished, kept until the next start
+1      running   a run was started and has neither finished nor been aborted, also
+                 while it waits for the clear
+2      fail[0]   bank 0 read a wrong value, valid while done is 1, zero otherwise
+3      fail[1]   bank 1, as fail[0]
+4      fail[2]   bank 2, as fail[0]
+5      fail[3]   bank 3, as fail[0]
+=====  ========  ====================================================================
+
+A passing run reads 6'b000001. A run with any fail bit set has found a faulty
+bank, and fail bit 2 + b names bank b.
+
+5.3 Sequence
+------------
+
+The procedure is given in the next table, with the TCK cycles of each step at
+25 MHz. Scans start and end in Run-Test/Idle as in section 4.1.
+
+====  ==========================================  =========================  ==========================  =====
+Step  Action                                      jtag_tdi, bit 0 first      jtag_tdo, bit 0 first       TCK
+====  ==========================================  =========================  ==========================  =====
+1     jtag_trst_n low for at least 40 ns with     none                       0                           1
+      jtag_tms high, release, then one cycle
+      with jtag_tms low
+2     data scan of 32 bits (IDCODE)               any                        0x1F10E001                  37
+3     instruction scan MBIST_CTRL                 0, 0, 0, 1                 1, 0, 0, 0                  10
+4     data scan of 1 bit, start                   1                          0                           6
+5     Run-Test/Idle, jtag_tms low                 none                       0                           80
+6     instruction scan MBIST_STATUS               1, 0, 0, 1                 1, 0, 0, 0                  10
+7     data scan of 6 bits, status                 0                          1, 0, 0, 0, 0, 0 on pass    11
+8     instruction scan MBIST_CTRL                 0, 0, 0, 1                 1, 0, 0, 0                  10
+9     data scan of 1 bit, stop                    0                          1                           6
+====  ==========================================  =========================  ==========================  =====
+
+The sequence takes 171 TCK cycles (6.84 us). Step 9 lowers mbist_run, so
+that the next start is a new rise. The clear that follows BIST leaves every
+route-table entry invalid, so the tables are written again through the APB
+before traffic.
+
+BIST takes at most 3,000 clk cycles (3.0 us, 75 TCK cycles) from the first
+clk edge at which the synchronized mbist_run is high to the edge that sets
+done, including a wait for the clear (256 cycles) and March C- itself
+(2,560 operations, one a cycle). The start reaches the clk domain through a
+two-flop synchronizer, and done reaches the TAP through three jtag_tck flops,
+so a capture 81 TCK cycles or more after the Update-DR of step 4 reads done.
+Steps 5 and 6 and the first three cycles of step 7 give 93.5 cycles, so a part
+that reads done at 0 in step 7 has missed the bound and fails. A tester that
+reads the status earlier repeats step 7 (11 cycles each) until done is 1.
+
+5.4 Resets during a run
+-----------------------
+
+A low level on jtag_trst_n resets the TAP at once, without TCK. The TAP goes
+to Test-Logic-Reset, IDCODE is selected, test_mode and mbist_run fall and the
+TAP's done and fail bits clear. The fall of mbist_run passes its synchronizer
+into the clk domain and aborts the run. done stays low, the clear then runs
+for 256 clk cycles and leaves every entry at zero, and lookups wait with no
+flit lost. The APB register STATUS keeps the fail bits of the aborted run
+until the next start. Five TCK cycles with jtag_tms high, or a 0 written to
+MBIST_CTRL, abort a run in the same way.
+
+rst_n stops a run and clears the engine. If mbist_run is still high when rst_n
+rises again, the clk domain sees a new start, and BIST runs again after the
+clear.
+
+5.5 Results
+-----------
+
+The testbench's tap run reads IDCODE straight after a TAP reset (with
+jtag_tdi at all ones) and again through the IDCODE instruction, and checks
+every instruction's capture and update and the status after BIST. Its mbist
+run starts BIST through MBIST_CTRL, polls done through the APB, reads
+MBIST_STATUS, and repeats with traffic, with a table write waiting, and with a
+run aborted by jtag_trst_n. Both runs pass on the RTL of commit 39301e3, and
+the mbist run measures 2,656 clk cycles from the Update-DR of the start to the
+APB read that first shows done, against the bound of 3,000. They also pass on
+the routed netlists of cluster run 6 in sign-off's gate-level runs, where only
+the workload run is open.
+
+6. Chain order and pin map files
 ================================
 
-The stitching writes two files for each level into the level's build folder.
-They are part of the hand-off with the netlist they were written from.
+The stitching writes two files for each level into the level's build folder,
+and make handoff writes two more into the level's hand-off folder (the
+integration notes, section 10). The next table gives their contents.
 
-=================  ===========================================================
-File               Contents
-=================  ===========================================================
-scan_chains.txt    one line for each flop: chain, position from the scan
-                   input (0 is the first flop), instance name; at the
-                   cluster, tile flops appear as u_tile<p>/<instance>
-scan_pins.txt      one line for each chain: chain, scan input, scan output,
-                   flops, 1 if the output is inverted, lockup latches
-=================  ===========================================================
+===============================  ===========================================================
+File                             Contents
+===============================  ===========================================================
+scan_chains.txt                  the stitch's own record, one line for each flop: chain,
+                                 position from the scan input (0 is the first flop),
+                                 instance name; at the cluster, tile flops appear as
+                                 u_tile<p>/<instance>
+scan_pins.txt                    the stitch's record, one line for each chain: chain, scan
+                                 input, scan output, flops, 1 if the output is inverted,
+                                 lockup latches
+<level>_scan_chains.txt          the chain order read from the final netlist and DEF, one
+                                 line for each flop and lockup latch in shift order: chain,
+                                 bit, kind (flop or latch), 1 where the cell holds the
+                                 inverse of the bit applied at the scan input, x and y of
+                                 the cell's origin in um, instance name
+<level>_test_pins.txt            one line for each chain (chain, scan input, scan output,
+                                 flops, lockup latches, 1 if the output is inverted), then
+                                 one line for each test pin (pin, direction, edge, layer,
+                                 x and y in um), read from the final DEF
+===============================  ===========================================================
 
-6. Shift simulation
+In <level>_scan_chains.txt the bit counts flops from the scan input, and a
+latch line carries a dash. After a load of L cycles, bit b holds the bit
+applied in cycle L - b, inverted where the line's fourth field is 1. Tile flops at the cluster carry the
+tile instance as a prefix and are placed through that instance's
+orientation.
+
+The chain order script (flow/handoff/chain_order.py) walks each chain back
+from its scan output through buffers, inverters, lockup latches and, at the
+cluster, the tiles' own chains, to its scan input. It fails when a chain
+stops at an open pin, passes a cell that is not a scan cell, latch or buffer,
+reaches another chain's input, skips or repeats a tile, or leaves a scan flop
+or latch on no chain, when a scan flop's SE does not come from scan_en, and
+when the order differs from the stitch's record. It was seen to fail on
+copies of the final netlists with an open SI, two SI nets exchanged within a
+chain and across two chains, one flop's output feeding two scan inputs, three
+flops reordered consistently, a scan flop's SE taken from a functional net, an
+open lockup latch, two tile scan outputs exchanged and a tile bypassed, and on
+the stitch's record of a rebuild in progress against the final netlist of
+run 6.
+
+7. Shift simulation
 ===================
 
 The shift simulation runs the netlist with the PDK's cell models, from an
