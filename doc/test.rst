@@ -158,7 +158,7 @@ The tester timing of each pin in shift at 100 MHz and in capture at 1.0 GHz
 is given in the next table. Times count from the rising edge of clk at its
 pin. The constraints give each port its budget from the clock as it reaches
 the registers, which follows the pin by an insertion delay of 0.38 to 0.48 ns
-at SS (section 3 of the integration notes), and the windows below keep that
+at SS (the integration notes, section 3.2), and the windows below keep that
 margin. In shift, clk and apb_pclk are one source in phase, since the shift
 constraints time them as one clock and leave no room for skew between the two
 pins beyond the 8 ps hold uncertainty.
@@ -383,7 +383,7 @@ the workload run is open.
 
 The stitching writes two files for each level into the level's build folder,
 and make handoff writes two more into the level's hand-off folder (the
-integration notes, section 10). The next table gives their contents.
+integration notes, section 8). The next table gives their contents.
 
 ===============================  ===========================================================
 File                             Contents

@@ -1,0 +1,403 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : Floe-SW cluster notes for chip integration
+.. ---------------------------------------------------------------------------
+
+=========================================
+Floe-SW Cluster Integration Notes
+=========================================
+
+1. Design
+=========
+
+The floe_cluster block is an eight-port switch cluster for a memory fabric in
+ASAP7, closed for 1.0 GHz at SS (0.63 V, 100 C). The switch chip places four
+clusters for its 32 ports. Each cluster is one hard block with its own bump
+array, power mesh on M8 and M9, clocks, resets, APB slave, TAP and eight scan
+chains. Its eight tiles are one hardened floe_tile layout used eight times,
+and the chip team receives both levels so that the tile can be checked or
+reused on its own.
+
+The block is not signed off. The open items and their figures are listed in
+section 9. Figures in these notes come from tile run 9 and cluster run 6,
+the latest recorded runs, unless another run is named, and they will be
+refreshed from the release run. Figures that rest on the route-table SRAM's
+typical-only model are marked as estimates.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline and its main parts are given in the next table, in um from the
+die's lower-left corner (cluster run 6).
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Die                             403.812 x 185.490 (74,903 um2)
+North row, tiles 0 to 3 (R0)    west edges at x 5.184, 105.408, 206.064 and
+                                306.288, y 117.720 to 180.360, each tile
+                                92.448 x 62.640
+South row, tiles 4 to 7 (MX)    same x, y 5.130 to 67.770
+Spine                           y 67.770 to 117.720, SRAM corners at x 76.2,
+                                109.0, 278.2 and 310.9, y 71.7
+Channels between tiles          7.8 to 8.2
+==============================  ==============================================
+
+2.2 Pins
+--------
+
+The pins sit on three edges, as the next table shows. The east edge has no
+signal pin. Every pin is a shape 0.024 um wide that runs 0.5 um in from the
+die edge.
+
+=======  ======  =======================================================================  ========
+Edge     Layer   Pins                                                                     Pitch
+=======  ======  =======================================================================  ========
+North    M5      ``rx0_`` to ``rx3_`` and ``tx0_`` to ``tx3_``, each over its own tile    0.288 um
+South    M5      ``rx4_`` to ``rx7_`` and ``tx4_`` to ``tx7_``, at the x of ports 0 to 3  0.288 um
+West     M4      clk, rst_n, ``apb_``, ``jtag_``, ``scan_``                               0.384 um
+=======  ======  =======================================================================  ========
+
+Each link pin lies straight out from the tile pin that it feeds, so the link
+pins keep the tile's spacing. The minimum pitch is 0.288 um, and a few tracks
+are skipped (0.336 um), so the 136 flit pins of a port cover 42.4 um at a mean
+pitch of 0.314 um. The link partner faces these pins across the north or
+south edge. The next table gives the x range of each group, for port p of the
+north row or port p + 4 of the south row. Within a group the bit index rises
+from west to east.
+
+======  ===============================================  =================================================
+Port    rx group (valid, flit[0] to [135], credit[0:3])  tx group (credit[0:3], flit[0] to [135], valid)
+======  ===============================================  =================================================
+0, 4    6.348 to 50.268                                  52.572 to 96.492
+1, 5    106.572 to 150.492                               152.796 to 196.716
+2, 6    207.228 to 251.148                               253.452 to 297.372
+3, 7    307.452 to 351.372                               353.676 to 397.596
+======  ===============================================  =================================================
+
+The west pins are listed from south to north in the next table. The test pins
+and their tester timing are given in the production test document, section 3.
+
+=====================================  ==================
+Pins                                   y (um)
+=====================================  ==================
+jtag_tdo, tdi, tms, trst_n, tck        69.708 to 71.244
+scan_out[7] to [0]                     71.628 to 74.316
+scan_in[7] to [0]                      74.700 to 77.388
+scan_en                                77.772
+apb_pslverr, apb_pready                78.156, 78.540
+apb_prdata[31] to [0]                  78.924 to 90.828
+rst_n                                  91.212
+clk (spine centre line)                92.748
+apb_pclk, apb_presetn                  94.284, 94.668
+apb_psel, apb_penable, apb_pwrite      95.052 to 95.820
+apb_paddr[0] to [15]                   96.204 to 101.964
+apb_pwdata[0] to [31]                  102.348 to 114.252
+=====================================  ==================
+
+3. Clocks and timing
+====================
+
+3.1 Clocks
+----------
+
+The three clocks are asynchronous to each other in every mode but shift, in
+which the tester drives clk and apb_pclk in phase from one source. The modes
+are func, capture, shift and mbist, set as the specification, section 9.1,
+states.
+
+==========  ==================================  ============
+Clock       func, capture, mbist                shift
+==========  ==================================  ============
+clk         1.0 GHz                             100 MHz
+apb_pclk    100 MHz                             100 MHz
+jtag_tck    25 MHz                              25 MHz
+==========  ==================================  ============
+
+3.2 Insertion delays
+--------------------
+
+The timing models give the delay from each clock pin to the registers as
+clock tree paths. The next table lists the rising-edge values for a 20 ps
+transition at the pin, from the cluster's models of run 6 and the tile's of
+run 9. The cluster's clk figures include the tile's own tree. The cluster's
+models hold the SRAM's typical-only model at every corner, so its SS and FF
+figures are estimates.
+
+==================  ==================  ==================  ==================
+Clock               SS, min to max ps   TT, min to max ps   FF, min to max ps
+==================  ==================  ==================  ==================
+cluster clk         382.0 to 484.3      282.6 to 359.1      223.2 to 287.2
+cluster apb_pclk    457.0 to 468.9      320.0 to 327.9      240.7 to 246.9
+cluster jtag_tck    107.5 to 115.4      81.1 to 87.1        64.8 to 69.7
+tile clk            172.6 to 217.0      123.0 to 155.3      94.4 to 120.4
+==================  ==================  ==================  ==================
+
+apb_pclk's root is buffered so that its mean arrival matches clk's at the
+spine's registers, which the shift mode needs (specification, section 9.2).
+
+3.3 Port budgets
+----------------
+
+The cluster was closed with the port budgets of the next table. Each delay
+counts from the clock as it reaches the cluster's registers (their mean
+arrival), so the chip adds the insertion delay of section 3.2 when it times
+the same paths from the clock pin. The Liberty views hold the resulting
+arcs. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock,
+with 5 % OCV.
+
+=============================  ==========  ================================  ======  ======
+Ports                          Clock       Input and output delay, max/min   Driver  Load
+=============================  ==========  ================================  ======  ======
+``rxP_``, ``txP_`` (link)      clk         400 ps / 0                        BUFx2   4 fF
+``apb_`` (APB)                 apb_pclk    4.5 ns / 0                        BUFx2   10 fF
+jtag_tms, jtag_tdi, jtag_tdo   jtag_tck    18 ns (45 %) / 0                  BUFx2   10 fF
+scan_en, scan_in, scan_out     clk         40 % of the period / 0            BUFx2   4 fF
+rst_n, apb_presetn,            own clock   1.0 ns from the pin, no hold      BUFx2
+jtag_trst_n                                check
+=============================  ==========  ================================  ======  ======
+
+The link partner therefore has 400 ps of each 1.0 ns cycle for its own clock
+to output and wire, and 400 ps before its capturing edge for the cluster's
+outputs. jtag_tdo leaves on the falling edge of jtag_tck and is taken on the
+next rising edge. The scan pins get ten core cycles at 1.0 GHz, since the
+tester moves them only at the shift rate.
+
+4. Power
+========
+
+4.1 Bumps
+---------
+
+Bumps lie on a 50 um pitch over the whole cluster, 8 columns by 4 rows of
+16 um pads centred on the die, 16 on VDD and 16 on VSS. A bump is on VDD
+where its column and row numbers add up to an even number, so column 0, row 0
+(south-west) is VDD. The bump centres are given in the next table.
+
+=========  ===========================================================
+Axis       Centres (um)
+=========  ===========================================================
+Columns    x = 26.906 + 50 c, c = 0 to 7 (26.906 to 376.906)
+Rows       y = 17.745 + 50 r, r = 0 to 3 (17.745 to 167.745)
+=========  ===========================================================
+
+Each pad covers two M9 straps of its own net. Sign-off takes its feed points
+from signoff/floe_cluster_bumps.toml, which flow/cluster/bumps.py writes
+from each floorplan's straps, as four points along each covered strap.
+
+4.2 Straps on M8 and M9
+-----------------------
+
+M8 and M9 carry only power. The chip's bumps must land on the M9 straps in
+the next table, and a chip mesh that continues past the cluster must keep
+the same 7.2 um grid of each net.
+
+=====  ==========  =======  ===============================================  ======================
+Layer  Direction   Width    Centres (um)                                     Extent (um)
+=====  ==========  =======  ===============================================  ======================
+M9     vertical    1.6 um   VSS x = 2.54 + 7.2 i, VDD x = 6.14 + 7.2 i,      y 0.531 to 184.959
+                            i = 0 to 55
+M8     horizontal  1.6 um   VSS y = 2.54 + 7.2 j (j = 0 to 25),              x 1.5 to 402.9
+                            VDD y = 6.14 + 7.2 j (j = 0 to 24)
+=====  ==========  =======  ===============================================  ======================
+
+The M9 straps are the VDD and VSS pins of the abstract. M7 straps (0.544 um,
+10.8 um pitch) run vertically under them and land on the tiles' and spine's
+M6 straps.
+
+4.3 IR drop
+-----------
+
+The limit of 3 % for each rail at 1.25 times peak load is shared out as
+0.4 % inside the tile and 2.0 % from the bumps to the tile and macro pins at
+the measured peak load (specification, section 10). The cluster uses the
+share that the next table gives, with the bumps taken as ideal sources on M9
+and each SRAM counted at 3 mW.
+
+================================  ================  ===========================
+Item                              Figure            Run
+================================  ================  ===========================
+Power at peak load, TT            78.74 mW          cluster run 4
+Tile power at peak load, TT       5.13 mW           tile run 9
+Tile drop, VDD and VSS            0.13 %            tile run 9
+Top drop, VDD and VSS             1.14 %            cluster run 6
+Cluster drop at peak load         1.27 %            sum of the two
+Cluster drop at 1.25 times        1.59 % of 3 %     scaled, static drop
+================================  ================  ===========================
+
+The drop between the chip's supply and the bump pads must therefore stay
+within 1.41 % at 1.25 times the cluster's peak load, where the chip holds the
+same 3 % at the cells. At 78.74 mW and 0.7 V each of the 16 VDD bumps carries
+about 7.0 mA (8.8 mA at 1.25 times). Cluster run 6 stopped before sign-off
+printed its power, so the power figure is that of run 4.
+
+5. Routing layers and keep-outs
+===============================
+
+5.1 Layers
+----------
+
+The tiles route on M1 to M6 and the cluster's top on M1 to M7. M8 and M9 hold
+only the power mesh. The cluster's abstract keeps every wire shape of M1 to
+M9 as obstruction, so the chip routes no signal over the cluster and reaches
+its pins from outside the outline, on M5 at the north and south edges and on
+M4 at the west edge.
+
+5.2 Reserved M6 tracks over each tile
+-------------------------------------
+
+Each tile keeps one third of its M6 tracks free for the crossbar and route
+buses that the top runs over it, as four horizontal bands that span the
+tile's width. Each band is 5.248 um high (82 tracks at the 64 nm pitch), so
+328 of the tile's 979 M6 tracks are reserved. The tile's abstract leaves the
+bands open, and its supply straps on M6 lie outside them. The next table
+gives the bands in the tile's own coordinates and in the cluster's.
+
+=================  =====================  =====================  =====================
+Band               Tile y (um)            North row y (um)       South row y (um)
+=================  =====================  =====================  =====================
+1                  5.168 to 10.416        122.888 to 128.136     57.354 to 62.602
+2                  20.848 to 26.096       138.568 to 143.816     41.674 to 46.922
+3                  36.464 to 41.712       154.184 to 159.432     26.058 to 31.306
+4                  52.144 to 57.392       169.864 to 175.112     10.378 to 15.626
+=================  =====================  =====================  =====================
+
+5.3 Keep-outs
+-------------
+
+The keep-outs of the next table were used inside the cluster. A chip that
+reuses the tile alone must keep the same halo and bands.
+
+==========================================  ================================================
+Keep-out                                    Size
+==========================================  ================================================
+Placement halo around every tile and SRAM   1.08 um (four rows)
+Edge band for the port buffers              5 um on each edge, outside the tiles
+Over each SRAM                              M1 to M4 blocked, the top uses M5 and above
+Tile spine-edge pins                        clear of the outer 23 um at each end of the edge
+==========================================  ================================================
+
+6. Resets
+=========
+
+6.1 Sequence
+------------
+
+Each clock has its own active-low reset, rst_n for clk, apb_presetn for
+apb_pclk and jtag_trst_n for jtag_tck, asserted asynchronously at the pin and
+synchronized inside. At power-up all three must be applied. jtag_trst_n may be
+held low with jtag_tck stopped, and the TAP then stays in Test-Logic-Reset
+with test_mode low. The resets can be released in any order, and after the
+first power-up each can be applied alone. The minimum lengths, with the
+clocks running, are those of the interface specification, section 8.3, and
+are given in the next table.
+
+=============  =================================  ==========================================
+Reset          Minimum low                        Note
+=============  =================================  ==========================================
+rst_n          50 ns (50 clk cycles)              clk and apb_pclk running
+apb_presetn    3 apb_pclk cycles (30 ns)          apb_pclk running
+jtag_trst_n    1 jtag_tck cycle (40 ns)           released while jtag_tms is high
+=============  =================================  ==========================================
+
+rst_n passes a two-flop synchronizer, two retiming flops and a two-stage
+pipeline to every tile and the spine, so all of them leave reset at the same
+edge. In scan modes test_mode bypasses the synchronizers, and the pins still
+pass the two retiming flops.
+
+6.2 Link partner after reset
+----------------------------
+
+The link partners share rst_n. Edge k is the first clk edge at which the
+first stage of the cluster's reset synchronizer samples rst_n high, and the
+pin can add one edge of uncertainty to k. The cluster's first functional edge
+is k + 6 (the specification, section 4.2), which gives the partner the rules
+of the next table.
+
+==========================================  =======================================
+Rule                                        From
+==========================================  =======================================
+Partner may send flits and credits          the cycle after edge k + 6
+Partner must accept credits (rx_credit)     the cycle after edge k + 8
+Initial credits, rx_credit = 4'b1111        the six cycles after edges k + 8 to
+                                            k + 13 (VC_DEPTH = 6)
+==========================================  =======================================
+
+A partner starts at zero credits on every VC and never grants the cluster more
+than 15 credits a VC. The tile holds its initial credits until two cycles
+after its own reset ends, so a partner that leaves reset one or two cycles
+after the cluster loses none of them.
+
+7. Test access
+==============
+
+The chip reaches the cluster's test logic through its west pins: eight scan
+chains of 4,603 flops each (cluster run 6) with scan_en, and the IEEE 1149.1
+TAP, whose SCAN_MODE instruction sets test_mode and whose MBIST instructions
+run March C- on the four SRAMs within 3,000 core cycles. IDCODE is
+0x1F10E001. Every test pin must reach the tester, or a chip-level TAP or scan
+network, for each of the four clusters. The chain order, the test pin map and
+the procedures are given in the production test document, sections 3 to 6.
+
+8. Hand-off files
+=================
+
+make handoff builds both levels to their final layouts and views, then fills
+build/handoff/floe_tile and build/handoff/floe_cluster. The views are linked
+from the build folders, and the constraints copied from the repository. The
+files of each folder are listed in the next table, where <level> is floe_tile
+or floe_cluster.
+
+================================  ==================================================  =========================
+File                              Use                                                 Written by
+================================  ==================================================  =========================
+<level>.gds                       layout; the cluster's holds the tile's layout, and  tile-final, cluster-final
+                                  the SRAMs as empty cells
+<level>.lef                       abstract for placement and routing                  tile-final, cluster-final
+<level>_ss.lib, _tt.lib, _ff.lib  timing models at SS, TT and FF                      tile-views, cluster-views
+<level>.v                         final netlist with scan, without fill and tap       tile-final, cluster-final
+                                  cells
+<level>.spef                      parasitics of the final layout                      tile-final, cluster-final
+sdc/<mode>.sdc                    constraints of each mode (tile func, capture,       repository, copied
+                                  shift; cluster also mbist) with the shared file
+                                  they read
+<level>_scan_chains.txt           chain order read from the final netlist             handoff-files
+<level>_test_pins.txt             chain summary and test pin map from the final DEF   handoff-files
+================================  ==================================================  =========================
+
+Three limits of these files should be known before use.
+
+* The kit has no layout for its fakeram SRAMs, so they are empty cells in the
+  cluster's GDS and the chip must merge the memory's own layout. Their timing
+  model is typical-only at every corner.
+* The flow extracts each level once, with the kit's only RC rule file, so one
+  SPEF serves all three corners. There is no SPEF for each corner.
+* The mode constraints read the sign-off command's SDC helper, which places
+  the port delays at the mean clock arrival. Where that helper is not
+  installed, the port delays must be given against the clock directly, with
+  the insertion delays of section 3.2.
+
+9. Open items
+=============
+
+The block is not signed off. The items below stand in signoff/pending with
+their figures, and the release run will restate them.
+
+====================================  =============================================================
+Item                                  Figure
+====================================  =============================================================
+Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 (testbench run
+                                      workload); coverage and mutants are not judged while it
+                                      fails, and the tile's sign-off is OPEN on it
+Reset crossing through the            apb_presetn reached 37 APB bridge registers through the
+test-mode bypass                      bypass (cluster run 6); the retiming flops of section 6.1
+                                      were added for it and await the release run's sign-off
+Skew between tile and spine           60.1 ps at SS against the boundary budget's 50 ps (34.6 ps
+registers                             at FF), cluster run 6; flat setup +1.1 ps and hold
+                                      +31.1 ps at SS still pass
+Routing rules check                   did not finish one window of the cluster in 155 minutes
+                                      (cluster run 6); router markers (none left) and the DRC
+                                      check (pass) stand in
+====================================  =============================================================
