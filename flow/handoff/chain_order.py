@@ -384,7 +384,7 @@ def level_chains(level, count, in_port, out_port, enable_port, blocks):
     owners = {}
     chains = [trace(level, chain, in_port, out_port, blocks, owners) for chain in range(count)]
 
-    # every scan flop and latch on exactly one chain, every flop shifting
+    # every scan flop and latch on a chain, every scan enable from its port
     missing = [name for name, cell in level.module.instances.items()
                if (FLOP.match(cell) or LATCH.match(cell)) and name not in owners]
     if missing:
@@ -468,7 +468,7 @@ def main():
                 raise ChainError(f"{netlist}: no module {name}")
             level = Level(modules[name], lef_directions)
             chains = level_chains(level, args.chains, args.scan_in, args.scan_out, args.scan_enable, {})
-            blocks[name] = [[(kind, instance) for kind, instance in chain] for chain in chains]
+            blocks[name] = chains
             die, _, places = read_def(def_file)
             blocks_places[name] = (die, places)
             block_pins[name] = block_directions(modules[name])
