@@ -129,7 +129,7 @@ jtag_tdo             out     69.708            0                   0
 
 test_mode has no pin at the cluster. It is set through the TAP with the
 SCAN_MODE instruction (section 4.1) and held by the TAP's own unscanned flop,
-which only jtag_trst_n or Test-Logic-Reset clears. While it is set, rst_n and
+which jtag_trst_n and Test-Logic-Reset clear. While it is set, rst_n and
 apb_presetn bypass their synchronizers and pass two retiming flops, as in
 every other mode, so a reset pin acts two cycles of its own clock after it is
 sampled (two more for rst_n, through the reset pipeline to the tiles and the
