@@ -372,8 +372,8 @@ jtag_tdi at all ones) and again through the IDCODE instruction, and checks
 every instruction's capture and update and the status after BIST. Its mbist
 run starts BIST through MBIST_CTRL, polls done through the APB, reads
 MBIST_STATUS, and repeats with traffic, with a table write waiting, and with a
-run aborted by jtag_trst_n. Both runs pass on the RTL of commit 39301e3, and
-the mbist run measures 2,656 clk cycles from the Update-DR of the start to the
+run aborted by jtag_trst_n. Both runs pass on the RTL and testbench of commit
+a0ff7c7, and the mbist run measures 2,656 clk cycles from the Update-DR of the start to the
 APB read that first shows done, against the bound of 3,000. They also pass on
 the routed netlists of cluster run 6 in sign-off's gate-level runs, where only
 the workload run is open.
