@@ -22,8 +22,9 @@ at most 32 loads on a net. Later repair steps resize and regroup that tree
 within the library's slew and capacitance limits, and the routed tile has up
 to 54 loads on one of its nets.
 
-SDFHx1 has only an inverted output (QN), which also drives the functional
-logic. Every flop on a chain therefore inverts the bit that it passes on,
+Repair later upsizes some of them, and the routed top of cluster run 6 holds
+SDFHx2, SDFHx3 and SDFHx4 besides SDFHx1. Every SDFH cell has only an inverted
+output (QN), which also drives the functional logic. Every flop on a chain therefore inverts the bit that it passes on,
 while lockup latches and buffers do not.
 
 The four route-table SRAMs are tested by a March C- engine in the clk domain,
