@@ -55,6 +55,7 @@
       "+test=stride",
       "+test=errors",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+606",
       "+test=tables",
       "+test=tap",
       "+test=mbist"

@@ -36,6 +36,7 @@ OP_DROPS = 0x14
 OP_STEP = 0x15
 OP_SCAN = 0x16
 OP_POLL = 0x17
+OP_TAP_PULSE = 0x18
 
 APB_WRITE = 1 << 0
 APB_EXPECT_ERR = 1 << 1
@@ -613,7 +614,7 @@ def run_errors():
 
 
 def run_resets():
-    case = Case("resets", 606, watchdog=80000)
+    case = Case("resets", 606, watchdog=150000)
     case.power_up()
     targets = derangement(case.random)
     pools, routes = route_pool(case, targets, 2)
@@ -669,6 +670,32 @@ def run_resets():
     traffic(30)
     case.drain()
 
+    # every reset together in mid-traffic and mid-transfer, each released at
+    # its own minimum length, first in the order of those lengths and then in
+    # the reverse order
+    lengths = {RST_APB: APB_RESET_MIN_CLK, RST_TAP: TAP_RESET_MIN_CLK, RST_CORE: RESET_MIN_CLK}
+    for order in (sorted(lengths, key=lengths.get), sorted(lengths, key=lengths.get, reverse=True)):
+        traffic(60)
+        case.wait(80)
+        case.apb(APB_WRITE | APB_MAY_ABORT | APB_BACKGROUND | APB_ANY_RESULT, model.HOP_DROP_BASE + 4 * 3, 0x77,
+                 waits=UNBOUNDED)
+        case.wait(12)
+        case.reset_on(RST_ALL)
+        held = 0
+        for mask in order:
+            step = max(lengths[mask] - held, 3)
+            case.wait(step)
+            held += step
+            case.reset_off(mask)
+        case.command(OP_APB_WAIT)
+        case.jtag_reset()
+        case.jtag_dr(32, 0, model.IDCODE)
+        case.wait_clear()
+        case.check_counters()
+        case.write_routes(routes)
+        traffic(30)
+        case.drain()
+
     # a table write stalled behind the clear, cut short by apb_presetn, lands whole or not at all
     victim = pools[2][1]
     case.reset(RST_CORE)
@@ -684,7 +711,7 @@ def run_resets():
 
     # rst_n in each cycle of a transfer
     case.write(model.HOP_DROP_BASE + 4 * 6, 0x1234)
-    for offset in range(0, 63, 3):
+    for offset in range(0, 63):
         case.apb(APB_ANY_RESULT | APB_BACKGROUND, model.HOP_DROP_BASE + 4 * 6, 0, waits=UNBOUNDED)
         case.wait(offset)
         case.reset(RST_CORE)
@@ -702,6 +729,23 @@ def run_resets():
         case.command(OP_APB_WAIT)
         case.write(model.HOP_DROP_BASE + 4 * 6, 0x99, waits=UNBOUNDED)
         case.read(model.HOP_DROP_BASE + 4 * 6)
+
+    # jtag_trst_n in each clk cycle of the transfer of a BIST start into the
+    # clk domain. A short enough pulse of mbist_run is never seen there, so
+    # BIST may run and abort or not start at all, and the entry reads back as
+    # written or as zero after the clear.
+    victim = pools[5][0]
+    for offset in range(0, 12):
+        case.write(4 * victim, routes[victim])
+        case.jtag_ir(model.IR_MBIST_CTRL)
+        case.command(OP_TAP_PULSE, c=offset, d=TAP_RESET_MIN_CLK)
+        case.jtag_dr(1, 1, 0, mark=True)
+        case.wait(100)
+        case.jtag_reset()
+        case.jtag_dr(32, 0, model.IDCODE)
+        case.wait_clear()
+        case.apb(APB_OR_ZERO, 4 * victim, routes[victim], mask=0xFFFF)
+    case.model.bist_run(aborted=True)
 
     # link partners that leave reset two cycles after the cluster
     case.command(OP_TX_DEPTH, a=0xFF, c=LINK_DEPTH, d=2)
