@@ -10,9 +10,14 @@ set tool_options(clock_tree_synthesis) {-max_skew 80}
 # ------------------------------------------------------------------------------
 # The router's own repair extracts, repairs setup, hold, slew and load, routes
 # the changes and extracts again, and undoes a round that made things worse.
-proc routed_repair {rules hold_margin {setup_margin 0}} {
-    repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -setup_margin $setup_margin -hold_margin $hold_margin
+# Without design repair a pass mends timing alone, for a second pass on
+# other constraints that must leave the first pass's buffering as it is.
+proc routed_repair {rules hold_margin {setup_margin 0} {design_repair 1}} {
+    set options [list -setup_margin $setup_margin -hold_margin $hold_margin]
+    if {!$design_repair} {
+        lappend options -skip_design
+    }
+    repair_routed_timing -extract_args [list -ext_model_file $rules] {*}$options
 }
 
 # Mends the markers that detailed routing left and returns how many remain
