@@ -10,6 +10,10 @@
 # ------------------------------------------------------------------------------
 # The boundary budget allows 50 ps of skew between a tile's registers and
 # the spine's registers on a path between them.
+# Flat setup keeps 10 ps in every mode, the margin that the cluster's routed
+# repair holds for the grant loop across the tile boundary.
+FLAT_SETUP_MARGIN_PS ?= 10
+
 SKEW_TILE_PS     ?= 80
 SKEW_BOUNDARY_PS ?= 50
 SKEW_CLUSTER_PS  ?= 100
@@ -39,6 +43,7 @@ FLAT_AT_CLUSTER = FLAT_TOP=floe_cluster FLAT_SDC_DIR=constraints/floe_cluster \
 # $(call flat_run,SCRIPT,LEVEL,CORNER,MODES,LOG): one corner a session, since
 # with both loaded a clock's latency mixes them
 flat_run = env $(2) FLAT_CORNER=$(3) FLAT_LIBS="$(FLAT_LIBS_$(3))" FLAT_MODES="$(4)" FLAT_OUT=$(FLAT_DIR) \
+           FLAT_SETUP_MARGIN_PS=$(FLAT_SETUP_MARGIN_PS) \
            SKEW_TILE_PS=$(SKEW_TILE_PS) SKEW_BOUNDARY_PS=$(SKEW_BOUNDARY_PS) SKEW_CLUSTER_PS=$(SKEW_CLUSTER_PS) \
            $(call pnr,$(1),$(FLAT_DIR)/logs/$(5).log)
 

@@ -152,7 +152,11 @@ $(CLUSTER_BUILD)/6_eco_func.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_E
 $(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/eco.tcl,6_eco)
 
+# The shift pass repairs hold alone. Its slew and load repair buffered 1,620
+# long spine nets for which func setup had no room, and cluster run 7 ended
+# 160 ps short of setup in func after it.
 $(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=5 \
+                                          FLOW_ECO_DESIGN_REPAIR=0 \
                                           FLOW_ECO_FROM=6_eco_func FLOW_ECO_TO=6_eco \
                                           FLOW_SDC=$(CLUSTER_SDC)/shift.sdc
 

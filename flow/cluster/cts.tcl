@@ -239,6 +239,60 @@ set_dont_touch [get_nets {clk_tap_*_net clk_registers_*_delay_*_net}]
 set_dont_touch [get_cells {clk_registers_*}]
 
 # ------------------------------------------------------------------------------
+# SRAM clock pins against their column
+# ------------------------------------------------------------------------------
+# Beside its nearest leaf, bank 2's clock pin came 40 ps after its column's
+# registers and after every tile register that it captures from (cluster run
+# 7). Each SRAM's buffer takes the feed, among the nets above its leaf, and
+# the size that bring its clock pin nearest to its column's mean arrival.
+set spine_arrivals [spine_column_arrivals]
+set sram_sizes     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+foreach item $sram_clocks {
+    lassign $item pin
+    set sram   [$pin getInst]
+    set buffer [$block findInst "clkbuf_sram_[string map {. _} [$sram getName]]"]
+    set target [lindex $spine_arrivals [column_of $sram]]
+    set clock_pin [get_pins [$sram getName]/clk]
+
+    set feeds {}
+    set net [[$buffer findITerm A] getNet]
+    while {1} {
+        lappend feeds $net
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+
+    set best {}
+    foreach feed $feeds {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        foreach size $sram_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set gap [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+            if {$best eq "" || abs($gap) < abs([lindex $best 0])} {
+                set best [list $gap $feed $size]
+            }
+        }
+    }
+    lassign $best gap feed size
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    puts [format "cts: %s clock %.1f ps from its column's mean, %s on %s" \
+              [$sram getName] $gap $size [$feed getName]]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # apb_pclk against clk
 # ------------------------------------------------------------------------------
 # In shift the tester drives apb_pclk and clk in phase, and the chains and

@@ -4,7 +4,8 @@
 
 source flow/timing/load.tcl
 
-set path_count 10
+set path_count   10
+set setup_margin $env(FLAT_SETUP_MARGIN_PS)
 set failed {}
 set summary {}
 
@@ -56,7 +57,7 @@ foreach mode $env(FLAT_MODES) {
     lassign $figures setup setup_tns setup_failing hold hold_tns hold_failing
 
     set verdict PASS
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < $setup_margin || $hold < 0} {
         set verdict FAIL
         lappend failed $mode
     }
