@@ -31,3 +31,9 @@ cluster_r6,tile_r9,6_eco_func,0.7,0.0,12.5,,0,41296,54274.5,73.1
 cluster_r6,tile_r9,6_eco,392.7 (shift),0.0,12.5,,0,41491,54290.4,73.1
 cluster_r6,tile_r9,final,0.4,0.0,12.5,,0,41491,54290.4,73.1
 cluster_r6,tile_r9,signoff,pass (84 items),,pass,,0,41491,54290.4,73.1
+cluster_r7,tile_r9,3_place,79.7,0.0,9.1,,,36406,53671.2,72.3
+cluster_r7,tile_r9,4_cts,0.8,0.0,10.0,,,36843,53805.8,72.4
+cluster_r7,tile_r9,5_grt,26.3,0.0,10.0,,,38239,54226.9,73.0
+cluster_r7,tile_r9,6_eco_func,37.1,0.0,7.6,,0,38239,54226.9,73.0
+cluster_r7,tile_r9,6_eco,713.9 (shift),0.0,9.3,,0,40190,54336.1,73.2
+cluster_r7,tile_r9,final,-159.7,-4794.7,9.4,,0,40190,54336.1,73.2
