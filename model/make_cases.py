@@ -417,6 +417,23 @@ def run_contention():
                     case.packet(port, case.make(ident, vc, 1), gap=3 * port + 1 if first else 14)
     case.send(20000)
 
+    # the heads of one VC of all eight ports meet on one bank, each VC on
+    # another bank, so that the bank answers one a cycle and the last waits
+    # seven cycles with its request held
+    targets = derangement(case.random)
+    taken = set(case.routes)
+    for vc in range(4):
+        bank = (vc + 1) % 4
+        fresh = [ident for ident in range(0x100, model.TABLE_N) if model.bank_of(ident) == bank and ident not in taken]
+        heads = case.random.sample(fresh, 8)
+        taken.update(heads)
+        case.write_routes({heads[port]: model.make_entry(targets[port]) for port in range(8)})
+        case.new_phase()
+        for port in range(8):
+            case.packet(port, case.make(heads[port], vc, 4), probe=True)
+        case.send(2000)
+        case.command(OP_LATENCY, a=1, c=model.HEADER_LATENCY_LIMIT + 7, d=model.HEADER_LATENCY_LIMIT + 7)
+
     # every input at one output VC together
     hot = [ident for ident in idents if routes[ident] >> 1 & 7 == 3]
     if not hot:
@@ -548,6 +565,15 @@ def run_errors():
         case.packet(port, case.make(pools[port][0], port % 4, 2, hop=0))
         case.packet(port, case.make(pools[port][1], (port + 1) % 4, 1, hop=0))
         case.packet(port, case.make(pools[port][0], port % 4, 3, hop=1))
+    case.send(5000)
+
+    # the flits of a dropped packet reach the egress apart, with the idle
+    # crossbar between them
+    case.new_phase()
+    for port in range(8):
+        for vc in (0, port % 4):
+            case.packet(port, case.make(pools[port][1], vc, 4, hop=0), spread=2)
+            case.packet(port, case.make(pools[port][1], vc, 3, hop=1), spread=1)
     case.send(5000)
 
     # route misses between good packets on one VC
@@ -807,22 +833,25 @@ def run_tables():
         case.write(address, 0xFFFF_FFFF)
     case.check_counters()
 
-    # table accesses while bank 0 is saturated by lookups
+    # table accesses on each bank in turn while lookups saturate it, so that
+    # every requester waits behind them there
     targets = derangement(case.random)
-    in_bank = [ident for ident in range(64, model.TABLE_N) if model.bank_of(ident) == 0]
-    chosen = case.random.sample(in_bank, 80)
-    pools = [chosen[8 * port:8 * port + 8] for port in range(8)]
-    case.write_routes({ident: model.make_entry(targets[port]) for port in range(8) for ident in pools[port]})
-    case.new_phase()
-    full_load(case, pools, 150, choose=lambda port, number: pools[port][number % 8])
-    case.send()
-    case.wait(60)
-    for ident in chosen[64:]:
-        case.write(4 * ident, case.random.getrandbits(16))
-        case.read(4 * ident)
-    for ident in chosen[:4]:
-        case.read(4 * ident)
-    case.drain()
+    for bank in range(model.BANK_N):
+        in_bank = [ident for ident in range(64, model.TABLE_N)
+                   if model.bank_of(ident) == bank and ident not in case.routes]
+        chosen = case.random.sample(in_bank, 80)
+        pools = [chosen[8 * port:8 * port + 8] for port in range(8)]
+        case.write_routes({ident: model.make_entry(targets[port]) for port in range(8) for ident in pools[port]})
+        case.new_phase()
+        full_load(case, pools, 150, choose=lambda port, number, pools=pools: pools[port][number % 8])
+        case.send()
+        case.wait(60)
+        for ident in chosen[64:]:
+            case.write(4 * ident, case.random.getrandbits(16))
+            case.read(4 * ident)
+        for ident in chosen[:4]:
+            case.read(4 * ident)
+        case.drain()
 
     # table accesses on every bank while lookups reach all four
     spread = case.random.sample([ident for ident in range(64, model.TABLE_N) if ident not in case.routes], 96)
