@@ -58,7 +58,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+606",
       "+test=tables",
       "+test=tap",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=bist_fault +sram_fault=2"
     ],
     "timescale": "1ns/1ps"
   },
