@@ -37,3 +37,12 @@ cluster_r7,tile_r9,5_grt,26.3,0.0,10.0,,,38239,54226.9,73.0
 cluster_r7,tile_r9,6_eco_func,37.1,0.0,7.6,,0,38239,54226.9,73.0
 cluster_r7,tile_r9,6_eco,713.9 (shift),0.0,9.3,,0,40190,54336.1,73.2
 cluster_r7,tile_r9,final,-159.7,-4794.7,9.4,,0,40190,54336.1,73.2
+cluster_r8,tile_r9,3_place,79.7,0.0,9.1,,,36406,53671.2,72.3
+cluster_r8,tile_r9,4_cts,19.2,0.0,10.0,,,37041,53785.1,72.4
+cluster_r8,tile_r9,5_grt,38.3,0.0,10.1,,,38813,54053.8,72.8
+cluster_r8,tile_r9,6_eco_func,47.4,0.0,7.3,,0,38813,54053.8,72.8
+cluster_r8,tile_r9,6_eco,665.0 (shift),0.0,9.9,,0,39277,54094.1,72.8
+cluster_r8,tile_r9,final,6.8,0.0,9.9,,0,39277,54094.1,72.8
+cluster_r9,tile_r9,6_eco_func,47.3,0.0,12.3,,0,39520,54117.3,72.9
+cluster_r9,tile_r9,6_eco,665.0 (shift),0.0,12.3,,0,39745,54136.2,72.9
+cluster_r9,tile_r9,final,17.3,0.0,12.3,,0,39745,54136.2,72.9
