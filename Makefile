@@ -155,7 +155,7 @@ LIBS_ss := $(LIBS_SS)
 LIBS_tt := $(LIBS_TT)
 LIBS_ff := $(LIBS_FF)
 
-$(TILE_BUILD)/final.def: $(TILE_BUILD)/7_fill.odb flow/tile/final.tcl $(TILE_SETUP)
+$(TILE_BUILD)/final.def: $(TILE_BUILD)/7_fill.odb flow/tile/final.tcl flow/tile/abstract_pins.py $(TILE_SETUP)
 	$(call tile_stage,flow/tile/final.tcl,final)
 
 # Timing views read the flow's constraints without driving cells. With
