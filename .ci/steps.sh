@@ -38,7 +38,7 @@ step model_tests python3 -m pytest -q model
 
 # Function: lock, design description, testbench, coverage and mutants
 signoff_step cluster_function signoff/floe_cluster.toml --only lock,design,bench,coverage,mutants
-signoff_step tile_function signoff/floe_tile.toml --only lock,design,bench
+signoff_step tile_function signoff/floe_tile.toml --only lock,design,bench,coverage,mutants
 
 # Tile through placement, equivalence and early sign-off
 step tile_place make tile-place

@@ -302,8 +302,9 @@ The findings are listed in the following table.
        strided IDs (R8) and a repeated ID that takes no bank cycle (R14) must
        always meet. The copy of the run is removed, and
        power and IR drop take their activity from the workload run.
-     - sign-off bench, coverage and mutants at both levels, sign-off goals at
-       the cluster
+     - sign-off bench, coverage and mutants at both levels (at commit 5df0efc
+       the cluster catches 29 of 30 mutants and 20 of 20 in control logic,
+       the tile 30 of 30 and 19 of 20), sign-off goals at the cluster
 
 3. Spine change trials
 ======================
