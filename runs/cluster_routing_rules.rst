@@ -26,24 +26,31 @@ checked, and its markers were counted inside the box. The figures of the
 following table are from that run. Window (i, j) spans x from 17i to
 17(i+1) um and y from 17j to 17(j+1) um.
 
-==========  ======================================  ============  =====  ======  ===================  =======
-Window      Place                                   Tile OBS      Cells  Wires   Time                 Markers
-==========  ======================================  ============  =====  ======  ===================  =======
-(0, 5)      spine west end, pin column, APB, TAP    0             1,279  1,099   8.1 s                0
-(23, 5)     spine east end                          0             798    0       7.1 s                0
-(0, 0)      u_tile4 link edge                       3,353         0      0       42.4 s               2
-(1, 1)      inside u_tile4                          40,738        0      0       over 23 min          no result
-(7, 1)      inside u_tile5                          40,144        0      0       over 20 min          no result
-(1, 1)      as above, no signal wire read           40,738        0      0       over 6 min           no result
-==========  ======================================  ============  =====  ======  ===================  =======
+=======  ====================================  ========  =====  =====  ===========  =========
+Window   Place                                 Tile OBS  Cells  Wires  Time         Markers
+=======  ====================================  ========  =====  =====  ===========  =========
+(0, 5)   spine west end, pin column, APB, TAP  0         1,279  1,099  8.1 s        0
+(23, 5)  spine east end                        0         798    0      7.1 s        0
+(0, 0)   u_tile4 link edge                     3,353     624    416    42.4 s       2
+(5, 9)   u_tile0 east edge                     6,204     251    3      83.6 s       0
+(5, 8)   u_tile0 east edge                     13,725    432    980    440 s        0
+(0, 9)   u_tile0 west edge                     18,590    372    0      734 s        0
+(0, 8)   u_tile0 west edge                     24,282    384    0      1,202 s      0
+(1, 1)   inside u_tile4                        40,738    0      0      over 23 min  no result
+(7, 1)   inside u_tile5                        40,144    0      0      over 20 min  no result
+(1, 1)   as above, no signal wire read         40,738    0      0      over 6 min   no result
+=======  ====================================  ========  =====  =====  ===========  =========
 
 Tile OBS counts the obstruction rectangles of the tile's abstract on M1 to
 M6 inside the window (30,119 of the 40,738 in window (1, 1) are on M1),
 Cells the cluster's own cells and Wires the cluster's wire segments that
-start there. A window over a tile does not finish in minutes although it
-holds no cluster cell or wire, while spine windows with 800 to 1,300 cells
-take seconds. The window inside u_tile5 lies in the third strip and is
-as slow as the one inside u_tile4. Every stack sample taken in these runs
+start there. Spine windows with 800 to 1,300 cells take seconds, while the
+time of a window over a tile grows about as the square of the tile
+rectangles in it (to the power 1.7 to 2.1 between 6,204 and 24,282),
+whether or not cluster cells and wires lie there. At that rate a window
+inside a tile, with about 40,000, would take close to an hour. The window
+inside u_tile5 lies in the third strip and is as slow as the one inside
+u_tile4. Every stack sample taken in these runs
 was in the checker's polygon set-up
 (FlexGCWorker::Impl::initNet_pins_polygonCorners_helper).
 
@@ -143,15 +150,18 @@ Between cluster nets in the spine                   19
 ===============================================  =====
 
 The first kind lies on M5 at the pin ends of u_tile0 and u_tile4 (y = 5.33,
-67.57, 117.92 and 180.16 um), where M5 was as built. The second comes from
-three nets whose M4 wires lay under the new obstruction. The third (min
-width, end of line and corner spacing on M3 and M5 near y = 116 um) was not
-checked with the abstract as built. Window (0, 0) with the abstract as built
-gave the same two markers at the first kind's place::
+67.57, 117.92 and 180.16 um), where M5 was as built. Window (0, 0) with the
+abstract as built gave the same two markers at one of these pins::
 
     violation type: Lef58EolKeepOut
         srcs: net:net27688 inst:u_tile4
         bbox = (7.9200, 5.3300) - (7.9200, 5.3300) on Layer M5
+
+The second kind comes from three nets whose M4 wires lay under the new
+obstruction. The third was checked again with the abstract as built in a box
+from x = 38 to 79 um and y = 115.5 to 117 um. Its five end of line and
+corner spacing markers on M5 near x = 49 to 53 um came back there, and its
+eight min width markers at y = 116.96 um, 2 um below a window edge, did not.
 
 The abstract's obstructions reach the pins. Of the 837 signal pin
 rectangles on M3 and M5, 159 are repeated exactly as obstruction
