@@ -25,16 +25,22 @@ fi
 # Runs from the project's root, because the bench reads tests/cases there
 failed=0
 cd "$root"
-for run in "$@"; do
-  log="$out_dir/$run.log"
+# A run is a test name, optionally followed by its own options after commas
+# (bist_fault,+sram_fault=2)
+for item in "$@"; do
+  IFS=, read -r -a words <<< "$item"
+  run=${words[0]}
+  extra=("${words[@]:1}")
+  name=$(IFS=_; echo "${words[*]}" | tr -c 'A-Za-z0-9_\n' '_')
+  log="$out_dir/$name.log"
   status=0
   poppy sim --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
-    -v "$cells" -f "$out_dir/files.f" --top floe_cluster_tb +test="$run" +period_ns=1 \
+    -v "$cells" -f "$out_dir/files.f" --top floe_cluster_tb +test="$run" +period_ns=1 "${extra[@]}" \
     > "$log" 2>&1 || status=$?
   if [ "$status" -eq 0 ] && tail -n 20 "$log" | grep -qx "BENCH PASS"; then
-    echo "$run: BENCH PASS"
+    echo "$item: BENCH PASS"
   else
-    echo "$run: BENCH FAIL (exit $status), see $log"
+    echo "$item: BENCH FAIL (exit $status), see $log"
     grep -m 3 -E "ERROR|FAIL" "$log" || true
     failed=1
   fi

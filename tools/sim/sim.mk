@@ -4,11 +4,13 @@
 
 SIM_BENCH  := tools/sim/bench.sh
 SIM_XCHECK := tools/sim/xcheck.sh
-SIM_RUNS   ?= workload latency contention stride errors resets tables tap mbist
+SIM_RUNS   ?= workload latency contention stride errors resets tables tap mbist \
+              bist_fault,+sram_fault=2 resets,--two-state=random:606,--two-state-module,floe_cluster
 
 .PHONY: sim-bench sim-xcheck
 
-# The nine testbench runs, as Verilator runs them for sign-off
+# The testbench runs, as Verilator runs them for sign-off, the resets run
+# also from a random two-state start
 sim-bench:
 	$(SIM_BENCH) build/sim/bench $(SIM_RUNS)
 
