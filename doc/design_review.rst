@@ -27,7 +27,8 @@ cache were worked through case by case without a failing case, and every
 testbench run but workload passes at the current revision. Findings R22 and
 R23 come from the first whole sign-off of the cluster. Finding R25 comes from
 the testbench, whose workload run repeated the throughput bound of the
-cluster's sign-off goal.
+cluster's sign-off goal. Findings R24, R26 and R27 come from the crossings,
+flat timing, clock skew and routing rules results of cluster run 6.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -305,6 +306,42 @@ The findings are listed in the following table.
      - sign-off bench, coverage and mutants at both levels (at commit 5df0efc
        the cluster catches 29 of 30 mutants and 20 of 20 in control logic,
        the tile 30 of 30 and 19 of 20), sign-off goals at the cluster
+   * - R24
+     - The reset synchronizer's test-mode bypass fed the selected reset
+       straight to its loads. Synthesis merged the bypass into the synchronous
+       resets of 37 APB bridge registers (OA21 gates), and the reset tree's
+       first stage fed nine flops, so sign-off's crossings check found
+       apb_presetn and rst_n reaching registers outside a synchronizer chain.
+     - medium
+     - Two flops retime the selected reset after the bypass in both
+       synchronizers, before it fans out. N rises from 4 to 6 and the link
+       partner's timeline moves by two edges (specification, section 4.2).
+     - sign-off crossings at the cluster in every mode (run 10); testbench
+       runs resets and tables at the new timing, resets also at minimum
+       lengths together and from a random start
+   * - R26
+     - The spine's registers took their clock 19 to 48 ps ahead of the
+       tiles' registers of the same column, so skew between tile and spine
+       registers was 60.1 ps at SS against the boundary budget of 50 ps, and
+       the routed repair stopped at zero setup margin, leaving the one-cycle
+       grant loop +1.1 ps timed flat.
+     - medium
+     - Each clk column's register tree gets a sized delay buffer at its root
+       until its mean arrival matches the tiles' register arrival, each SRAM
+       clock buffer takes the feed and size nearest its column's mean, and the
+       cluster's routed repair aims at 15 ps of setup.
+     - make clock-skew and make flat-timing on cluster run 10 (39.8 ps tile
+       to spine at SS, flat setup +25.5 ps at SS in every mode)
+   * - R27
+     - The tile's abstract kept every shape of the tile (656,289 obstruction
+       rectangles), so sign-off's routing rules check spent over 20 minutes
+       on each window over a tile and never finished, the cluster's router
+       threaded wires on M2 to M4 among the tile's own, and the pins' own
+       wires stood as obstructions beside the cluster's wire ends.
+     - medium
+     - The abstract covers M1 to M4 inside a 2 um edge band and joins each
+       pin's own wires to the pin (about 12,000 rectangles).
+     - sign-off routing at the cluster (run 10, 6 of 6 items in 923 s)
 
 3. Spine change trials
 ======================

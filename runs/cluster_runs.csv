@@ -46,3 +46,9 @@ cluster_r8,tile_r9,final,6.8,0.0,9.9,,0,39277,54094.1,72.8
 cluster_r9,tile_r9,6_eco_func,47.3,0.0,12.3,,0,39520,54117.3,72.9
 cluster_r9,tile_r9,6_eco,665.0 (shift),0.0,12.3,,0,39745,54136.2,72.9
 cluster_r9,tile_r9,final,17.3,0.0,12.3,,0,39745,54136.2,72.9
+cluster_r10,tile_r9,3_place,79.2,0.0,8.0,,,37345,53740.3,72.4
+cluster_r10,tile_r9,4_cts,7.8,0.0,10.0,,,38055,53895.1,72.6
+cluster_r10,tile_r9,5_grt,9.0,0.0,10.3,,,39571,54309.4,73.1
+cluster_r10,tile_r9,6_eco_func,26.4,0.0,13.8,,0,39758,54324.3,73.1
+cluster_r10,tile_r9,6_eco,630.7 (shift),0.0,13.8,,0,39991,54343.0,73.2
+cluster_r10,tile_r9,final,25.3,0.0,13.8,,0,39991,54343.0,73.2
