@@ -36,7 +36,7 @@ Window   Place                                 Tile OBS  Cells  Wires  Time     
 (5, 8)   u_tile0 east edge                     13,725    432    980    440 s        0
 (0, 9)   u_tile0 west edge                     18,590    372    0      734 s        0
 (0, 8)   u_tile0 west edge                     24,282    384    0      1,202 s      0
-(1, 1)   inside u_tile4                        40,738    0      0      over 23 min  no result
+(1, 1)   inside u_tile4                        40,738    0      0      over 50 min  no result
 (7, 1)   inside u_tile5                        40,144    0      0      over 20 min  no result
 (1, 1)   as above, no signal wire read         40,738    0      0      over 6 min   no result
 =======  ====================================  ========  =====  =====  ===========  =========
@@ -62,7 +62,7 @@ results.
 ====================================  ==========  ======  ===========
 Copy of the abstract                  OBS a tile  Window  Time
 ====================================  ==========  ======  ===========
-as built                              656,289     (1, 1)  over 23 min
+as built                              656,289     (1, 1)  over 50 min
 M1 covered                            173,913     (1, 1)  239 s
 M1 to M4 covered, 1 um band left      15,723      (1, 1)  5.1 s
                                                   (7, 1)  2.8 s
