@@ -184,3 +184,20 @@ also ran a pass with 21.3 um windows, and whether the cluster's check does,
 and how long that would take, was not measured. The cluster was
 not routed again with the covered abstract, so its congestion and timing
 with either band are open.
+
+6. Result
+=========
+
+From commit 7410aae the tile's abstract covers M1 on the whole tile and M2
+to M4 inside a 2 um edge band, and each obstruction rectangle that touches a
+pin on its layer, directly or through other such rectangles, is joined to
+the pin (767 rectangles on 766 pins). One tile's abstract then holds about
+12,000 rectangles instead of 656,289. Cluster run 10 was routed again from
+the floorplan with that abstract, with no router marker left, and the
+sign-off routing check finished and passed::
+
+    PASS  routing      6 of 6 items passed, 923 s
+
+Its six strips, in two window sizes, took between 84 s and 272 s each on the
+run's threads. The run was made without --record; the clean release run
+records the figure.
