@@ -130,6 +130,12 @@ reason = "set through the TAP before scan starts and held through the whole test
 mode = "func"
 workload = "test=workload"
 
+# Full load is the workload's measured window, in which every port sends a
+# flit each cycle (bench_workload_window_start_ns and _end_ns). Over the whole
+# run, warm-up and drain halved the cluster's figure.
+from_ns = 4502.5
+to_ns = 5502.5
+
 [[rebuilt]]
 committed = "signoff/floe_cluster_bumps.toml"
 built = "build/floe_cluster/bumps.toml"

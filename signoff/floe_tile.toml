@@ -117,3 +117,9 @@ reason = "every register of the tile is reset synchronously from the spine, so t
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Full load is the workload's measured window, in which every port sends a
+# flit each cycle (bench_workload_window_start_ns and _end_ns). Over the whole
+# run, warm-up and drain halved the cluster's figure.
+from_ns = 4502.5
+to_ns = 5502.5
