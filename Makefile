@@ -25,13 +25,15 @@ ci:
 
 # Every level to GDS, then sign-off and the project's own scripts. The
 # cluster is made after the tile in a make of its own, so that it reads the
-# tile's routed views, and its sign-off needs the tile's run.
+# tile's routed views, and its sign-off needs the tile's run. SIGNOFF_FLAGS
+# passes options to both sign-off runs (--record writes their figures to
+# runs/signoff.csv instead of comparing with it).
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) cluster-final
 	status=0; \
-	signoff run signoff/floe_tile.toml || status=1; \
-	signoff run signoff/floe_cluster.toml || status=1; \
+	signoff run signoff/floe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/floe_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k tile-shift cluster-shift sim-xcheck cluster-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
 	exit $$status
 
