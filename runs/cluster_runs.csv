@@ -52,3 +52,10 @@ cluster_r10,tile_r9,5_grt,9.0,0.0,10.3,,,39571,54309.4,73.1
 cluster_r10,tile_r9,6_eco_func,26.4,0.0,13.8,,0,39758,54324.3,73.1
 cluster_r10,tile_r9,6_eco,630.7 (shift),0.0,13.8,,0,39991,54343.0,73.2
 cluster_r10,tile_r9,final,25.3,0.0,13.8,,0,39991,54343.0,73.2
+cluster_r11,tile_r10,3_place,60.4,0.0,10.4,,,36687,53730.4,72.3
+cluster_r11,tile_r10,4_cts,23.4,0.0,10.1,,,37481,53808.1,72.5
+cluster_r11,tile_r10,5_grt,17.5,0.0,10.0,,,40311,54369.2,73.2
+cluster_r11,tile_r10,6_eco_func,27.6,0.0,12.7,,0,40430,54381.6,73.2
+cluster_r11,tile_r10,6_eco_shift,602.4 (shift),0.0,12.7,,0,40642,54399.9,73.2
+cluster_r11,tile_r10,6_eco,15.6,0.0,12.7,,0,40662,54401.2,73.3
+cluster_r11,tile_r10,final,15.2,0.0,12.7,,0,40662,54401.2,73.3

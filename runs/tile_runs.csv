@@ -37,3 +37,4 @@ tile_r8,6,5_grt,33.4,0.0,15.0,0,,15890,2823.5,51.7
 tile_r8,6,6_route,38.9,0.0,2.0,0,0,15890,2823.5,51.7
 tile_r8,6,final,33.6,0.0,13.2,0,0,15890,2823.5,51.7
 tile_r9,6,signoff,42.7,,12.6,,0,15890,2823.5,51.7
+tile_r10,6,signoff,42.7,,12.6,,0,15890,2823.5,51.7

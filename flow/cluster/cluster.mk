@@ -135,9 +135,9 @@ $(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CL
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/route.tcl,6_route)
 
-# The routed repair runs twice: on the flow's constraints, and then on the
-# shift constraints, which time clk and apb_pclk as one clock and so give
-# hold repair to the paths between them.
+# The routed repair runs three times: on the flow's constraints, on the shift
+# constraints, which time clk and apb_pclk as one clock and so give hold
+# repair to the paths between them, and on the flow's constraints again.
 $(CLUSTER_BUILD)/6_eco_func.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/eco.tcl,6_eco_func)
 
@@ -152,16 +152,27 @@ $(CLUSTER_BUILD)/6_eco_func.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_E
                                                FLOW_ECO_SETUP_MARGIN=15 FLOW_ECO_DESIGN_REPAIR=0 \
                                                FLOW_ECO_FROM=6_route FLOW_ECO_TO=6_eco_func
 
-$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc $(CLUSTER_SETUP)
-	$(call cluster_stage,flow/eco.tcl,6_eco)
+$(CLUSTER_BUILD)/6_eco_shift.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc \
+                                  $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/eco.tcl,6_eco_shift)
 
 # The shift pass repairs hold alone. Its slew and load repair buffered 1,620
 # long spine nets for which func setup had no room, and cluster run 7 ended
 # 160 ps short of setup in func after it.
-$(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=5 \
-                                          FLOW_ECO_DESIGN_REPAIR=0 \
-                                          FLOW_ECO_FROM=6_eco_func FLOW_ECO_TO=6_eco \
-                                          FLOW_SDC=$(CLUSTER_SDC)/shift.sdc
+$(CLUSTER_BUILD)/6_eco_shift.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=5 \
+                                                FLOW_ECO_DESIGN_REPAIR=0 \
+                                                FLOW_ECO_FROM=6_eco_func FLOW_ECO_TO=6_eco_shift \
+                                                FLOW_SDC=$(CLUSTER_SDC)/shift.sdc
+
+$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/6_eco_shift.odb flow/eco.tcl $(CLUSTER_SETUP)
+	$(call cluster_stage,flow/eco.tcl,6_eco)
+
+# The shift pass's hold buffers sit on func paths too, and in cluster run 11
+# they left a counter path 3.1 ps short of setup, so the flow's constraints
+# are repaired once more, to the same margins as the first pass.
+$(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10 \
+                                          FLOW_ECO_SETUP_MARGIN=15 FLOW_ECO_DESIGN_REPAIR=0 \
+                                          FLOW_ECO_FROM=6_eco_shift FLOW_ECO_TO=6_eco
 
 $(CLUSTER_BUILD)/7_fill.odb: $(CLUSTER_BUILD)/6_eco.odb flow/cluster/fill.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/fill.tcl,7_fill)

@@ -38,6 +38,23 @@ foreach place $pin_places {
 }
 
 # ------------------------------------------------------------------------------
+# Edge rows
+# ------------------------------------------------------------------------------
+# The grid reached the rails on the core's top and bottom edges through two
+# via stacks over the east end, against thirteen on every inner rail, so the
+# cells of those two rows took five times the drop of the rows beside them
+# at full load (11.6 mV against 2.2 mV, cluster run 10). Both rows are taken
+# out, and the next rails lie inside the straps' reach.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Taps and keep-outs
 # ------------------------------------------------------------------------------
 # Rows stop 1.08 um (four rows) short of every macro. 25 um between taps
