@@ -28,7 +28,8 @@ testbench run but workload passes at the current revision. Findings R22 and
 R23 come from the first whole sign-off of the cluster. Finding R25 comes from
 the testbench, whose workload run repeated the throughput bound of the
 cluster's sign-off goal. Findings R24, R26 and R27 come from the crossings,
-flat timing, clock skew and routing rules results of cluster run 6.
+flat timing, clock skew and routing rules results of cluster run 6, and R28
+from the IR drop of cluster run 10 at full load.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -342,6 +343,16 @@ The findings are listed in the following table.
      - The abstract covers M1 to M4 inside a 2 um edge band and joins each
        pin's own wires to the pin (about 12,000 rectangles).
      - sign-off routing at the cluster (run 10, 6 of 6 items in 923 s)
+   * - R28
+     - Taken at full load, the workload's measured window, the cluster drew
+       111 mW, and its static IR drop was 2.21% on VDD against the top's 2.0%.
+       The core's top and bottom rails met the grid through two via stacks
+       over the east end, and the cells there took 11.6 mV against 2.2 mV in
+       the rows beside them.
+     - medium
+     - The floorplan takes the core's top and bottom rows out. Power and IR
+       drop are judged over the workload's measured window at both levels.
+     - sign-off ir at the cluster (run 11, 1.39% on VDD, 1.46% on VSS)
 
 3. Spine change trials
 ======================
