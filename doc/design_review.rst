@@ -140,10 +140,10 @@ The findings are listed in the following table.
      - Whole-path budget of 870 ps with 50 ps of skew between tile and spine
        registers, split by interface in the specification, section 9.3.
      - flat timing across the hierarchy at SS and FF in every mode (make
-       flat-timing, cluster run 6, passes with +1.1 ps of setup at SS), skew
-       script (make clock-skew, cluster run 6, 60.1 ps between tile and spine
-       registers at SS, listed), sign-off timing and port skew at both levels
-       (tile run 9, cluster run 6, pass)
+       flat-timing, cluster run 11, +15.4 ps of setup at SS), skew script
+       (make clock-skew, cluster run 11, 40.5 ps between tile and spine
+       registers at SS), sign-off timing and port skew at both levels (tile
+       run 10, cluster run 11, pass)
    * - R11
      - The first IR split gave the tile 0.8 % of the 2.4 % at the measured load,
        four times what it needs, and the top 1.6 % (2.0 % at 1.25 times), below
@@ -151,8 +151,8 @@ The findings are listed in the following table.
      - medium
      - Split changed to 0.4 % tile and 2.0 % top at the measured load. Bumps
        modeled over their pad footprint.
-     - sign-off IR drop at both levels on the peak run, the workload's
-       traffic without its bound (tile run 9, 0.13 %; cluster run 6, 1.14 %)
+     - sign-off IR drop at both levels over the workload's measured window
+       (tile run 10, 0.16 % and 0.17 %; cluster run 11, 1.39 % on VDD and 1.46 % on VSS)
    * - R12
      - apb_pclk and clk are asynchronous, yet a chain passes between them, and
        a lockup latch does not make an asynchronous crossing safe in shift.
