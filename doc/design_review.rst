@@ -152,7 +152,8 @@ The findings are listed in the following table.
      - Split changed to 0.4 % tile and 2.0 % top at the measured load. Bumps
        modeled over their pad footprint.
      - sign-off IR drop at both levels over the workload's measured window
-       (tile run 10, 0.16 % and 0.17 %; cluster run 11, 1.39 % on VDD and 1.46 % on VSS)
+       (tile run 10, 0.16 % and 0.17 %; cluster run 11, 1.39 % on VDD and
+       1.46 % on VSS)
    * - R12
      - apb_pclk and clk are asynchronous, yet a chain passes between them, and
        a lockup latch does not make an asynchronous crossing safe in shift.
