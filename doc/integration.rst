@@ -17,11 +17,12 @@ chains. Its eight tiles are one hardened floe_tile layout used eight times,
 and the chip team receives both levels so that the tile can be checked or
 reused on its own.
 
-The block is not signed off. The open items and their figures are listed in
-section 9. Figures in these notes come from tile run 9 and cluster run 6,
-the latest recorded runs, unless another run is named, and they will be
-refreshed from the release run. Figures that rest on the route-table SRAM's
-typical-only model are marked as estimates.
+The tile is signed off, and the cluster's sign-off is OPEN on the one item of
+section 9. Figures in these notes come from the release run (tile run 10,
+cluster run 11) unless another run is named. The outline, pins, bumps and
+straps have not changed since cluster run 6, which those figures name.
+Figures that rest on the route-table SRAM's typical-only model are marked as
+estimates.
 
 2. Outline and pins
 ===================
@@ -121,17 +122,17 @@ jtag_tck    25 MHz                              25 MHz
 
 The timing models give the delay from each clock pin to the registers as
 clock tree paths. The next table lists the rising-edge values for a 20 ps
-transition at the pin, from the cluster's models of run 6 and the tile's of
-run 9. The cluster's clk figures include the tile's own tree. The cluster's
+transition at the pin, from the cluster's models of the release run (cluster
+run 11) and the tile's (tile run 10). The cluster's clk figures include the tile's own tree. The cluster's
 models hold the SRAM's typical-only model at every corner, so its SS and FF
 figures are estimates.
 
 ==================  ==================  ==================  ==================
 Clock               SS, min to max ps   TT, min to max ps   FF, min to max ps
 ==================  ==================  ==================  ==================
-cluster clk         382.0 to 484.3      282.6 to 359.1      223.2 to 287.2
-cluster apb_pclk    457.0 to 468.9      320.0 to 327.9      240.7 to 246.9
-cluster jtag_tck    107.5 to 115.4      81.1 to 87.1        64.8 to 69.7
+cluster clk         401.7 to 475.0      297.5 to 347.4      237.3 to 274.6
+cluster apb_pclk    460.7 to 476.9      322.7 to 332.8      243.1 to 250.0
+cluster jtag_tck    68.6 to 75.3        50.9 to 56.0        40.1 to 44.4
 tile clk            172.6 to 217.0      123.0 to 155.3      94.4 to 120.4
 ==================  ==================  ==================  ==================
 
@@ -219,19 +220,20 @@ and each SRAM counted at 3 mW.
 ================================  ================  ===========================
 Item                              Figure            Run
 ================================  ================  ===========================
-Power at peak load, TT            78.74 mW          cluster run 4
-Tile power at peak load, TT       5.13 mW           tile run 9
-Tile drop, VDD and VSS            0.13 %            tile run 9
-Top drop, VDD and VSS             1.14 %            cluster run 6
-Cluster drop at peak load         1.27 %            sum of the two
-Cluster drop at 1.25 times        1.59 % of 3 %     scaled, static drop
+Power at peak load, TT            111.1 mW          cluster run 11
+Tile power at peak load, TT       7.59 mW           tile run 10
+Tile drop, VDD and VSS            0.16 %, 0.17 %    tile run 10
+Top drop, VDD and VSS             1.39 %, 1.46 %    cluster run 11
+Cluster drop at peak load         1.63 %            sum of the two (VSS)
+Cluster drop at 1.25 times        2.04 % of 3 %     scaled, static drop
 ================================  ================  ===========================
 
-The drop between the chip's supply and the bump pads must therefore stay
-within 1.41 % at 1.25 times the cluster's peak load, where the chip holds the
-same 3 % at the cells. At 78.74 mW and 0.7 V each of the 16 VDD bumps carries
-about 7.0 mA (8.8 mA at 1.25 times). Cluster run 6 stopped before sign-off
-printed its power, so the power figure is that of run 4.
+Peak load is the workload's measured window, in which every port sends a
+flit each cycle. The drop between the chip's supply and the bump pads must
+therefore stay within 0.96 % at 1.25 times the cluster's peak load, where the
+chip holds the same 3 % at the cells. At 111.1 mW and 0.7 V each of the 16
+VDD bumps carries about 9.9 mA (12.4 mA at 1.25 times). The SRAM power is the
+3 mW each that the limits state, so these figures are estimates.
 
 5. Routing layers and keep-outs
 ===============================
@@ -382,22 +384,15 @@ Three limits of these files should be known before use.
 9. Open items
 =============
 
-The block is not signed off. The items below stand in signoff/pending with
-their figures, and the release run will restate them.
+The tile is signed off. The cluster's sign-off is OPEN on the one item below,
+which stands in signoff/pending with its figure (release run, cluster run
+11).
 
 ====================================  =============================================================
 Item                                  Figure
 ====================================  =============================================================
 Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 (testbench run
-                                      workload); coverage and mutants are not judged while it
-                                      fails, and the tile's sign-off is OPEN on it
-Reset crossing through the            apb_presetn reached 37 APB bridge registers through the
-test-mode bypass                      bypass (cluster run 6); the retiming flops of section 6.1
-                                      were added for it and await the release run's sign-off
-Skew between tile and spine           60.1 ps at SS against the boundary budget's 50 ps (34.6 ps
-registers                             at FF), cluster run 6; flat setup +1.1 ps and hold
-                                      +31.1 ps at SS still pass
-Routing rules check                   did not finish one window of the cluster in 155 minutes
-                                      (cluster run 6); router markers (none left) and the DRC
-                                      check (pass) stand in
+                                      workload); when several lockstep heads meet in one route
+                                      bank the last waits up to six cycles for its lookup
+                                      (design review, R21)
 ====================================  =============================================================

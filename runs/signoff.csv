@@ -3,25 +3,27 @@ floe_cluster,bench_credit_to_grant_cycles,3
 floe_cluster,bench_header_latency_cycles,10
 floe_cluster,bench_mbist_cycles,2656
 floe_cluster,bench_one_bank_flits_per_kcycle,8000
-floe_cluster,bench_peak_flits_per_kcycle,7993
+floe_cluster,bench_permutation_flits_per_kcycle,7993
 floe_cluster,bench_single_vc_flits_per_kcycle,445
 floe_cluster,bench_stride_16_flits_per_kcycle,8000
 floe_cluster,bench_stride_1_flits_per_kcycle,8000
 floe_cluster,bench_stride_4_flits_per_kcycle,8000
-floe_cluster,cell_area_um2,5116.49
-floe_cluster,core_area_um2,74267.8
+floe_cluster,bench_workload_window_end_ns,5502.5
+floe_cluster,bench_workload_window_start_ns,4502.5
+floe_cluster,cell_area_um2,5264.69
+floe_cluster,core_area_um2,74050.3
 floe_cluster,die_area_um2,74903.1
-floe_cluster,excepted_endpoints,5892
+floe_cluster,excepted_endpoints,5612
 floe_cluster,exceptions,26
-floe_cluster,hold_slack_ns,-0.268098
+floe_cluster,hold_slack_ns,0.011039
 floe_cluster,max_delays_ns,1
 floe_cluster,multicycles,19
 floe_cluster,period_ns,1
-floe_cluster,power_mw,78.7353
-floe_cluster,setup_slack_ns,0.031106
-floe_cluster,synth_cells,22724
-floe_cluster,timed_endpoints,48592
-floe_cluster,wire_length_um,725947
+floe_cluster,power_mw,111.087
+floe_cluster,setup_slack_ns,0.029568
+floe_cluster,synth_cells,22747
+floe_cluster,timed_endpoints,48624
+floe_cluster,wire_length_um,740769
 floe_tile,bench_credit_to_grant_cycles,3
 floe_tile,bench_header_latency_cycles,10
 floe_tile,bench_mbist_cycles,2656

@@ -21,7 +21,7 @@ cluster-grt:       $(CLUSTER_BUILD)/5_grt.odb
 cluster-route:     $(CLUSTER_BUILD)/6_route.odb
 cluster-eco:       $(CLUSTER_BUILD)/6_eco.odb
 cluster-fill:      $(CLUSTER_BUILD)/7_fill.odb
-cluster-final:     $(CLUSTER_BUILD)/final.gds cluster-views
+cluster-final:     $(CLUSTER_BUILD)/final.gds cluster-views $(CLUSTER_BUILD)/bumps.toml
 
 # CI: the top's synthesized netlist against its limits in every mode
 cluster-ci: cluster-early
