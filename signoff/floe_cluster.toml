@@ -4,9 +4,13 @@
 
 include = ["signoff/floe_cluster.limits.toml", "signoff/floe_cluster_bumps.toml"]
 
-# The routing rules deck ran past three times its time-out on one window of
-# the cluster
-patience = 8
+# The longest check of the first release run on this layout was drc, 18
+# minutes for 156 windows; the longest tool sessions (the constraint and
+# clock checks) took 16. With the covered tile abstract the routing rules
+# check takes about 10 minutes. Without patience the routing rules check
+# had stopped at 30 minutes (cluster run 4), so twice that leaves a margin
+# of over three to one.
+patience = 2
 design = "design.json"
 
 # ------------------------------------------------------------------------------
