@@ -32,7 +32,13 @@ pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 EQUIV := eqcheck
 EQUIV_WALL_S := 1200
 
-# $(call equiv,TOP,RTL_FILES,NETLIST,STAGES,WORK_DIR,REMOVED_PORT,CONSTANT)
+# $(call equiv,TOP,RTL_FILES,NETLIST,STAGES,WORK_DIR,REMOVED_PORT,CONSTANT[,JOB])
+# JOB is the job template: tools/equiv.yml.in proves the outputs with the
+# registers free; tools/equiv_paired.yml.in pairs every register with its
+# RTL twin (strict mode, complements allowed). The paired job needs
+# control_rule off, since the netlist's clock gates add readers of control
+# nets; the clocks and resets of every register are proved equal to the RTL
+# by sign-off's rtl and equiv checks.
 define equiv
 	rm -rf $(5) && mkdir -p $(5)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port $(6) \
@@ -41,7 +47,7 @@ define equiv
 	python3 flow/drop_ports.py --port $(6) $(3) > $(5)/in/net.v
 	cp -r $(4) $(5)/in/stages
 	sed -e 's|@TOP@|$(1)|g' -e 's|@CONSTANT@|$(7)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-	    -e "s|@LIBS@|'$(subst $(space),' $(comma) ',$(LIBS_SS))'|" tools/equiv.yml.in > $(5)/job.yaml
+	    -e "s|@LIBS@|'$(subst $(space),' $(comma) ',$(LIBS_SS))'|" $(or $(8),tools/equiv.yml.in) > $(5)/job.yaml
 	cd $$(realpath $(5)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -5 equiv.log; exit $$status
 endef

@@ -59,10 +59,11 @@ status=0
 timeout "${SCAN_TIMEOUT_S:-900}" \
   poppy sim -nospecify --threads "$threads" --top "$top" --seed "$seed" \
   -f "$out_dir/files.f" \
-  "$root/tests/scan/scan_chain_checker.sv" "$bench" "$@" \
-  $lengths +seed="$seed" > "$log" 2>&1 || status=$?
+  "$root/tests/scan/scan_chain_checker.sv" "$root/tests/scan/scan_port_rules.sv" \
+  "$root/tests/scan/lockup_phase_check.sv" "$bench" "$@" \
+  $lengths +seed="$seed" ${SCAN_PLUSARGS:-} > "$log" 2>&1 || status=$?
 
-grep -E "^chain |SCAN SHIFT" "$log" || true
+grep -E "^chain |SCAN SHIFT|scan port rules|lockup latches" "$log" || true
 if [ $status -ne 0 ] || ! grep -q "SCAN SHIFT PASS" "$log"; then
   echo "SCAN SHIFT FAIL: see $log" >&2
   exit 1
