@@ -435,20 +435,167 @@ unknown state, with scan_en and test_mode at 1. It takes the chain lengths
 from scan_pins.txt, shifts an independent pseudo-random sequence into every
 chain for twice the longest chain plus 64 cycles, and compares every strobe
 from cycle L on with the bit applied L cycles earlier, inverted where L is
-odd. An unknown or wrong bit on any chain fails the run. At the cluster the
-testbench first loads SCAN_MODE through the TAP and fails unless test_mode
-reads back as 1. The targets are ``make tile-shift`` and
+odd. An unknown or wrong bit on any chain fails the run. The tester model
+changes the scan inputs 2 ns after each rising edge of clk and strobes the
+scan outputs 8 ns after it. The targets are ``make tile-shift`` and
 ``make cluster-shift``, and tools/ names the simulator that runs them.
+
+At the cluster the testbench first loads SCAN_MODE through the TAP and fails
+unless test_mode reads back as 1. It then raises scan_en 2 ns after a rising
+edge of clk, shifts four cycles and runs one capture procedure of section
+4.3: scan_en falls 2 ns after the last shift edge, clk pauses until 10 ns
+after that edge, gives a launch and a capture pulse at 1.0 GHz, and pauses
+again for 10 ns after the capture pulse, during which scan_en rises. The
+captured values are not judged, because the chain test that follows loads
+every flop again. Two checks watch the whole run besides the chain test:
+
+* the tester timing assertions of section 8, at the scan ports;
+* a check bound to every latch cell, which fails when the output of a lockup
+  latch changes while clk is high at the pin.
+
+The latch check is needed because, without delays, a latch clocked the wrong
+way round passes the same bit down the chain as a transparent-low one, so
+the chain test alone does not tell its polarity.
 
 The shift simulation has been run on the netlists in the next table.
 
-==========================================  ========  ===============
-Netlist                                     Result    Strobes checked
-==========================================  ========  ===============
-routed tile                                 pass      4,682
-routed cluster with the routed tile         pass      37,232
-==========================================  ========  ===============
+=============================================  ======  ===============  =======================
+Netlist                                        Result  Strobes checked  Latch changes checked
+=============================================  ======  ===============  =======================
+routed tile, tile run 10                       pass    4,682            none, the tile has none
+routed cluster, cluster run 11, with the tile  pass    37,340           308,428
+=============================================  ======  ===============  =======================
 
 Both testbenches were also run on copies of the routed netlists in which the
 scan inputs of two flops had been exchanged. The tile run failed with 786 of
-4,682 strobes wrong and the cluster run with 2,325 of 37,232.
+4,682 strobes wrong and the cluster run with 2,325 of 37,232. A copy of the routed cluster of run 11 with an inverter ahead of the clock pin
+of u_lockup_c6_s8.u_latch passed the chain test with all 37,340 strobes right
+and failed the latch check, with 3,292 changes of that latch's output while
+clk was high.
+
+8. Tester timing assertions
+===========================
+
+The functional, capture and BIST modes and the layout flow time the scan
+ports with clk at 1.0 GHz, where one shift cycle of the tester spans ten core
+periods. Four multicycle exceptions in constraints/floe_cluster/cluster.sdc
+give these port paths ten cycles and move their hold checks back to the
+launching edge. The shift constraints time shift itself at 100 MHz and carry
+no exception. The exceptions hold only while the tester changes the scan
+inputs and strobes the scan outputs at its shift rate, so the cluster's shift
+testbench asserts that rule at the pins.
+
+The assertions count rising edges of clk at its pin, and ten core periods are
+10 ns. A change of a scan input is launched by the last rising edge before it
+(L). scan_en is taken by every rising edge, and scan_in by the rising edges
+at which scan_en is high. A strobe names the edge whose value it takes. The
+next table maps each exception to its assertion and to the bad input that
+was seen to fail it (the plusarg ``+scan_rule_break=NAME`` of the testbench).
+
+======  =================================  ================================================  ==================================
+Line    Exception                          Assertion                                         Bad input
+======  =================================  ================================================  ==================================
+79      setup, -start 10, from scan_en     A change launched by edge L is taken by no        setup_in: the launch pulse comes
+        and scan_in                        rising edge before L + 10 ns.                     6 ns after the last shift edge
+80      hold, -start 9, from scan_en       The hold check is made at L itself, so a change   hold_in: scan_in changes 0.2 ns
+        and scan_in                        comes at least 1.0 ns after the edge L that       after a shift edge
+                                           takes the input, the start of the tester's
+                                           input window (section 3.2). No edge between L
+                                           and L + 10 ns needs the old value, which the
+                                           assertion of line 79 covers.
+81      setup 10, to scan_out              The cycle in which scan_out is strobed lasts at   setup_out: a strobe between the
+                                           least 10 ns from the edge that launched the       launch and the capture pulse
+                                           value.
+82      hold 9, to scan_out                The hold check is made at the launching edge,     hold_out: one strobe 0.5 ns after
+                                           so the value launched by edge L is strobed        the next shift edge
+                                           before the next rising edge.
+======  =================================  ================================================  ==================================
+
+The testbench passed with every assertion on the routed cluster of cluster
+run 11, with 46,533 scan input changes and strobes checked. Each bad input
+failed its own assertion, and the record of own checks seen failing on bad
+inputs lists the messages. The assertions check the count of core periods
+only. Where a change or a strobe falls within the shift cycle is set by the
+shift constraints' port delays (40 % of the period each way), which sign-off
+times.
+
+The functional testbench is no tester model. Its runs keep scan_en low and
+never strobe scan_out, so no flop takes scan_in there, even in the tap run,
+which sets test_mode.
+
+9. Known weaknesses
+===================
+
+9.1 Surviving mutants
+---------------------
+
+Two mutants of the release draw survive sign-off's mutants check, within its
+bars: the tile's testbench runs catch 30 of 30 mutants and 19 of 20 in control
+logic, and the cluster's 29 of 30 and 20 of 20, both in the release run and
+in a later run of the mutants check alone. No test within the specification
+can catch either survivor.
+
+The egress updates its running CRC only with the flits that it transmits
+(the specification, section 3.3). Tile mutant 105 makes it update the value
+with dropped flits too ('!drop' stuck at 1 at rtl/floe_egress.sv, line 91).
+The running value
+then differs only between the head and the tail of a packet dropped at the
+egress, and the tail sets it back to 0xFFFFFFFF, as every tail does. The next
+packet on the VC starts from the same value with or without the mutant. The
+only change that leaves the tile is in tx_flit bits 31:0 in the cycle after
+the dropped tail, where the tail's CRC field is formed from the altered value
+but tx_valid is low. The specification defines tx_flit only while tx_valid is
+high, so no test judges that value. The errors run already sends ten
+four-flit packets with hop count zero on VC 2 of port 1, then a packet with
+hop count one on the same VC to the same output, and checks its CRC against
+the reference model, which starts every packet's CRC from 0xFFFFFFFF. A trace
+of that run with and without the mutant differed in 52 cycles, each with
+tx_valid low and each in bits 31:0 of a dropped tail.
+
+Cluster mutant 8 inverts the clock of the lockup latch u_lockup_c6_s8. In the
+RTL every tile ties scan_out low, so the D input of each boundary latch is a
+constant 0, and its output is 0 from the first time the latch is transparent.
+Inverted, the latch is transparent while clk is high, and its output can
+differ only from time zero to the first rising edge of clk, from a start in
+which the latch holds 1, before any reset has acted. No RTL run can judge
+that, and a simulation without delays has no hold race for the latch to
+prevent. The latch check of the cluster's shift simulation (section 7) covers
+the polarity of every lockup latch in the routed netlist, and failed a copy
+of that netlist with the mutant's change.
+
+9.2 Equivalence of the tile
+---------------------------
+
+In the release run, sign-off's rtl check of the tile left 313 of its 12,886
+compare points, the running CRC registers of the ingress and egress among
+them, on 64 random runs of 20,000 cycles. Those points are proved in full
+by the project's equivalence step on the final netlist,
+``make tile-equiv-final``, which ``make signoff`` runs among its own
+scripts. It compares the RTL, as the synthesis tool's reference reader
+reads it, with the final netlist, with scan_en held at 0 and the scan
+outputs removed, and pairs every register of the netlist with its RTL twin
+(a register may hold its twin's complement). Its proof certificate is
+checked. It does not look for glitches that the netlist could add on clocks
+and resets; the clock and the reset of every register are proved equal to
+the RTL by sign-off's rtl and equiv checks (4,170 of 4,170 each).
+
+``make tile-equiv``, which CI runs, is the older job on the placed netlist:
+it proves the 376 outputs equal for every power-up state of the netlist,
+with the registers left free rather than paired, so it does not by itself
+prove the CRC registers.
+
+The jobs were run on the netlists of tile run 10 with the results in the
+next table; the last is ``make tile-equiv-final``.
+
+======================================================  ========  ==========  =====
+Job                                                     Netlist   Result      Time
+======================================================  ========  ==========  =====
+outputs, registers free (``make tile-equiv``)           placed    equivalent  4.4 s
+outputs, registers free                                 final     equivalent  4.8 s
+registers paired, complements allowed, no glitch check  final     equivalent  38 s
+======================================================  ========  ==========  =====
+
+Each compared 448 points, 376 of them outputs, over 4,194 register bits on
+each side. The paired job, given a copy of the final netlist in which one
+XOR gate had become an XNOR, failed with the two netlists found not
+equivalent.
