@@ -34,7 +34,7 @@ signoff:
 	status=0; \
 	signoff run signoff/floe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/floe_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k tile-shift cluster-shift sim-xcheck cluster-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
+	$(MAKE) -k tile-equiv-final tile-shift cluster-shift sim-xcheck cluster-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -52,7 +52,7 @@ TILE_SETUP := flow/common.tcl flow/asap7.mk flow/tile/config.mk tools/tools.mk t
 TILE_SCAN  := $(wildcard flow/scan/*.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-check tile-cts tile-grt \
-        tile-route tile-eco tile-fill tile-targets route-markers tile-final tile-views tile-equiv tile-early tile-ci tile-image
+        tile-route tile-eco tile-fill tile-targets route-markers tile-final tile-views tile-equiv tile-equiv-final tile-early tile-ci tile-image
 
 tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/1_floorplan.odb
@@ -142,6 +142,11 @@ tile-check: $(TILE_BUILD)/3_place.odb
 # ------------------------------------------------------------------------------
 tile-equiv: $(TILE_BUILD)/3_place.odb
 	$(call equiv,$(TILE),$(TILE_RTL),$(TILE_BUILD)/3_place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv,scan_out,scan_en)
+
+# The final netlist, each register against its RTL twin. Sign-off's rtl check
+# leaves the running CRC registers to random cycles; this proves them.
+tile-equiv-final: $(TILE_BUILD)/final.v
+	$(call equiv,$(TILE),$(TILE_RTL),$(TILE_BUILD)/final.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv_final,scan_out,scan_en,tools/equiv_paired.yml.in)
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed tile
