@@ -346,11 +346,14 @@ the procedures are given in the production test document, sections 3 to 6.
 8. Hand-off files
 =================
 
+8.1 Files
+---------
+
 make handoff builds both levels to their final layouts and views, then fills
 build/handoff/floe_tile and build/handoff/floe_cluster. The views are linked
-from the build folders, and the constraints copied from the repository. The
-files of each folder are listed in the next table, where <level> is floe_tile
-or floe_cluster.
+from the build folders, and the constraints are written out from the final
+netlist and parasitics (section 8.2). The files of each folder are listed in
+the next table, where <level> is floe_tile or floe_cluster.
 
 ================================  ==================================================  =========================
 File                              Use                                                 Written by
@@ -361,25 +364,132 @@ File                              Use                                           
 <level>_ss.lib, _tt.lib, _ff.lib  timing models at SS, TT and FF                      tile-views, cluster-views
 <level>.v                         final netlist with scan, without fill and tap       tile-final, cluster-final
                                   cells
-<level>.spef                      parasitics of the final layout                      tile-final, cluster-final
-sdc/<mode>.sdc                    constraints of each mode (tile func, capture,       repository, copied
-                                  shift; cluster also mbist) with the shared file
-                                  they read
+<level>.spef                      parasitics of the final layout. ASAP7 has one set   tile-final, cluster-final
+                                  of RC rules, so one SPEF serves every corner
+sdc/<mode>.sdc                    stand-alone constraints of each mode (tile func,    handoff-sdc
+                                  capture, shift; cluster also mbist)
 <level>_scan_chains.txt           chain order read from the final netlist             handoff-files
 <level>_test_pins.txt             chain summary and test pin map from the final DEF   handoff-files
+<level>_slack.txt                 worst slack of each mode and corner from these      handoff-slack
+                                  files, against sign-off's (section 8.3)
 ================================  ==================================================  =========================
 
-Three limits of these files should be known before use.
+Two limits of these files should be known before use.
 
 * The kit has no layout for its fakeram SRAMs, so they are empty cells in the
   cluster's GDS and the chip must merge the memory's own layout. Their timing
   model is typical-only at every corner.
-* The flow extracts each level once, with the kit's only RC rule file, so one
-  SPEF serves all three corners. There is no SPEF for each corner.
-* The mode constraints read the sign-off command's SDC helper, which places
-  the port delays at the mean clock arrival. Where that helper is not
-  installed, the port delays must be given against the clock directly, with
-  the insertion delays of section 3.2.
+* The flow's SPEF carries no via resistance, because the kit's technology
+  LEF gives none. Sign-off extracts its own parasitics with a resistance for
+  each cut layer, so slack from the hand-off SPEF can differ from sign-off's
+  by a few picoseconds (section 8.3).
+
+8.2 Constraints
+---------------
+
+Each mode file in sdc/ is written by flow/handoff/write_sdc.tcl. The script
+loads the level's final netlist and SPEF with the Liberty of all three
+corners (for the cluster also the tile's timing views and the SRAM's view),
+reads the mode's constraints from the repository with clocks propagated, as
+sign-off does, and writes them out with the timer's own SDC writer under a
+header that names the script, the netlist, the SPEF and the source file. The
+repository's mode files read the sign-off command's SDC helper, which the
+written files do not need.
+
+A written file holds the clocks, uncertainties, derates, case analysis,
+drivers, loads, port delays and timing exceptions of one mode, with every
+value a number in ps or fF. Names are expanded to ports, pins and cells, so
+the cluster's files run to 21,442 lines (7,160 in shift, where clk and
+apb_pclk are timed as one pair). Each port delay names a -reference_pin,
+the clock pin of the register whose arrival lies nearest the mean arrival
+at SS, TT and FF together. The delay therefore counts from the clock as it
+reaches the registers at whichever corner is loaded, and the file holds no
+clock latency of its own.
+
+The files load in a plain OpenSTA session with nothing but the hand-off
+folder and the kit's Liberty. For the tile:
+
+.. code-block:: tcl
+
+    read_liberty ...                 ;# the kit's cells at one corner
+    read_verilog floe_tile.v
+    link_design floe_tile
+    read_spef floe_tile.spef
+    read_sdc sdc/func.sdc
+
+The cluster needs in addition the tile's view at the same corner
+(floe_tile/floe_tile_ss.lib and so on) and the kit's fakeram_256x64.lib.
+The SPEF must be read, and the clocks stay propagated, since the reference
+pins take their arrival from the clock tree. One corner should be loaded in
+each session, as sign-off does.
+
+8.3 Slack against sign-off
+--------------------------
+
+make handoff-slack times each mode and corner in such a plain session, from
+the hand-off files alone, and compares each kind of check with the item of
+the same name in sign-off's report of the same layout. It fails when a file
+is missing, a constraint file does not load cleanly, the report is of
+another layout, or any item differs by more than 15 ps
+(HANDOFF_TOLERANCE_PS). The report is read from build/signoff unless
+HANDOFF_SIGNOFF names another folder.
+
+The next table gives the figures of the release run's layout (commit
+4d8c544, tile run 10, cluster run 11). The sign-off figures are those of the
+release run's reports, and the hand-off figures come from make handoff-slack
+on the same final files. Each cell gives the hand-off figure, then sign-off's,
+in ps. Setup and hold are the register checks, and the output columns the
+checks at output ports.
+
+=======  =======  ======  ===============  ===========  ===============  =============  =====
+Level    Mode     Corner  Setup            Hold         Output setup     Output hold    Cause
+=======  =======  ======  ===============  ===========  ===============  =============  =====
+tile     func     SS      38.3 / 42.7      33.0 / 33.5  62.2 / 63.1      57.6 / 58.0    A
+tile     func     TT      190.7 / 193.4    20.6 / 20.8  84.9 / 85.6      40.5 / 40.7    A
+tile     func     FF      270.6 / 270.8    13.2 / 12.6  97.1 / 97.8      31.0 / 31.0    A
+tile     capture  SS      38.3 / 42.7      33.0 / 33.5  62.2 / 63.1      57.6 / 58.0    A
+tile     capture  TT      190.7 / 193.4    20.6 / 20.8  84.9 / 85.6      40.5 / 40.7    A
+tile     capture  FF      270.6 / 270.8    13.2 / 12.6  97.1 / 97.8      31.0 / 31.0    A
+tile     shift    SS      3770.6 / 3761.5  36.7 / 33.5  51.8 / 63.1      62.9 / 58.0    A, B
+tile     shift    TT      3838.1 / 3832.9  22.7 / 20.8  79.6 / 85.6      42.8 / 40.7    A, B
+tile     shift    FF      3873.5 / 3870.8  14.4 / 12.6  94.8 / 97.8      31.7 / 31.0    A, B
+cluster  func     SS      20.1 / 29.6      33.1 / 32.6  282.2 / 281.3    131.8 / 132.0  A
+cluster  func     TT      213.9 / 214.9    21.1 / 20.7  378.8 / 377.7    85.4 / 86.3    A
+cluster  func     FF      278.4 / 278.8    11.9 / 11.0  432.2 / 431.6    59.1 / 60.1    A
+cluster  capture  SS      20.1 / 29.6      33.1 / 32.6  282.2 / 281.3    131.8 / 132.0  A
+cluster  capture  TT      213.9 / 214.9    21.1 / 20.7  378.8 / 377.7    85.4 / 86.3    A
+cluster  capture  FF      278.4 / 278.8    11.9 / 11.0  432.2 / 431.6    59.1 / 60.1    A
+cluster  shift    SS      578.3 / 579.5    33.1 / 32.6  1805.9 / 1806.6  131.8 / 132.0  A
+cluster  shift    TT      726.0 / 726.7    21.1 / 20.7  1860.9 / 1861.4  85.4 / 86.3    A
+cluster  shift    FF      803.6 / 804.2    11.9 / 11.0  1891.2 / 1891.6  59.1 / 60.1    A
+cluster  mbist    SS      20.1 / 29.6      33.1 / 32.6  282.2 / 281.3    131.8 / 132.0  A
+cluster  mbist    TT      213.9 / 214.9    21.1 / 20.7  378.8 / 377.7    85.4 / 86.3    A
+cluster  mbist    FF      278.4 / 278.8    11.9 / 11.0  432.2 / 431.6    59.1 / 60.1    A
+=======  =======  ======  ===============  ===========  ===============  =============  =====
+
+The cluster's recovery checks (jtag_trst_n) agree within 1.9 ps in every mode
+and corner. The causes are these.
+
+A. Parasitics. The hand-off SPEF has no via resistance (section 8.1). With
+   sign-off's own SPEF in place of it, the same session gave sign-off's
+   setup and hold to within 0.1 ps (tile func at TT, cluster func at SS).
+   The largest gap is the cluster's SS setup path between two registers of
+   u_registers, 9.4 ps less than sign-off's. In those two sessions the
+   output checks kept a further 0.6 ps at most, because sign-off picks its
+   reference register at each corner alone and the hand-off files one
+   register for all three.
+B. Clock gates in shift mode. The tile's VC buffer slots are clocked through
+   24 ICGx1 cells whose SE pin follows scan_en, which shift mode holds at 1.
+   With the kit's Liberty, OpenSTA then passes no clock through them, so
+   those registers are untimed in a plain session (4,498 path ends at TT,
+   against 17,496 in func) and the port delays count from the mean arrival
+   of the other registers. Sign-off times them through its own copy of the
+   cell's view. With that copy and sign-off's SPEF, the same session timed
+   all 17,496 path ends and gave sign-off's shift figures to within 0.3 ps
+   at SS and TT. A chip team that times the tile's shift mode with the
+   kit's Liberty must therefore take hold on the gated registers from
+   sign-off, whose worst shift hold paths end on them (33.5 ps at SS,
+   12.6 ps at FF).
 
 9. Open items
 =============
