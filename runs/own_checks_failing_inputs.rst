@@ -37,3 +37,106 @@ before the reset had reached the tiles::
     BENCH FAIL after 16 unknown outputs
 
 It now judges the link outputs from the seventh clk edge and passes.
+
+The cluster's chain shift testbench now asserts the tester timing that the
+four scan port multicycles of the cluster constraints assume (production
+test document, section 8). Run with ``make cluster-shift``'s inputs, the
+routed cluster of cluster run 11 and the routed tile of tile run 10, and one
+plusarg ``+scan_rule_break=NAME`` at a time, each bad input failed its own
+assertion::
+
+    setup_in:  SCAN SHIFT FAIL: multicycle setup from scan inputs: scan_en changed
+               after the clk edge at 955.000 ns and clk rose again 6.000 ns after
+               that edge, short of 10 core periods
+    hold_in:   SCAN SHIFT FAIL: multicycle hold from scan inputs: scan_in[1] changed
+               0.200 ns after the clk edge at 1020.000 ns, within the 1.0 ns hold
+               window of the edge that launches it
+    setup_out: SCAN SHIFT FAIL: multicycle setup to scan outputs: scan_out launched
+               at 965.000 ns was strobed in a clk cycle of 1.000 ns, short of 10
+               core periods
+    hold_out:  SCAN SHIFT FAIL: multicycle hold to scan outputs: scan_out launched
+               at clk edge 104 was strobed at 1040.500 ns, after edge 105 had
+               launched the next value
+
+Without a plusarg the same run passed, with 37,340 strobes and 46,533 scan
+input changes and strobes checked.
+
+The same testbench binds a check to every latch cell, which fails when a
+lockup latch's output changes while clk is high. On a copy of the routed
+cluster with an inverter ahead of the clock pin of u_lockup_c6_s8.u_latch the
+chain test still passed, because without delays a latch of either polarity
+passes the same bit on, and the latch check failed the run::
+
+    SCAN SHIFT FAIL: lockup latch floe_cluster_shift_tb.dut.u_lockup_c6_s8.u_latch.u_phase
+        changed to 1 at 65.000 ns while clk was high
+    SCAN SHIFT PASS: 37340 strobes on 8 chains
+    floe_cluster_shift_tb.dut.u_lockup_c6_s8.u_latch.u_phase: 3292 changes while clk was high
+
+A copy with that latch swapped for the transparent-high cell failed it in
+the same way. On the routed cluster as built it saw 308,428 latch output
+changes and none while clk was high.
+
+The hand-off constraint writer (flow/handoff/write_sdc.tcl, make
+handoff-sdc) refuses a mode file that leaves anything unapplied. Given a
+copy of the tile's func.sdc with one more line naming a port that does not
+exist (ev_crc_err), it failed and wrote no file::
+
+    Warning 366: func_typo.sdc line 2, port 'ev_crc_err' not found.
+    Error: write_sdc.tcl, 52 write_sdc: .../func_typo.sdc does not load cleanly:
+        Warning 366: func_typo.sdc line 2, port 'ev_crc_err' not found.
+
+The plain timer session of make handoff-slack (flow/handoff/slack.tcl) was
+given the cluster's hand-off func.sdc with the tile's netlist, and failed
+on the first line that did not apply::
+
+    Error: slack.tcl, 77 slack: build/handoff/floe_cluster/sdc/func.sdc does not load:
+        Error 130: func.sdc line 33, pin  not found.
+
+The comparison (flow/handoff/compare_slack.py) failed on each of the bad
+inputs below, on the release run's layout (tile run 10, cluster run 11).
+
+=========================================  ================================================================
+Input                                      Result
+=========================================  ================================================================
+No sign-off report in build/signoff        FAIL, cannot read build/signoff/floe_tile/report.json
+The cluster's report for the tile          FAIL, .../floe_cluster/report.json was not made from this
+                                           build/floe_tile/final.def
+A slack line with 33,0 for 33.031          FAIL, unparsed line in .../func_ss.txt
+HANDOFF_TOLERANCE_PS=5 (15 is the limit)   FAIL, 4 items in floe_tile and 3 in floe_cluster
+=========================================  ================================================================
+
+With the tolerance at 5 ps it listed the items over it::
+
+    compare_slack floe_tile: FAIL, 36 items, 4 over the tolerance or missing
+      setup/shift/SS differs by +9.1 ps
+      output_setup/shift/SS differs by -11.3 ps
+      setup/shift/TT differs by +5.2 ps
+      output_setup/shift/TT differs by -6.0 ps
+    compare_slack floe_cluster: FAIL, 60 items, 3 over the tolerance or missing
+      setup/func/SS differs by -9.4 ps
+      setup/capture/SS differs by -9.4 ps
+      setup/mbist/SS differs by -9.4 ps
+
+With HANDOFF_SIGNOFF naming the release run's sign-off folder and the
+stated 15 ps it passed with 36 items at the tile and 60 at the cluster. The causes of these gaps are given in the integration notes,
+section 8.3.
+
+make tile-equiv-final proves the final tile netlist equal to the RTL with
+every register paired with its RTL twin. Given a copy of the final netlist
+of tile run 10 in which one XOR gate (instance _11019_) had been made an
+XNOR, the same job found the two not equivalent and exited 1, naming
+tx_flit[0] and a transmit register as the suspects. On the netlist as built
+it passed.
+
+flow/drc_windows.py counts the windows that sign-off's drc check ran on
+over several runs of one level. It failed on each of three bad run folders
+made from tile drc run seed 1:
+
+    drc-windows: FAIL: .../a: 35 clips, but the note gives 36 windows
+    drc-windows: FAIL: .../b/report.json is missing
+    drc-windows: FAIL: .../c/report.json: drc is fail, not pass
+
+The first folder lacked one window clip, the second the run's report, and
+in the third the report's drc check had been marked failed. Before its
+window rule was settled it also failed on real clips whose layers did not
+single out one window, rather than guess one.
