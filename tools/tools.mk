@@ -36,9 +36,10 @@ EQUIV_WALL_S := 1200
 # JOB is the job template: tools/equiv.yml.in proves the outputs with the
 # registers free; tools/equiv_paired.yml.in pairs every register with its
 # RTL twin (strict mode, complements allowed). The paired job needs
-# control_rule off, since the netlist's clock gates add readers of control
-# nets; the clocks and resets of every register are proved equal to the RTL
-# by sign-off's rtl and equiv checks.
+# control_rule off: with it on, the tile stopped as inconclusive on a
+# control net with a reader that the RTL lacks. The clocks and resets of
+# every register are proved equal to the RTL by sign-off's rtl and equiv
+# checks.
 define equiv
 	rm -rf $(5) && mkdir -p $(5)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port $(6) \
