@@ -48,10 +48,11 @@ and back along the other, in rows one flop pitch deep, so that it starts and
 ends near the pins. Chain 0 holds the western slice, and the chain number
 rises towards the east, in the order of the pins on the edge.
 
-The routed tile of tile run 9 holds 4,170 scan flops, and its chain lengths
+The routed tile of tile run 10 (the release layout) holds 4,170 scan flops,
+and its chain lengths, read from the release run's chain order file,
 are listed in the next table. The longest and shortest chain differ by one
-flop (0.19 %). The scan connections add up to about 5,350 um of wire, 1.3 um
-a flop.
+flop (0.19 %). In tile run 9 the scan connections added up to about
+5,350 um of wire, 1.3 um a flop.
 
 =======  ==========  ===========  =====  ==================
 Chain    Input       Output       Flops  Output is inverted
@@ -86,19 +87,41 @@ A synchronizer's first stage is placed in its chain directly ahead of its
 second stage. Its output then feeds only that flop in every mode, and no
 segment ends on it.
 
-The lengths of the cluster chains are listed in the next table. They come
-from the routed cluster of run 6, with 3,464 scan flops in the top, and are
-read from its final netlist by the chain order script (section 6). Every
-chain passes ten lockup latches. The reset synchronizers gained two retiming
-flops each after run 6, so the release run stitches four more flops into the
-top segments, and this table is then refreshed from its chain order file.
+The lengths of the cluster chains are listed in the next table. They are
+read from the chain order file that ``make handoff`` wrote in the release
+run (commit 200e1d3, the layouts of tile run 10 and cluster run 11), with
+3,468 scan flops in the top: the 3,464 of cluster run 6 and the four
+retiming flops that the reset synchronizers gained after it. Every chain
+passes ten lockup latches. A chain's output is inverted when its scan cells
+invert it an odd number of times, as the file's test pin summary states.
 
 =======  ===========  ===========  ===========  ==================
 Chain    Tile chains  Top segment  Whole chain  Output is inverted
 =======  ===========  ===========  ===========  ==================
-0, 1     8 x 522      427          4,603        yes
-2 to 7   8 x 521      435          4,603        yes
+0, 1     8 x 522      428          4,604        no
+2, 3     8 x 521      436          4,604        no
+4 to 7   8 x 521      435          4,603        yes
 =======  ===========  ===========  ===========  ==================
+
+Each chain starts in u_tile0 and ends in the top's register block. The
+first and last flops of each chain are:
+
+=====  ================================================  ==============================================
+Chain  First flop                                        Last flop
+=====  ================================================  ==============================================
+0      u_tile0/u_route_request.g_vc[3].request_id[0]     u_registers.g_port[7].g_group[1].value[30]
+1      u_tile0/u_egress.cr_ret[2]                        u_registers.access_rdata[23]
+2      u_tile0/u_route_request.g_vc[3].request_id[11]    u_registers.g_port[6].g_group[0].value[31]
+3      u_tile0/u_route_request.g_vc[1].routed            u_registers.g_port[3].g_group[0].value[31]
+4      u_tile0/u_route_request.g_vc[0].miss              u_registers.g_port[3].g_group[0].value[29]
+5      u_tile0/u_route_request.g_vc[3].routed            u_registers.g_port[2].g_group[0].value[30]
+6      u_tile0/u_vc_buffer.g_vc[3].g_slot[4].data[129]   u_registers.g_port[2].g_group[0].value[27]
+7      u_tile0/u_vc_buffer.xb_out_flit[130]              u_registers.g_port[7].g_group[0].value[31]
+=====  ================================================  ==============================================
+
+The names are the netlist's register names without the cell suffix that
+synthesis adds ($_DFF_P_ and the like); the chain order file gives them in
+full, with each element's place.
 
 3. Test pins
 ============
