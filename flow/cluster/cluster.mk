@@ -177,7 +177,7 @@ $(CLUSTER_BUILD)/6_eco.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HO
 $(CLUSTER_BUILD)/7_fill.odb: $(CLUSTER_BUILD)/6_eco.odb flow/cluster/fill.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/fill.tcl,7_fill)
 
-$(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/7_fill.odb flow/cluster/final.tcl $(CLUSTER_SETUP)
+$(CLUSTER_BUILD)/final.def: $(CLUSTER_BUILD)/7_fill.odb flow/cluster/final.tcl flow/pdn_vias.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/final.tcl,final)
 
 # ------------------------------------------------------------------------------

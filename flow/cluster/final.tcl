@@ -6,6 +6,10 @@ source flow/common.tcl
 set clock_tree_built 1
 load_stage 7_fill
 
+# The routed grid's last cut spacing faults, mended before extraction
+source flow/pdn_vias.tcl
+puts "pdn_vias: [drop_overlapping_pdn_vias] overlapping via arrays removed"
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
