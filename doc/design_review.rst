@@ -28,8 +28,9 @@ testbench run but workload passes at the current revision. Findings R22 and
 R23 come from the first whole sign-off of the cluster. Finding R25 comes from
 the testbench, whose workload run repeated the throughput bound of the
 cluster's sign-off goal. Findings R24, R26 and R27 come from the crossings,
-flat timing, clock skew and routing rules results of cluster run 6, and R28
-from the IR drop of cluster run 10 at full load.
+flat timing, clock skew and routing rules results of cluster run 6, R28
+from the IR drop of cluster run 10 at full load, and R29 from a seeded run
+of sign-off's drc check on the release layout.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -354,6 +355,19 @@ The findings are listed in the following table.
      - The floorplan takes the core's top and bottom rows out. Power and IR
        drop are judged over the workload's measured window at both levels.
      - sign-off ir at the cluster (run 11, 1.39% on VDD, 1.46% on VSS)
+   * - R29
+     - Where an M6 stripe piece of the cluster's grid ends inside the M7
+       stripe that it meets, the grid generator put two or three via arrays
+       on the crossing: one across it and one-cut arrays at its ends, whose
+       cuts stood 5 nm from the main array's (V6.S.1-2-3, 8 markers at
+       x = 380.42 um, y = 179.1 to 179.4 um). Sign-off samples DRC windows,
+       and the release run's sample missed the window; a run of the drc
+       check with seed 9 found it.
+     - medium
+     - The cluster's final stage removes any grid via array that overlaps a
+       larger one of the same net and cut layer (four arrays at two
+       crossings). No earlier stage changes.
+     - sign-off drc with seed 9 on the mended layout, and the release run
 
 3. Spine change trials
 ======================
