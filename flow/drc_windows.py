@@ -11,6 +11,11 @@ number from the run's own note, when a run's drc check did not pass, or
 when the union covers less than --min of the die.
 
     drc_windows.py --min 0.9 RUN_FOLDER [RUN_FOLDER ...]
+        [--earlier RUN_FOLDER ... --changed COL,ROW ...]
+
+Runs given with --earlier were made on an earlier layout that differs from
+the current one only in the windows named by --changed; their windows count
+except those.
 
 The die is divided into an even grid of ceil(W / 10) by ceil(H / 10)
 windows, which the run's note ("ran on N of the die's M windows") must
@@ -159,20 +164,39 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--min", type=float, required=True, help="share of the die the union must cover")
     parser.add_argument("--list", action="store_true", help="print each run's windows")
+    parser.add_argument("--earlier", action="append", default=[],
+                        help="a run on an earlier layout, counted outside the changed windows")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="COL,ROW of a window in which the earlier layout differs")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
+    changed = set()
+    for text in args.changed:
+        try:
+            column, row = (int(value) for value in text.split(","))
+        except ValueError:
+            fail(f"--changed {text} is not COL,ROW")
+        changed.add((column, row))
+    if args.earlier and not changed:
+        fail("--earlier runs need the --changed windows")
+
     union = set()
     level = grid = total = None
-    for folder in args.runs:
+    for folder in args.runs + args.earlier:
         top, count, shape, found = windows_of(folder)
+        if folder in args.earlier:
+            found = found - changed
         if level is None:
             level, total, grid = top, count, shape
         elif (top, count, shape) != (level, total, grid):
             fail(f"{folder}: {top} with {count} windows, unlike {level} with {total}")
         new = len(found - union)
         union |= found
-        print(f"{folder}: {len(found)} windows, {new} new, union {len(union)} of {total}"
+        label = os.path.basename(os.path.normpath(folder))
+        if folder in args.earlier:
+            label += " (earlier layout)"
+        print(f"{label}: {len(found)} windows, {new} new, union {len(union)} of {total}"
               f" ({100.0 * len(union) / total:.1f}%)")
         if args.list:
             print("    " + " ".join(f"{c},{r}" for c, r in sorted(found)))
@@ -180,7 +204,7 @@ def main():
     share = len(union) / total
     verdict = "PASS" if share >= args.min else "FAIL"
     print(f"drc-windows {level}: {len(union)} of {total} windows ({100.0 * share:.1f}%,"
-          f" at least {100.0 * args.min:.0f}%) over {len(args.runs)} runs: {verdict}")
+          f" at least {100.0 * args.min:.0f}%) over {len(args.runs) + len(args.earlier)} runs: {verdict}")
     if verdict != "PASS":
         missing = sorted(set((c, r) for c in range(grid[0]) for r in range(grid[1])) - union)
         print("    not checked: " + " ".join(f"{c},{r}" for c, r in missing))

@@ -140,3 +140,8 @@ The first folder lacked one window clip, the second the run's report, and
 in the third the report's drc check had been marked failed. Before its
 window rule was settled it also failed on real clips whose layers did not
 single out one window, rather than guess one.
+
+Its options for runs on an earlier layout failed on bad use as well::
+
+    drc-windows: FAIL: --earlier runs need the --changed windows
+    drc-windows: FAIL: --changed 3,x is not COL,ROW
