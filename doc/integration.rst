@@ -19,7 +19,8 @@ reused on its own.
 
 The tile is signed off, and the cluster's sign-off is OPEN on the one item of
 section 9. Figures in these notes come from the release run (commit
-200e1d3, the layouts of tile run 10 and cluster run 11) unless another run
+c32db9a: the layout of tile run 10, and that of cluster run 11 with four
+overlapping grid via arrays removed, design review R29) unless another run
 is named. The outline, pins, bumps and
 straps have not changed since cluster run 6, which those figures name.
 Figures that rest on the route-table SRAM's typical-only model are marked as
@@ -435,12 +436,12 @@ another layout, or any item differs by more than 15 ps
 (HANDOFF_TOLERANCE_PS). The report is read from build/signoff unless
 HANDOFF_SIGNOFF names another folder.
 
-The next table gives the figures of the release run (commit 200e1d3, tile
-run 10, cluster run 11), in which make handoff-slack ran in the release
-clone after make signoff and compared its plain sessions with that run's own
-sign-off reports: 36 items of the tile and 60 of the cluster, all within the
-tolerance. The same files of the first release attempt (commit 4d8c544, the
-same layouts) gave the same figures. Each cell gives the hand-off figure, then sign-off's,
+The next table gives the figures of the release run (commit c32db9a), in
+which make handoff-slack ran in the release clone after make signoff and
+compared its plain sessions with that run's own sign-off reports: 36 items
+of the tile and 60 of the cluster, all within the tolerance. The earlier
+release attempts (commits 4d8c544 and 200e1d3, whose cluster layout still
+held the four via arrays of R29) gave the same figures. Each cell gives the hand-off figure, then sign-off's,
 in ps. Setup and hold are the register checks, and the output columns the
 checks at output ports.
 
@@ -513,10 +514,11 @@ Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 
 Sign-off's drc check runs the deck on a sample of 10 um windows: 36 of the
 tile's 70 and 156 of the cluster's 779 in the release run. Further runs of
 that check alone, with other seeds, on the same layouts brought the checked
-windows to 90.0% of the tile and to the share of the cluster given in the
-release run record (Release run 1.0, section 2.4); none found a marker. The
-windows of the cluster that lie wholly inside a tile are drawn in few runs;
-the tile's own layout is checked at its level.
+windows to 90.0% of the tile and to 58.3% of the cluster, 454 of 779 (the
+release run record, Release run 1.0, section 3.4). On the release layout
+none found a marker; on the layout before it one run found the overlapping
+grid vias of R29. The windows of the cluster that lie wholly inside a tile
+are drawn in few runs; the tile's own layout is checked at its level.
 
 The route-table SRAMs have a typical-only timing model, so every path and
 power figure that touches them is an estimate.

@@ -89,7 +89,8 @@ segment ends on it.
 
 The lengths of the cluster chains are listed in the next table. They are
 read from the chain order file that ``make handoff`` wrote in the release
-run (commit 200e1d3, the layouts of tile run 10 and cluster run 11), with
+run (commit c32db9a: the layout of tile run 10, and that of cluster run 11
+with four grid via arrays removed, design review R29), with
 3,468 scan flops in the top: the 3,464 of cluster run 6 and the four
 retiming flops that the reset synchronizers gained after it. Every chain
 passes ten lockup latches. A chain's output is inverted when its scan cells

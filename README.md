@@ -10,33 +10,33 @@ credit-based virtual channels.
 
 ![Routed cluster, 403.8 x 185.5 um](runs/cluster_routed.png)
 
-The tile is signed off (SIGNOFF PASS). The cluster is **not signed off**: in
-the release run it gave SIGNOFF FAIL on one check, rebuilt, because a clean
-build did not make the committed bump file's twin (fixed in the make rules
-after the run, not yet run again), and it is open on the permutation
-workload, which delivers 7,993 flits in 1,000 cycles against the required
-8,000 (design review, finding R21). Its other 27 checks pass. The workload
+Release 1.0 is commit c32db9a. The tile is signed off (SIGNOFF PASS). The
+cluster is **not signed off**: its sign-off is OPEN, with 29 checks passing
+and one goal open, the permutation workload, which delivers 7,993 flits in
+1,000 cycles against the required 8,000 (design review, finding R21). The
 miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in the release run, a clean clone of commit 4d8c544 built and signed off with
-`make signoff SIGNOFF_FLAGS=--record` (record in `runs/release_1_0.rst`).
-Sign-off figures are those of the installed `signoff` command, whose
-recorded figures are in `runs/signoff.csv`; own scripts are the make targets
-named.
+in the release run, a clean clone of commit c32db9a built and signed off with
+`make signoff SIGNOFF_FLAGS="--record -j 8"` and `make handoff` (record in
+`runs/release_1_0.rst`). Sign-off figures are those of the installed
+`signoff` command, whose recorded figures are in `runs/signoff.csv`; own
+scripts are the make targets named; the flow's figures are those of its last
+stage.
 
 | Target (requirements) | Limit | Measured | Check |
 |---|---|---|---|
-| Clock, every mode at SS and FF | 1.0 GHz | tile setup +42.7 ps, hold +12.6 ps; cluster setup +15.2 ps, hold +12.7 ps, all 84 mode and corner items met | sign-off slack |
+| Clock, every mode at SS and FF | 1.0 GHz | sign-off, worst of all modes and corners: tile setup +42.7 ps, hold +12.6 ps; cluster setup +29.6 ps, hold +11.0 ps (84 items met); the flow's final stage at the cluster: setup +15.2 ps, hold +12.7 ps | sign-off slack; flow |
 | Flat timing across the hierarchy, every mode | setup 10 ps, hold 0 | setup +15.4 ps (SS), hold +11.3 ps (FF) | `make flat-timing` |
 | Permutation workload | 8,000 flits / 1,000 cycles | **7,993** (miss, listed) | sign-off goal, testbench run workload |
 | Strided destination IDs 1, 4, 16; one bank | 8,000 | 8,000 each | testbench run stride |
 | Header latency | at most 10 cycles | 10 | testbench run latency |
 | Credit to grant | at most 4 cycles | 3 | testbench run latency |
 | Memory BIST | at most 3,000 cycles | 2,656 | testbench runs mbist and bist_fault |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | cluster 29 and 20, tile 30 and 19 | sign-off mutants |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | cluster 29 and 20, tile 30 and 19 (survivors listed in the production test document, section 9.1) | sign-off mutants |
+| Netlist equal to the RTL | proved | both levels in sign-off; at the tile 313 of 12,886 compare points (CRC state) on random cycles there, proved register by register on the final netlist | sign-off rtl and equiv; `make tile-equiv-final` |
 | Coverage, lines and branches | 90% | cluster 99.5% and 99.3%, tile 100% and 100% | sign-off coverage |
 | Tile size | about 22,000 cells | 10,115 synthesized, 15,890 routed (VC_DEPTH 6, the largest allowed) | synthesis, tile run 10 |
 | Top size | about 17,000 cells | 22,747 synthesized, 40,662 standard cells routed | synthesis, cluster run 11 |
@@ -49,44 +49,69 @@ named.
 | Static IR drop, each rail, full load | tile 0.4%, top 2.0% | tile 0.16% and 0.17%, cluster 1.39% and 1.46% | sign-off ir |
 | Power at full load (TT) | none (plan 90 mW) | tile 7.59 mW, cluster 111.1 mW | sign-off power, workload window |
 | Scan: 8 chains a tile, within 2% | 2% | 521 to 522 flops (0.19%) | tile run 10 |
-| Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists (37,340 strobes on 8 chains; tile 4,682) | `make tile-shift cluster-shift` |
+| Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels | sign-off routing, drc, lvs |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows: tile 63 of 70 (90.0%) over 9 runs, cluster 454 of 779 (58.3%) over 12 runs, short of 90% (open); no marker on the release layout (the earlier layout's one fault, R29, is mended) | sign-off routing, drc (with seeds), lvs |
 
 Power and IR drop are taken over the workload's measured window, in which
-every port sends a flit each cycle. Figures that involve the SRAMs rest on
-the typical-only fakeram model and are estimates.
+every port sends a flit each cycle.
+
+Three kinds of figure rest on a sample or an estimate:
+
+- DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
+  of the tile's 70, 156 of the cluster's 779 in the release run). Further
+  runs of it with other seeds covered 90.0% of the tile. On the cluster the
+  draw favours the spine, and 12 runs covered 454 of 779 windows (58.3%),
+  short of 90%: of the 340 windows wholly inside a tile only 99 were drawn
+  (release record, section 3.4). This item is open.
+- SRAMs: the route-table SRAM has a typical-only timing model and no layout,
+  so timing paths through it, power and IR drop that involve it are
+  estimates.
+- Equivalence: sign-off's rtl check leaves 313 of the tile's 12,886 compare
+  points, the running CRC registers, on 64 random runs of 20,000 cycles;
+  `make tile-equiv-final`, run by `make signoff`, proves them on the final
+  netlist, register by register, without its check for glitches on clocks
+  and resets (which sign-off's checks prove equal to the RTL).
+
+Known weaknesses, each described where named: two mutants survive
+(production test document, section 9.1); the flow's SPEF has no via
+resistance, so hand-off slack differs from sign-off's by up to 9.4 ps, and
+with the kit's clock gate model a plain timer does not clock the tile's
+gated registers in shift mode (integration notes, section 8.3).
 
 ## Release 1.0
 
-Release 1.0 is commit 4d8c544. From a clean clone of it, `make signoff`
-built both levels to GDS and hand-off views and gave:
+Release 1.0 is commit c32db9a, and every figure of this page comes from its
+release run unless another run is named. From a clean clone of that commit,
+`make signoff` built both levels to GDS and hand-off views in 5 minutes and
+signed them off in 49 minutes on eight threads, and `make handoff` took 15
+more:
 
-- floe_tile: SIGNOFF PASS (26 checks pass);
-- floe_cluster: SIGNOFF FAIL, with 27 checks passing, the goal
-  bench_permutation_flits_per_kcycle open (7,993 against 8,000) and the
-  rebuilt check failed, because `make cluster-final` did not build
-  `build/floe_cluster/bumps.toml` in a clean clone. The rule now builds it;
-  the release run was not repeated;
-- every own script of `make signoff` passed (chain shift at both levels,
-  four-state check, targets, router markers, flat timing, clock skew, SLVT
-  share).
+- floe_tile: **SIGNOFF PASS** (27 checks pass). The tile is signed off.
+- floe_cluster: **SIGNOFF OPEN**, not signed off. 29 checks pass, the lock
+  and rebuilt checks among them; the goal bench_permutation_flits_per_kcycle
+  is open at 7,993 against 8,000. When several of the eight lockstep heads
+  of the permutation meet in one route bank, the last waits up to six cycles
+  for its lookup, and a port loses a flit each time a wait exceeds the
+  longest it has seen. Three different fixes missed (design review, R21);
+  the specification, section 6.1, derives the bound on each port's loss.
+- Every own script of `make signoff` passed: equivalence of the final tile,
+  chain shift at both levels with the scan port assertions and the lockup
+  latch check, four-state check, targets, router markers, flat timing,
+  clock skew and SLVT share.
+- `make handoff` wrote the GDS, LEF, Liberty at SS, TT and FF, netlists,
+  SPEF, stand-alone constraints, chain order and test pins of both levels,
+  and timed the constraints in a plain timer session against sign-off
+  (within 15 ps in all 96 items, 9.4 ps at most).
 
-The lock check was not applicable in the release clone, which lies outside
-the folder of the locked limits; it passes in the working tree. `make
-handoff` was not run on the release clone.
-
-`make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlists,
-SPEF, constraints and chain order of both levels; the chip team's notes are
-in `doc/integration.rst`, and the scan and BIST procedures in
-`doc/test.rst`.
-
-The open item: when several of the eight lockstep heads of the permutation
-meet in one route bank, the last waits up to six cycles for its lookup, and a
-port loses a flit each time a wait exceeds the longest it has seen. Three
-different fixes missed (design review, R21). The specification, section 6.1,
-derives the bound on each port's loss from the bank arbitration.
+Two earlier attempts are kept in the release record. The first, on commit
+4d8c544, failed the cluster's rebuilt check because a clean build did not
+make the bump file. The second, on commit 200e1d3, passed as this one did,
+but a later run of the drc check with another seed found overlapping via
+arrays at two crossings of the cluster's power grid (design review, R29),
+which the release commit removes in the cluster's final stage. The chip team's notes are in `doc/integration.rst`, and the scan and
+BIST procedures in `doc/test.rst`.
 
 ## RTL freeze and outlines
 
@@ -118,7 +143,9 @@ left after the last ECO stage, flat timing across the hierarchy, clock skew
 and SLVT share. `SIGNOFF_FLAGS=--record` makes sign-off write its figures to
 `runs/signoff.csv`; without it, sign-off compares them with that file.
 `make handoff` collects the hand-off views of both levels in
-`build/handoff/`.
+`build/handoff/`, writes each mode's stand-alone constraints from the final
+netlist and parasitics, and times them in a plain timer session against
+sign-off's report in `build/signoff/`.
 
 Other targets build one stage at a time (`make tile-place`, `make
 cluster-route`, `make tile-views`, and so on); `build/` holds every output
