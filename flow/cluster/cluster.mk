@@ -30,9 +30,10 @@ cluster-ci: cluster-early
 # Sources
 # ------------------------------------------------------------------------------
 # The top is built without the tile's RTL. Each tile stays one instance of
-# the floe_tile cell of the tile's own timing view.
+# the floe_tile cell of the tile's own timing view. Packages and the clock
+# gate wrapper serve both levels.
 CLUSTER_ALL_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CLUSTER_TILE_RTL := $(filter-out %_pkg.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/floe_tile.json"))["files"]))'))
+CLUSTER_TILE_RTL := $(filter-out %_pkg.sv rtl/floe_clock_gate.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/floe_tile.json"))["files"]))'))
 CLUSTER_RTL      := $(filter-out $(CLUSTER_TILE_RTL),$(CLUSTER_ALL_RTL))
 
 # ------------------------------------------------------------------------------

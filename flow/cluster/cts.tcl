@@ -11,16 +11,35 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # The tree builder would put the SRAMs on the tiles' macro tree and clock
-# them well ahead of the spine's flops. Their clock pins are taken off
-# before the tree is built and joined to the nearest register leaf after.
+# them well ahead of the spine's flops. The clock pins of their clock gates
+# are taken off before the tree is built and joined to the nearest register
+# leaf after.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
         continue
     }
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [$pin getNet]]
+    set gate NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] is not clocked through a clock gate"
+    }
+    set pin [$gate findITerm CLK]
+    lappend sram_clocks [list $pin [$pin getNet] $inst]
     $pin disconnect
+
+    # Placement leaves the gate by its enable logic, 40 um from the SRAM,
+    # where the x1 gate drove the wire to the clock pin 60 to 140 ps late.
+    # It goes beside the clock pin at x4, since the pin alone took 187 ps
+    # from the x1 gate at SS, and the enable takes the distance.
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------
@@ -44,8 +63,8 @@ clock_tree_synthesis \
     {*}[tool_options clock_tree_synthesis]
 
 foreach item $sram_clocks {
-    lassign $item pin
-    lassign [[$pin getInst] getLocation] sram_x sram_y
+    lassign $item pin feed sram
+    lassign [$sram getLocation] sram_x sram_y
     set best ""
     set best_distance 1e18
     foreach leaf [$block getInsts] {
@@ -75,23 +94,23 @@ foreach item $sram_clocks {
         }
     }
     if {$best eq ""} {
-        error "cts: no register leaf for [[$pin getInst] getName]"
+        error "cts: no register leaf for [$sram getName]"
     }
 
-    # The SRAM's clock pin gets a buffer of its own beside the leaf buffer,
-    # fed from the same net. On the leaf's own net its load slowed the edge
+    # The SRAM's clock gate gets a buffer of its own beside it, fed from the
+    # leaf buffer's input net. On the leaf's own net its load slowed the edge
     # at the leaf's registers past the clock slew limit.
     set source [[$best_leaf findITerm A] getNet]
-    set name   "clkbuf_sram_[string map {. _} [[$pin getInst] getName]]"
+    set name   "clkbuf_sram_[string map {. _} [$sram getName]]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[$best_leaf getMaster] getName]] $name]
-    $buffer setLocation {*}[$best_leaf getLocation]
+    $buffer setLocation {*}[[$pin getInst] getLocation]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_y]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $output
     $pin connect $output
-    puts "cts: [[$pin getInst] getName] clocked beside [$best_leaf getName]"
+    puts "cts: [$sram getName] clocked beside [$best_leaf getName]"
 }
 
 # Port budgets now count from the tree's mean arrival, so the constraints
@@ -248,8 +267,7 @@ set_dont_touch [get_cells {clk_registers_*}]
 set spine_arrivals [spine_column_arrivals]
 set sram_sizes     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 foreach item $sram_clocks {
-    lassign $item pin
-    set sram   [$pin getInst]
+    lassign $item pin feed sram
     set buffer [$block findInst "clkbuf_sram_[string map {. _} [$sram getName]]"]
     set target [lindex $spine_arrivals [column_of $sram]]
     set clock_pin [get_pins [$sram getName]/clk]
