@@ -52,6 +52,17 @@ foreach inst [$block getInsts] {
 source flow/cluster/clock_trunk.tcl
 
 set tree_nets [lmap net $register_nets {$net getName}]
+
+# A clock gate below a register net gets a tree of its own, which the tree
+# builder makes only for a net that it is given.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[lsearch -exact $register_nets [[$inst findITerm CLK] getNet]] >= 0} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 foreach port {apb_pclk jtag_tck} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
@@ -67,8 +78,9 @@ foreach item $sram_clocks {
     lassign [$sram getLocation] sram_x sram_y
     set best ""
     set best_distance 1e18
+    # Leaves below a clock gate are left out.
     foreach leaf [$block getInsts] {
-        if {![string match clkbuf_* [$leaf getName]]} {
+        if {![string match clkbuf_*clk_registers_* [$leaf getName]]} {
             continue
         }
         set net [[$leaf findITerm Y] getNet]
