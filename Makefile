@@ -15,6 +15,15 @@ include tools/sim/sim.mk
 
 STAMP := python3 flow/stamp.py
 
+# Parasitics come from the extractor that sign-off runs, with its rules and
+# via resistances. The router's own extraction read 4 to 22% more
+# capacitance per layer on the same layout (M2 worst).
+EXTRACT := openroad
+
+# $(call extract,BUILD_ENV,BUILD)
+extract = $(1) $(STAMP) $(2)/final_spef.stamp --in $^ --out $@ -- \
+          $(EXTRACT) -no_init -no_splash -threads $(THREADS) -exit -log $(2)/logs/extract.log flow/extract.tcl
+
 export FLOW_HOME PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS PNR_DONT_USE TAP_CELL FILL_CELLS
 
 .PHONY: ci signoff
@@ -63,7 +72,7 @@ tile-grt:       $(TILE_BUILD)/5_grt.odb
 tile-route:     $(TILE_BUILD)/6_route.odb
 tile-eco:       $(TILE_BUILD)/6_eco.odb
 tile-fill:      $(TILE_BUILD)/7_fill.odb
-tile-final:     $(TILE_BUILD)/final.gds tile-views
+tile-final:     $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.spef tile-views
 
 # CI: synthesis and placement with their checks, equivalence, early sign-off
 tile-ci: tile-place tile-equiv tile-early
@@ -171,7 +180,11 @@ $(TILE_BUILD)/views/flow.sdc: $(TILE_SDC)/flow.sdc $(TILE_SDC)/tile.sdc
 	@mkdir -p $(@D)
 	for file in $^; do python3 flow/strip_driving_cells.py $$file > $(@D)/$$(basename $$file); done
 
-$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/views/flow.sdc flow/tile/views.tcl
+$(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.def flow/extract.tcl $(TILE_SETUP)
+	$(call extract,$(TILE_ENV),$(TILE_BUILD))
+
+$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef $(TILE_BUILD)/views/flow.sdc \
+                                   flow/tile/views.tcl
 	$(TILE_ENV) VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" \
 	    $(call pnr,flow/tile/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
 

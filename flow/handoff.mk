@@ -94,8 +94,8 @@ endef
 # ------------------------------------------------------------------------------
 # Views the final stage writes with the DEF
 # ------------------------------------------------------------------------------
-$(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/final.def
-$(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef $(CLUSTER_BUILD)/views/$(CLUSTER).lef: $(CLUSTER_BUILD)/final.def
+$(TILE_BUILD)/final.v $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/final.def
+$(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/views/$(CLUSTER).lef: $(CLUSTER_BUILD)/final.def
 
 # ------------------------------------------------------------------------------
 # Tile

@@ -21,7 +21,7 @@ cluster-grt:       $(CLUSTER_BUILD)/5_grt.odb
 cluster-route:     $(CLUSTER_BUILD)/6_route.odb
 cluster-eco:       $(CLUSTER_BUILD)/6_eco.odb
 cluster-fill:      $(CLUSTER_BUILD)/7_fill.odb
-cluster-final:     $(CLUSTER_BUILD)/final.gds cluster-views $(CLUSTER_BUILD)/bumps.toml
+cluster-final:     $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/final.spef cluster-views $(CLUSTER_BUILD)/bumps.toml
 
 # CI: the top's synthesized netlist against its limits in every mode
 cluster-ci: cluster-early
@@ -193,7 +193,11 @@ $(CLUSTER_BUILD)/views/flow.sdc: $(CLUSTER_SDC)/flow.sdc $(CLUSTER_SDC)/cluster.
 	@mkdir -p $(@D)
 	for file in $^; do python3 flow/strip_driving_cells.py $$file > $(@D)/$$(basename $$file); done
 
-$(CLUSTER_BUILD)/views/$(CLUSTER)_%.lib: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/views/flow.sdc flow/cluster/views.tcl
+$(CLUSTER_BUILD)/final.spef: $(CLUSTER_BUILD)/final.def flow/extract.tcl $(CLUSTER_SETUP)
+	$(call extract,$(CLUSTER_ENV),$(CLUSTER_BUILD))
+
+$(CLUSTER_BUILD)/views/$(CLUSTER)_%.lib: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.spef \
+                                         $(CLUSTER_BUILD)/views/flow.sdc flow/cluster/views.tcl
 	$(CLUSTER_ENV) VIEW_CORNER=$* VIEW_LIBS="$(CLUSTER_VIEW_LIBS_$*)" \
 	    $(call pnr,flow/cluster/views.tcl,$(CLUSTER_BUILD)/logs/views_$*.log)
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl : extraction, netlist and final timing
+# final.tcl : final layout, netlist and abstract
 # ==============================================================================
 
 source flow/common.tcl
@@ -10,16 +10,9 @@ load_stage 7_fill
 source flow/pdn_vias.tcl
 puts "pdn_vias: [drop_overlapping_pdn_vias] overlapping via arrays removed"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-
 write_db      $build/final.odb
 write_def     $build/final.def
 write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/final.v
 
 file mkdir $build/views
 write_abstract_lef -bloat_factor 0 $build/views/$design.lef
-
-report_stage final
-report_clock_skew > $build/reports/final_skew.txt

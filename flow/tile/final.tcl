@@ -1,14 +1,10 @@
 # ==============================================================================
-# final.tcl : extraction, netlist, abstract and final timing
+# final.tcl : final layout, netlist and abstract
 # ==============================================================================
 
 source flow/common.tcl
 set clock_tree_built 1
 load_stage 7_fill
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
 
 write_db      $build/final.odb
 write_def     $build/final.def
@@ -53,6 +49,3 @@ write_abstract_lef -bloat_factor 0 $build/views/${design}_shapes.lef
 # the pins.
 puts [exec python3 flow/tile/abstract_pins.py --band $pin_band $build/views/${design}_shapes.lef $build/views/$design.lef]
 file delete $build/views/${design}_shapes.lef
-
-report_stage final
-report_clock_skew > $build/reports/final_skew.txt
