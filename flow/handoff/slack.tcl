@@ -75,11 +75,34 @@ puts -nonewline $text
 if {$failed} {
     error "slack: $sdc does not load: $message"
 }
-if {[regexp -line {^(Warning|Error).*$} $text line]} {
-    error "slack: $sdc does not load cleanly: $line"
+# The clock gates' SE pins that the file sets to 0 differ from scan_en's 1
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set expected [lmap pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    format "Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin %s." [get_full_name $pin]
+}]
+foreach line [split $text \n] {
+    if {[regexp {^(Warning|Error)} $line] && $line ni $expected} {
+        error "slack: $sdc does not load cleanly: $line"
+    }
 }
 if {[llength [all_clocks]] == 0} {
     error "slack: $sdc creates no clock"
+}
+
+# A gate whose unconditioned clock arc is turned off by a constant passes
+# only the falling edge, and the registers behind it would go untimed
+set closed {}
+foreach gate $gates {
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set gated_pin [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+    foreach edge [get_timing_edges -from $clock_pin -to $gated_pin] {
+        if {[sta::Edge_cond $edge] eq "" && [sta::Edge_is_disabled_constant $edge]} {
+            lappend closed [get_full_name $gate]
+        }
+    }
+}
+if {[llength $closed] > 0} {
+    error "slack: [llength $closed] clock gates pass no rising edge in $mode, first [lrange $closed 0 2]"
 }
 
 # ------------------------------------------------------------------------------

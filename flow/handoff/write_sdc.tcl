@@ -36,6 +36,21 @@ if {![link_design -no_black_boxes $top]} {
 read_spef $spef
 
 # ------------------------------------------------------------------------------
+# Clock gates held open
+# ------------------------------------------------------------------------------
+# Once SE or ENA has a known value, the kit's clock gate model passes only the
+# falling clock edge, so with SE held at 1 (shift) a plain timer clocks none
+# of the registers behind the gate. SE is set to 0 at each gate, which leaves
+# ENA free and the gate's unconditioned arc in force, as sign-off's own copy
+# of the model does. The pins are set before the mode is read, because its
+# port delays take their reference from the clock arrivals.
+set gate_test_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+                        -filter "lib_pin_name == SE"]
+foreach pin $gate_test_pins {
+    set_case_analysis 0 $pin
+}
+
+# ------------------------------------------------------------------------------
 # Mode constraints, as sign-off reads them
 # ------------------------------------------------------------------------------
 # A name that matches nothing drops its constraint with only a warning
@@ -47,10 +62,35 @@ puts -nonewline $text
 if {$failed} {
     error "write_sdc: $mode_sdc does not load: $message"
 }
-if {[regexp -line {^(Warning|Error).*$} $text line]} {
-    error "write_sdc: $mode_sdc does not load cleanly: $line"
+set expected [lmap pin $gate_test_pins {
+    format "Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin %s." [get_full_name $pin]
+}]
+foreach line [split $text \n] {
+    if {[regexp {^(Warning|Error)} $line] && $line ni $expected} {
+        error "write_sdc: $mode_sdc does not load cleanly: $line"
+    }
 }
 set_propagated_clock [all_clocks]
+
+# The gates' pins keep their case only where the mode holds SE at 1
+set held 0
+foreach pin $gate_test_pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+        set driver [sta::get_port_pin [get_ports -quiet -of_objects $net]]
+    }
+    if {[sta::pin_sim_logic_value $driver] ne "1"} {
+        unset_case_analysis $pin
+        continue
+    }
+    set enable [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == ENA"]
+    if {[sta::pin_sim_logic_value $enable] ne "X"} {
+        error "write_sdc: [get_full_name $enable] is constant in $mode, so the gate passes no rising edge"
+    }
+    incr held
+}
+puts "write_sdc: $held clock gates held open by SE in $mode"
 
 set body $output.body
 write_sdc -no_timestamp -digits 6 $body
@@ -87,6 +127,13 @@ puts $stream "#"
 puts $stream "# Times in ps, capacitance in fF. Port delays count from the clock arrival"
 puts $stream "# at their -reference_pin, the register nearest the mean arrival at SS, TT"
 puts $stream "# and FF, so the SPEF must be read and clocks stay propagated."
+if {$held > 0} {
+    puts $stream "#"
+    puts $stream "# SE of each of the $held clock gates is set to 0 against the 1 that"
+    puts $stream "# scan_en brings, because the kit's gate model passes only the falling"
+    puts $stream "# clock edge while SE is known to be 1. A timer with a gate model that"
+    puts $stream "# passes both edges can drop those lines."
+}
 puts $stream ""
 puts $stream "set_units -time ps -capacitance fF"
 puts $stream ""
