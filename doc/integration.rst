@@ -366,8 +366,9 @@ File                              Use                                           
 <level>_ss.lib, _tt.lib, _ff.lib  timing models at SS, TT and FF                      tile-views, cluster-views
 <level>.v                         final netlist with scan, without fill and tap       tile-final, cluster-final
                                   cells
-<level>.spef                      parasitics of the final layout. ASAP7 has one set   tile-final, cluster-final
-                                  of RC rules, so one SPEF serves every corner
+<level>.spef                      parasitics of the final layout, extracted as        tile-final, cluster-final
+                                  sign-off extracts them. ASAP7 has one set of RC
+                                  rules, so one SPEF serves every corner
 sdc/<mode>.sdc                    stand-alone constraints of each mode (tile func,    handoff-sdc
                                   capture, shift; cluster also mbist)
 <level>_scan_chains.txt           chain order read from the final netlist             handoff-files
@@ -381,10 +382,9 @@ Two limits of these files should be known before use.
 * The kit has no layout for its fakeram SRAMs, so they are empty cells in the
   cluster's GDS and the chip must merge the memory's own layout. Their timing
   model is typical-only at every corner.
-* The flow's SPEF carries no via resistance, because the kit's technology
-  LEF gives none. Sign-off extracts its own parasitics with a resistance for
-  each cut layer, so slack from the hand-off SPEF can differ from sign-off's
-  by a few picoseconds (section 8.3).
+* The tile's shift constraints set SE of its 24 clock gates to 0, against
+  the 1 that scan_en brings (section 8.2). A timer loading them reports the
+  conflict once for each gate.
 
 8.2 Constraints
 ---------------
@@ -425,75 +425,97 @@ The SPEF must be read, and the clocks stay propagated, since the reference
 pins take their arrival from the clock tree. One corner should be loaded in
 each session, as sign-off does.
 
+The kit's clock gate model (ICGx1) passes only the falling clock edge once
+SE or ENA has a known value. Shift mode holds scan_en, and so SE, at 1,
+which would leave the registers behind the tile's 24 clock gates without a
+clock in a plain session. The writer therefore sets SE to 0 at each gate
+whose SE the mode holds at 1, before the mode file is read, so that the
+gate's unconditioned arc passes both edges while ENA stays free. This is
+the arc that sign-off times through its own copy of the model. The writer
+refuses a mode in which such a gate's ENA is constant, because the rising
+edge would then be lost again. The cluster has no clock gates of its own.
+
 8.3 Slack against sign-off
 --------------------------
 
 make handoff-slack times each mode and corner in such a plain session, from
 the hand-off files alone, and compares each kind of check with the item of
 the same name in sign-off's report of the same layout. It fails when a file
-is missing, a constraint file does not load cleanly, the report is of
-another layout, or any item differs by more than 15 ps
-(HANDOFF_TOLERANCE_PS). The report is read from build/signoff unless
-HANDOFF_SIGNOFF names another folder.
+is missing, a constraint file does not load cleanly, a clock gate passes no
+rising edge, the report is of another layout, or any item differs by more
+than 2 ps (HANDOFF_TOLERANCE_PS). The report is read from build/signoff
+unless HANDOFF_SIGNOFF names another folder.
 
-The next table gives the figures of the release run (commit c32db9a), in
-which make handoff-slack ran in the release clone after make signoff and
-compared its plain sessions with that run's own sign-off reports: 36 items
-of the tile and 60 of the cluster, all within the tolerance. The earlier
-release attempts (commits 4d8c544 and 200e1d3, whose cluster layout still
-held the four via arrays of R29) gave the same figures. Each cell gives the hand-off figure, then sign-off's,
-in ps. Setup and hold are the register checks, and the output columns the
-checks at output ports.
+Release 1.0 allowed 15 ps, and its worst items differed by 9.4 ps (cluster
+func setup at SS) and 11.3 ps (tile shift output setup at SS). The first
+had been put down to missing via resistance, but a net-by-net comparison of
+the flow's SPEF with sign-off's parasitics of the same tile layout showed
+otherwise. The flow's parasitics came from the router's own extraction,
+which carried the same wire resistance and nearly the same via resistance
+as sign-off's, but more capacitance on every layer but M6, as the next
+table shows. It gives the fitted capacitance per um of routed wire over
+the release layouts, in fF.
 
-=======  =======  ======  ===============  ===========  ===============  =============  =====
-Level    Mode     Corner  Setup            Hold         Output setup     Output hold    Cause
-=======  =======  ======  ===============  ===========  ===============  =============  =====
-tile     func     SS      38.3 / 42.7      33.0 / 33.5  62.2 / 63.1      57.6 / 58.0    A
-tile     func     TT      190.7 / 193.4    20.6 / 20.8  84.9 / 85.6      40.5 / 40.7    A
-tile     func     FF      270.6 / 270.8    13.2 / 12.6  97.1 / 97.8      31.0 / 31.0    A
-tile     capture  SS      38.3 / 42.7      33.0 / 33.5  62.2 / 63.1      57.6 / 58.0    A
-tile     capture  TT      190.7 / 193.4    20.6 / 20.8  84.9 / 85.6      40.5 / 40.7    A
-tile     capture  FF      270.6 / 270.8    13.2 / 12.6  97.1 / 97.8      31.0 / 31.0    A
-tile     shift    SS      3770.6 / 3761.5  36.7 / 33.5  51.8 / 63.1      62.9 / 58.0    A, B
-tile     shift    TT      3838.1 / 3832.9  22.7 / 20.8  79.6 / 85.6      42.8 / 40.7    A, B
-tile     shift    FF      3873.5 / 3870.8  14.4 / 12.6  94.8 / 97.8      31.7 / 31.0    A, B
-cluster  func     SS      20.1 / 29.6      33.1 / 32.6  282.2 / 281.3    131.8 / 132.0  A
-cluster  func     TT      213.9 / 214.9    21.1 / 20.7  378.8 / 377.7    85.4 / 86.3    A
-cluster  func     FF      278.4 / 278.8    11.9 / 11.0  432.2 / 431.6    59.1 / 60.1    A
-cluster  capture  SS      20.1 / 29.6      33.1 / 32.6  282.2 / 281.3    131.8 / 132.0  A
-cluster  capture  TT      213.9 / 214.9    21.1 / 20.7  378.8 / 377.7    85.4 / 86.3    A
-cluster  capture  FF      278.4 / 278.8    11.9 / 11.0  432.2 / 431.6    59.1 / 60.1    A
-cluster  shift    SS      578.3 / 579.5    33.1 / 32.6  1805.9 / 1806.6  131.8 / 132.0  A
-cluster  shift    TT      726.0 / 726.7    21.1 / 20.7  1860.9 / 1861.4  85.4 / 86.3    A
-cluster  shift    FF      803.6 / 804.2    11.9 / 11.0  1891.2 / 1891.6  59.1 / 60.1    A
-cluster  mbist    SS      20.1 / 29.6      33.1 / 32.6  282.2 / 281.3    131.8 / 132.0  A
-cluster  mbist    TT      213.9 / 214.9    21.1 / 20.7  378.8 / 377.7    85.4 / 86.3    A
-cluster  mbist    FF      278.4 / 278.8    11.9 / 11.0  432.2 / 431.6    59.1 / 60.1    A
-=======  =======  ======  ===============  ===========  ===============  =============  =====
+=====  ====================  ====================  ==================  ==================
+Layer  Tile, router          Tile, sign-off        Cluster, router     Cluster, sign-off
+=====  ====================  ====================  ==================  ==================
+M2     0.227                 0.195                 0.204               0.168
+M3     0.143                 0.132                 0.125               0.116
+M4     0.137                 0.129                 0.175               0.167
+M5     0.142                 0.136                 0.166               0.150
+M6     0.118                 0.122                 0.198               0.189
+=====  ====================  ====================  ==================  ==================
 
-The cluster's recovery checks (jtag_trst_n) agree within 1.9 ps in every mode
-and corner. The causes are these.
+The router's result did not depend on the corners loaded, the layer values
+of the platform's estimates or the rules' corner. The via resistance per
+cut was 17.0 ohm against sign-off's 17.6 on V1 to V3. The final SPEF of
+both levels is now extracted from the final DEF by flow/extract.tcl, with
+the extractor, rules, process corner and cut resistances that sign-off
+uses, and the tile's SPEF equals sign-off's line for line. The second
+cause, the clock gates of section 8.2, had left 4,498 of the tile's 17,496
+path ends timed in shift mode. All 17,496 are now timed in every mode.
 
-A. Parasitics. The hand-off SPEF has no via resistance (section 8.1). With
-   sign-off's own SPEF in place of it, the same session gave sign-off's
-   setup and hold to within 0.1 ps (tile func at TT, cluster func at SS).
-   The largest gap is the cluster's SS setup path between two registers of
-   u_registers, 9.4 ps less than sign-off's. In those two sessions the
-   output checks kept a further 0.6 ps at most, because sign-off picks its
-   reference register at each corner alone and the hand-off files one
-   register for all three.
-B. Clock gates in shift mode. The tile's VC buffer slots are clocked through
-   24 ICGx1 cells whose SE pin follows scan_en, which shift mode holds at 1.
-   With the kit's Liberty, OpenSTA then passes no clock through them, so
-   those registers are untimed in a plain session (4,498 path ends at TT,
-   against 17,496 in func) and the port delays count from the mean arrival
-   of the other registers. Sign-off times them through its own copy of the
-   cell's view. With that copy and sign-off's SPEF, the same session timed
-   all 17,496 path ends and gave sign-off's shift figures to within 0.3 ps
-   at SS and TT. A chip team that times the tile's shift mode with the
-   kit's Liberty must therefore take hold on the gated registers from
-   sign-off, whose worst shift hold paths end on them (33.5 ps at SS,
-   12.6 ps at FF).
+Because the tile's timing views are written from its SPEF, they change
+with it, and so does everything of the cluster from synthesis on, which
+reads them. The tile's layout and netlist are unchanged (the final DEF has
+the release's checksum). The next table lists the build outputs that
+change.
+
+==================================================  ===================================================
+Output                                              Change
+==================================================  ===================================================
+floe_tile/final.spef, reports/final.*               new extraction, final timing taken from it
+floe_tile/views/floe_tile_{ss,tt,ff}.lib            arcs from the new SPEF
+floe_cluster, every stage from synth.v to final     rebuilt against the new tile views
+floe_cluster/final.spef and views                   new extraction of the rebuilt layout
+handoff/*/sdc, slack and the files linked above     written again from these
+==================================================  ===================================================
+
+The next table gives the worst difference from sign-off over each level's
+items, in ps, before and after. The release figures are those of the
+release run (commit c32db9a). The figures after come from the hand-off run
+of release 1.1 (commit 46b4c5f, tolerance 2 ps), in which the tile kept
+its release layout and was compared with the release run's tile report,
+and the rebuilt cluster was compared with a sign-off run of the slack
+check alone on its layout.
+
+=======  =========  ================  ===============  =================================
+Level    Modes      Release 1.0       Release 1.1      Worst item in release 1.1
+=======  =========  ================  ===============  =================================
+tile     func       4.4               0.2              setup and output checks, SS, FF
+tile     capture    4.4               0.2              setup and output checks, SS, FF
+tile     shift      11.3              0.2              setup and output checks, SS, FF
+cluster  func       9.4               0.9              output setup, TT
+cluster  capture    9.4               0.9              output setup, TT
+cluster  shift      1.8               0.2              output hold, FF
+cluster  mbist      9.4               0.9              output setup, TT
+=======  =========  ================  ===============  =================================
+
+Setup, hold and recovery agree within 0.05 ps at the cluster. The output
+checks keep up to 0.9 ps, because sign-off picks its reference register at
+each corner alone and the hand-off files one register for all three
+corners. The rebuilt cluster's sign-off slack was 26.3 ps of setup and
+12.2 ps of hold, both at the register checks.
 
 9. Open items
 =============

@@ -57,12 +57,11 @@ STA ?= sta
 HANDOFF_CORNERS_UPPER := SS TT FF
 HANDOFF_SIGNOFF       ?= build/signoff
 
-# The flow's SPEF has no via resistance, which sign-off's own extraction
-# adds, and with the kit's clock gate model the plain session clocks no
-# register behind a tile clock gate in shift mode. On the release layout
-# these moved slack by up to 9.4 ps and 11.3 ps. A lost reference pin or
-# exception moves it by an insertion delay, 94 ps or more.
-HANDOFF_TOLERANCE_PS  ?= 15
+# With the SPEF from sign-off's extractor and the clock gates held open in
+# shift, the worst item differed by 0.9 ps (cluster output setup at TT,
+# where each corner's reference register differs). A lost reference pin or
+# exception moves slack by an insertion delay, 94 ps or more.
+HANDOFF_TOLERANCE_PS  ?= 2
 
 # $(call handoff_sdc,TOP,BUILD,MODE_SDC,LIBS_SS,LIBS_TT,LIBS_FF)
 define handoff_sdc

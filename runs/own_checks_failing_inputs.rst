@@ -145,3 +145,28 @@ Its options for runs on an earlier layout failed on bad use as well::
 
     drc-windows: FAIL: --earlier runs need the --changed windows
     drc-windows: FAIL: --changed 3,x is not COL,ROW
+
+Release 1.1 hand-off checks
+---------------------------
+
+The hand-off checks changed in release 1.1 were each run once on an input
+that they must reject, on the release 1.1 build (tile layout of release
+1.0, cluster rebuilt against the new tile views).
+
+================================================  ================================================================
+Input                                             Result
+================================================  ================================================================
+Release 1.0 tile shift.sdc, whose clock gates     slack.tcl failed: 24 clock gates pass no rising edge in shift,
+pass only the falling edge                        first u_vc_buffer.g_vc[0].g_slot[0].u_clock_gate.u_icg
+Tile shift.sdc with ENA of one gate set to 1      write_sdc.tcl failed: ...u_icg/ENA is constant in shift, so the
+                                                  gate passes no rising edge
+Tile shift.sdc with a line naming a missing pin   write_sdc.tcl failed: does not load cleanly, Warning 363 (the
+                                                  gates' own case warnings are the only ones let through)
+setRC.tcl without its set_layer_rc -via lines     extract.tcl failed: no via resistance in .../setRC.tcl
+Release 1.0 tile slack files (router's SPEF,      compare_slack.py failed at 2 ps: 13 of 36 items over the
+gates closed in shift)                            tolerance, the largest output_setup/shift/SS at -11.3 ps
+================================================  ================================================================
+
+On the release 1.1 files each of them passed: 17,496 path ends timed in
+every tile mode and corner, 36 tile items within 0.2 ps and 60 cluster
+items within 0.9 ps of sign-off.

@@ -75,10 +75,12 @@ Three kinds of figure rest on a sample or an estimate:
   and resets (which sign-off's checks prove equal to the RTL).
 
 Known weaknesses, each described where named: two mutants survive
-(production test document, section 9.1); the flow's SPEF has no via
-resistance, so hand-off slack differs from sign-off's by up to 9.4 ps, and
-with the kit's clock gate model a plain timer does not clock the tile's
-gated registers in shift mode (integration notes, section 8.3).
+(production test document, section 9.1); the tile's hand-off shift
+constraints hold its clock gates open by a case on SE that conflicts with
+scan_en, because the kit's clock gate model passes no rising edge otherwise
+(integration notes, section 8.2). Since release 1.1 the flow's SPEF is
+extracted as sign-off extracts it, and hand-off slack agrees with
+sign-off's within 0.9 ps (section 8.3).
 
 ## Release 1.0
 
