@@ -488,7 +488,7 @@ floe_tile/final.spef, reports/final.*               new extraction, final timing
 floe_tile/views/floe_tile_{ss,tt,ff}.lib            arcs from the new SPEF
 floe_cluster, every stage from synth.v to final     rebuilt against the new tile views
 floe_cluster/final.spef and views                   new extraction of the rebuilt layout
-handoff/*/sdc, slack and the files linked above     written again from these
+handoff sdc/ and slack/ of both levels              written again from these
 ==================================================  ===================================================
 
 The next table gives the worst difference from sign-off over each level's
