@@ -30,7 +30,9 @@ the testbench, whose workload run repeated the throughput bound of the
 cluster's sign-off goal. Findings R24, R26 and R27 come from the crossings,
 flat timing, clock skew and routing rules results of cluster run 6, R28
 from the IR drop of cluster run 10 at full load, and R29 from a seeded run
-of sign-off's drc check on the release layout.
+of sign-off's drc check on the release layout. Findings R30 to R32 come from
+sign-off's power report of release 1.0. Each changes clocking or gating, and
+its row gives the cases worked through against it.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -368,6 +370,50 @@ The findings are listed in the following table.
        larger one of the same net and cut layer (four arrays at two
        crossings). No earlier stage changes.
      - sign-off drc with seed 9 on the mended layout, and the release run
+   * - R30
+     - The fakeram model charges 1.345 pJ on each clock edge whether the
+       SRAM is selected or not, so the four route-table SRAMs drew 10.9 mW at
+       full load on top of the 3 mW each that the requirements count, though
+       a bank is accessed in 36 to 59% of the cycles. Gating their clocks
+       moves each SRAM's clock pin behind a clock gate whose enable is the
+       lookup arbitration's output, the longest path into the SRAM. Cases
+       worked through: the clear after reset and BIST raise the enable in
+       every cycle that they access a bank; read data is used only in the
+       cycle after a read, and now holds instead of going unknown between
+       reads; shift mode clocks the SRAMs through the test enable as before.
+     - medium
+     - Each SRAM wrapper holds a clock gate enabled by the SRAM's chip
+       enable. The tree step places the gate at the SRAM's clock pin at x4
+       (at x1, 40 um away, the pin was clocked 60 to 140 ps late) and matches
+       its arrival to the column's registers as before. No change to cycle
+       behavior.
+     - every testbench run (figures unchanged), sign-off slack and power at
+       the cluster
+   * - R31
+     - The tile's running CRC registers of all four VCs and the 24 error
+       counters of the register block were clocked in every cycle, though a
+       CRC changes only when a flit of its VC passes and a counter only on
+       an event or a write. Cases worked through: the CRC and counter resets
+       are synchronous, so a gate that stayed shut in reset would keep the
+       old state; a write and an event in the same cycle must still give the
+       write; a saturated counter must hold.
+     - low
+     - One clock gate for each VC's CRC at ingress and egress, enabled by a
+       flit of that VC or reset, and one for each counter, enabled by an
+       event, a write or reset. The counters' gates get their own trees in
+       the cluster's tree step, and no SRAM clock is taken from below them
+       (the first build hung bank 0 on a counter's gated leaf).
+     - testbench runs errors, resets and tables, sign-off rtl and equiv
+   * - R32
+     - The 24 buffer slots of a tile shared one write bus that carried a new
+       random flit every cycle, and each slot flop spent about 0.26 uW on
+       data-pin toggles while its clock was off (1.03 mW a tile for 3,216
+       flops).
+     - low
+     - Each VC's slots take the write data ANDed with that VC's write, so
+       their data pins toggle only in cycles that write the VC. The value
+       captured is unchanged, since a slot's clock opens only on a write.
+     - every testbench run, sign-off rtl and equiv at the tile
 
 3. Spine change trials
 ======================
