@@ -87,7 +87,7 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
                FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET)
 
-CLUSTER_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
+CLUSTER_SETUP := flow/common.tcl flow/cluster/wire_rc.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
                  $(wildcard $(CLUSTER_SDC)/*.sdc) $(CLUSTER_TILE_LEF)
 
 # ------------------------------------------------------------------------------

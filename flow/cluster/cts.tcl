@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 load_stage 3_place
+source flow/cluster/wire_rc.tcl
 
 set block [ord::get_db_block]
 
@@ -98,6 +99,7 @@ foreach item $sram_clocks {
 # are read again with the trees in place.
 set clock_tree_built 1
 read_constraints
+source flow/cluster/wire_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Spine leaf latency against the tiles

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 load_stage 1_floorplan
+source flow/cluster/wire_rc.tcl
 
 # Every port that switches gets its own buffer in the edge margin
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R

@@ -5,6 +5,7 @@
 source flow/common.tcl
 set clock_tree_built 1
 load_stage 4_cts
+source flow/cluster/wire_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Layers

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 load_stage 2_gplace
+source flow/cluster/wire_rc.tcl
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
