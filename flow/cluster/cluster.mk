@@ -67,9 +67,10 @@ $(CLUSTER_TILE_SS) $(CLUSTER_TILE_FF): $(CLUSTER_TILE_LEF)
 CLUSTER_DONT_USE := $(DONT_USE_ROUTING) DFFHQx4* DFFHQNx2* DFFHQNx3* DHL* DLL* SDFL* ICG* SDFH*
 
 # Layout: libraries with both macros, four rows of keep-out around every
-# macro, and the top's scan segment after the last tile boundary latch, so
-# that the RTL's lockup latches keep their inputs. The segment takes the APB
-# flops first and ends on clk flops, because the scan outputs are timed on clk.
+# macro, the cluster's own hook file, which turns the coupling cures off,
+# and the top's scan segment after the last tile boundary latch, so that the
+# RTL's lockup latches keep their inputs. The segment takes the APB flops
+# first and ends on clk flops, because the scan outputs are timed on clk.
 CLUSTER_LIBS_SS := $(LIBS_SS) $(CLUSTER_TILE_SS) $(CLUSTER_SRAM_LIB)
 CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
@@ -85,9 +86,11 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                SCAN_CLOCK_ORDER="apb_pclk clk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
                SCAN_SEGMENT_START=u_lockup_c%d_s8.u_latch \
                SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
-               FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET)
+               FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET) \
+               TOOL_HOOKS=$(CURDIR)/tools/pnr_cluster_hooks.tcl
 
-CLUSTER_SETUP := flow/common.tcl flow/cluster/wire_rc.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
+CLUSTER_SETUP := flow/common.tcl flow/cluster/wire_rc.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl \
+                 tools/pnr_cluster_hooks.tcl flow/cluster/cluster.mk \
                  $(wildcard $(CLUSTER_SDC)/*.sdc) $(CLUSTER_TILE_LEF)
 
 # ------------------------------------------------------------------------------
