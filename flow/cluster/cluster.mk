@@ -147,12 +147,12 @@ $(CLUSTER_BUILD)/6_eco_func.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLU
 # Setup is repaired to 15 ps over the tiles' views. The one-cycle grant loop
 # crosses the tile boundary twice, and timed flat with the tiles' own
 # parasitics it keeps at least 10 ps of that (cluster run 6 repaired to 0 ps
-# and kept +1.1 ps flat). Slew and load repair is left out because the routed
-# cluster meets the Liberty and SDC limits (worst slew slack 171 ps in run 8),
-# and the repair's own buffering of 1,500 long nets into the tiles lost 16 to
-# 70 ps of setup, so that runs 7 and 8 undid every round.
+# and kept +1.1 ps flat). This pass also repairs slew and load. In runs 7 and
+# 8 that buffered 1,500 long nets into the tiles against coupling and lost 16
+# to 70 ps of setup, but those cures are now off, and without any repair a
+# weak adder output of cluster run 12 reached 357 ps of slew against 320.
 $(CLUSTER_BUILD)/6_eco_func.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10 \
-                                               FLOW_ECO_SETUP_MARGIN=15 FLOW_ECO_DESIGN_REPAIR=0 \
+                                               FLOW_ECO_SETUP_MARGIN=15 FLOW_ECO_DESIGN_REPAIR=1 \
                                                FLOW_ECO_FROM=6_route FLOW_ECO_TO=6_eco_func
 
 $(CLUSTER_BUILD)/6_eco_shift.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc \
