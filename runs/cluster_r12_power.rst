@@ -107,16 +107,17 @@ Spine standard cells, TT            26.9 mW       21.3 mW
 Spine repeaters (``rebuffer``)      10,416        2,965
 Spine hold buffers                  3,176         1,703
 Spine clock buffers                 260           221
-Spine cells, routed                 40,650        31,750
+Spine cells, routed                 40,650        31,751
 Final setup / hold, flow            +15.2 / 12.7  +50.1 / 10.1
 Flat setup at SS, every mode        +15.4 ps      +50.9 ps
 Flat hold at FF, every mode         +11.3 ps      +8.0 ps
 Skew tile to spine, SS              40.5 ps       36.0 ps
 ==================================  ============  ============
 
-The spine figure of run 12 is from the sign-off run on the layout of A to C,
-which differs from the final one by the 27 cells of D. The cluster's total
-is the tiles' and SRAMs' 84.2 mW, which did not change, plus the spine's.
+On the final layout sign-off's power, slack (84 items) and electrical (25
+items) checks passed, and the layout of A to C alone had given the same
+21.3 mW. The cluster's total is the tiles' and SRAMs' 84.2 mW, which did
+not change, plus the spine's, about 105.4 mW against 111.1 mW.
 Note that the wire between a tile's output pin and its first load is
 charged to the tile's own figure, so part of the saving on ``xb_out_flit``
 is wire that now hangs on the tile's pin without a spine buffer.
@@ -137,6 +138,7 @@ buffers (2.0 mW) were not touched. Placement of the crossbar's muxes and
 registers was not changed, since the muxes already sat at the median of
 their inputs.
 
-Sign-off ran power, slack, clocks and electrical only. IR drop, DRC, LVS,
+Sign-off ran power, slack, clocks and electrical only, and its clocks check
+had not finished when this record was written. IR drop, DRC, LVS,
 the routing rules and the rest of sign-off were not run on this layout, and
 crosstalk, which the cures addressed, is judged by none of them.
