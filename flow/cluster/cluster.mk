@@ -68,9 +68,10 @@ $(CLUSTER_TILE_SS) $(CLUSTER_TILE_FF): $(CLUSTER_TILE_LEF)
 CLUSTER_DONT_USE := $(DONT_USE_ROUTING) DFFHQx4* DFFHQNx2* DFFHQNx3* DHL* DLL* SDFL* ICG* SDFH*
 
 # Layout: libraries with both macros, four rows of keep-out around every
-# macro, and the top's scan segment after the last tile boundary latch, so
-# that the RTL's lockup latches keep their inputs. The segment takes the APB
-# flops first and ends on clk flops, because the scan outputs are timed on clk.
+# macro, the cluster's own hook file, which turns the coupling cures off,
+# and the top's scan segment after the last tile boundary latch, so that the
+# RTL's lockup latches keep their inputs. The segment takes the APB flops
+# first and ends on clk flops, because the scan outputs are timed on clk.
 CLUSTER_LIBS_SS := $(LIBS_SS) $(CLUSTER_TILE_SS) $(CLUSTER_SRAM_LIB)
 CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
@@ -86,9 +87,11 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                SCAN_CLOCK_ORDER="apb_pclk clk" SCAN_EXCLUDE_CLOCKS=jtag_tck \
                SCAN_SEGMENT_START=u_lockup_c%d_s8.u_latch \
                SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
-               FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET)
+               FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET) \
+               TOOL_HOOKS=$(CURDIR)/tools/pnr_cluster_hooks.tcl
 
-CLUSTER_SETUP := flow/common.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl flow/cluster/cluster.mk \
+CLUSTER_SETUP := flow/common.tcl flow/cluster/wire_rc.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl \
+                 tools/pnr_cluster_hooks.tcl flow/cluster/cluster.mk \
                  $(wildcard $(CLUSTER_SDC)/*.sdc) $(CLUSTER_TILE_LEF)
 
 # ------------------------------------------------------------------------------
@@ -145,12 +148,12 @@ $(CLUSTER_BUILD)/6_eco_func.odb: $(CLUSTER_BUILD)/6_route.odb flow/eco.tcl $(CLU
 # Setup is repaired to 15 ps over the tiles' views. The one-cycle grant loop
 # crosses the tile boundary twice, and timed flat with the tiles' own
 # parasitics it keeps at least 10 ps of that (cluster run 6 repaired to 0 ps
-# and kept +1.1 ps flat). Slew and load repair is left out because the routed
-# cluster meets the Liberty and SDC limits (worst slew slack 171 ps in run 8),
-# and the repair's own buffering of 1,500 long nets into the tiles lost 16 to
-# 70 ps of setup, so that runs 7 and 8 undid every round.
+# and kept +1.1 ps flat). This pass also repairs slew and load. In runs 7 and
+# 8 that buffered 1,500 long nets into the tiles against coupling and lost 16
+# to 70 ps of setup, but those cures are now off, and without any repair a
+# weak adder output of cluster run 12 reached 357 ps of slew against 320.
 $(CLUSTER_BUILD)/6_eco_func.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=10 \
-                                               FLOW_ECO_SETUP_MARGIN=15 FLOW_ECO_DESIGN_REPAIR=0 \
+                                               FLOW_ECO_SETUP_MARGIN=15 FLOW_ECO_DESIGN_REPAIR=1 \
                                                FLOW_ECO_FROM=6_route FLOW_ECO_TO=6_eco_func
 
 $(CLUSTER_BUILD)/6_eco_shift.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $(CLUSTER_SDC)/shift.sdc \
