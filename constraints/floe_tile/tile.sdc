@@ -39,8 +39,15 @@ set scan_outputs  [get_ports {scan_out[*]}]
 # ------------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-set_load 4  [concat $link_outputs $scan_outputs]
-set_load 10 [concat $route_outputs $alloc_outputs $xbar_outputs $event_outputs]
+# Loads are the cluster's routed means, wire and pins (cluster run 12), so
+# that the tile's own power counts the wires that its outputs drive, which
+# the cluster's power leaves to the tile. Without repeaters over the tiles
+# the crossbar inputs average 22 fF and reach 39 fF. The cluster times each
+# net with its own load.
+set_load 4  $link_outputs
+set_load 10 $scan_outputs
+set_load 20 [concat $route_outputs $alloc_outputs $event_outputs]
+set_load 24 $xbar_outputs
 
 # ------------------------------------------------------------------------------
 # Port budgets
