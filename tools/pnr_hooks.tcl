@@ -26,6 +26,18 @@ proc routed_finish {} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold cells
+# ------------------------------------------------------------------------------
+# The delay cells come off the dont-use list for hold repair alone. Freed as
+# plain buffers, setup and slew repair took them too and the tile's routed
+# setup slack fell from 33.6 to 3.4 ps.
+proc reserve_hold_cells {patterns} {
+    set cells [get_lib_cells $patterns]
+    unset_dont_use $cells
+    set_hold_only $cells
+}
+
+# ------------------------------------------------------------------------------
 # Design settings (after each load)
 # ------------------------------------------------------------------------------
 # Setup repair takes out buffers that do not pay for themselves, port
