@@ -40,6 +40,12 @@ proc read_constraints {} {
     set_wire_rc -clock -layer M5
 
     set_dont_use $::env(PNR_DONT_USE)
+
+    # Delay cells for hold repair only, where the level names them and the
+    # router can keep them out of the other repairs
+    if {[info exists ::env(FLOW_HOLD_CELLS)] && [info procs reserve_hold_cells] ne ""} {
+        reserve_hold_cells $::env(FLOW_HOLD_CELLS)
+    }
 }
 
 proc load_stage {name} {

@@ -35,10 +35,16 @@ TILE_ROUTED_MARGIN := 25
 # Hold inside a block reads a few ps worse when the cluster is timed flat
 TILE_HOLD_MARGIN   := 15
 
+# Hold repair pads with the RVT delay cells, which the bar on fractional
+# drives also covers. BUFx2 gives about 12 ps at FF, so an input path took
+# three of them.
+TILE_HOLD_CELLS    := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
                       FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) \
                       FLOW_AREA_GROWTH=$(TILE_AREA_GROWTH) FLOW_SPINE_PIN_MARGIN=$(TILE_SPINE_PIN_MARGIN) \
                       FLOW_M6_BANDS=$(TILE_M6_BANDS) \
                       FLOW_M6_SHARE=$(TILE_M6_SHARE) FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
                       FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
-                      FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT)
+                      FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT) \
+                      FLOW_HOLD_CELLS="$(TILE_HOLD_CELLS)"
