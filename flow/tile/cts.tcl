@@ -9,10 +9,12 @@ load_stage 3_place
 # Clock tree
 # ------------------------------------------------------------------------------
 # RVT buffers only, with a BUFx12f root at the clk pin in the middle of the
-# spine edge. Skew is bounded at the tile's 80 ps.
+# spine edge. Skew is bounded at the tile's 80 ps. BUFx12f stays out of the
+# list, because as a leaf it drove about 18 clock pins, and its own power was
+# a third of the tree's.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
     -sink_clustering_enable \
     {*}[tool_options clock_tree_synthesis]
 
