@@ -28,9 +28,11 @@ TILE_SLVT_MAX_PCT  := 32
 # Repair margins, in ps
 TILE_SETUP_MARGIN  := 10
 
-# Setup read about 25 ps worse after extraction than on global routes, so
-# the repair on global routes keeps that much in hand.
-TILE_ROUTED_MARGIN := 25
+# Setup on extracted parasitics now reads as on global routes (release run:
+# +33.4 ps at global route, +33.6 ps extracted, +42.7 ps in sign-off), so the
+# repair on global routes keeps only the setup margin in hand. At 25 ps it
+# upsized 66 more flops to SDFHx4 SLVT.
+TILE_ROUTED_MARGIN := 10
 
 # Hold inside a block reads a few ps worse when the cluster is timed flat
 TILE_HOLD_MARGIN   := 15
