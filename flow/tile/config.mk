@@ -8,10 +8,11 @@ TILE_UTILIZATION   := 0.52
 TILE_ASPECT        := 1.5
 TILE_CORE_MARGIN   := 1.08
 
-# Scan flops, the clock tree, repair buffers and ties grew the cell area by a
-# quarter from the floorplan to the routed tile (run tile_r6: 52.0% planned
-# on the scan netlist, 64.6% routed), so the core is sized for the routed area.
-TILE_AREA_GROWTH   := 1.24
+# Scan flops, the clock tree, repair buffers and ties grow the cell area from
+# the floorplan to the routed tile, so the core is sized for the routed area.
+# With delay cells for hold repair the growth fell from 1.24 to 1.19 (run
+# tile_r12: 2,274.7 um2 at the floorplan, 2,720 um2 routed with the taps).
+TILE_AREA_GROWTH   := 1.20
 TILE_M6_BANDS      := 4
 TILE_M6_SHARE      := 0.3334
 
