@@ -38,3 +38,8 @@ tile_r8,6,6_route,38.9,0.0,2.0,0,0,15890,2823.5,51.7
 tile_r8,6,final,33.6,0.0,13.2,0,0,15890,2823.5,51.7
 tile_r9,6,signoff,42.7,,12.6,,0,15890,2823.5,51.7
 tile_r10,6,signoff,42.7,,12.6,,0,15890,2823.5,51.7
+tile_r12,6,4_cts,25.7,0.0,10.6,,,14597,2679.4,50.7
+tile_r12,6,5_grt,19.1,0.0,15.0,0,,15697,2724.8,51.5
+tile_r12,6,6_route,27.4,0.0,-5.6,0,0,15697,2724.8,51.5
+tile_r12,6,final,17.8,0.0,12.6,0,0,15697,2724.8,51.5
+tile_r12,6,signoff,30.9,,11.7,,0,15697,2724.8,52.0
