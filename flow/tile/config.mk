@@ -8,10 +8,11 @@ TILE_UTILIZATION   := 0.52
 TILE_ASPECT        := 1.5
 TILE_CORE_MARGIN   := 1.08
 
-# Scan flops, the clock tree, repair buffers and ties grew the cell area by a
-# quarter from the floorplan to the routed tile (run tile_r6: 52.0% planned
-# on the scan netlist, 64.6% routed), so the core is sized for the routed area.
-TILE_AREA_GROWTH   := 1.24
+# Scan flops, the clock tree, repair buffers and ties grow the cell area from
+# the floorplan to the routed tile, so the core is sized for the routed area.
+# With delay cells for hold repair the growth fell from 1.24 to 1.19 (run
+# tile_r12: 2,274.7 um2 at the floorplan, 2,720 um2 routed with the taps).
+TILE_AREA_GROWTH   := 1.20
 TILE_M6_BANDS      := 4
 TILE_M6_SHARE      := 0.3334
 
@@ -28,12 +29,19 @@ TILE_SLVT_MAX_PCT  := 32
 # Repair margins, in ps
 TILE_SETUP_MARGIN  := 10
 
-# Setup read about 25 ps worse after extraction than on global routes, so
-# the repair on global routes keeps that much in hand.
-TILE_ROUTED_MARGIN := 25
+# Setup on extracted parasitics now reads as on global routes (release run:
+# +33.4 ps at global route, +33.6 ps extracted, +42.7 ps in sign-off), so the
+# repair on global routes keeps only the setup margin in hand. At 25 ps it
+# upsized 66 more flops to SDFHx4 SLVT.
+TILE_ROUTED_MARGIN := 10
 
 # Hold inside a block reads a few ps worse when the cluster is timed flat
 TILE_HOLD_MARGIN   := 15
+
+# Hold repair pads with the RVT delay cells, which the bar on fractional
+# drives also covers. BUFx2 gives about 12 ps at FF, so an input path took
+# three of them.
+TILE_HOLD_CELLS    := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
                       FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) \
@@ -41,4 +49,5 @@ TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_AS
                       FLOW_M6_BANDS=$(TILE_M6_BANDS) \
                       FLOW_M6_SHARE=$(TILE_M6_SHARE) FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
                       FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
-                      FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT)
+                      FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT) \
+                      FLOW_HOLD_CELLS="$(TILE_HOLD_CELLS)"
