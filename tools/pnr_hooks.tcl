@@ -31,7 +31,12 @@ proc routed_finish {} {
 # The delay cells come off the dont-use list for hold repair alone. Freed as
 # plain buffers, setup and slew repair took them too and the tile's routed
 # setup slack fell from 33.6 to 3.4 ps.
+# The extraction step runs in OpenROAD, which repairs nothing and has no
+# set_hold_only, so there the cells simply stay barred.
 proc reserve_hold_cells {patterns} {
+    if {[info commands set_hold_only] eq ""} {
+        return
+    }
     set cells [get_lib_cells $patterns]
     unset_dont_use $cells
     set_hold_only $cells
