@@ -29,6 +29,16 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
+    # With SE held at 1, as shift holds it, the kit's clock gate model passes
+    # no rising edge and the registers behind the gate go untimed, though
+    # sign-off times them. Where a pass asks for it, SE is set to 0 first, so
+    # that ENA stays free and the gate passes the clock.
+    if {[info exists ::env(FLOW_OPEN_GATES)] && $::env(FLOW_OPEN_GATES)} {
+        set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+        foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+            set_case_analysis 0 $pin
+        }
+    }
     read_sdc $::env(FLOW_SDC)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]

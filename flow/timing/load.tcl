@@ -50,6 +50,15 @@ proc load_mode {mode} {
     }
     check_parasitics
 
+    # Shift holds SE of every clock gate at 1, and the kit's gate model then
+    # passes no rising edge, which would leave the gated registers untimed.
+    # SE is set to 0 first in every mode, so that ENA stays free and the gate
+    # passes the clock, as sign-off times it. The other modes hold SE at 0.
+    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+    foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+        set_case_analysis 0 $pin
+    }
+
     set ::clock_tree_built 1
     read_sdc $::sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
