@@ -77,8 +77,10 @@ CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
 # Spine registers' mean clock arrival over the tiles' at the clock tree
 # stage. Cluster run 6 timed flat put the tiles 6 to 14 ps later against the
-# spine than the placement estimate did.
-CLUSTER_SPINE_LATENCY_OFFSET := 12
+# spine than the placement estimate did. With the tile's tree of release 1.1
+# and the open extractor's parasitics, flat timing put the spine 17 ps later
+# than the estimate instead (cluster run 13).
+CLUSTER_SPINE_LATENCY_OFFSET := -5
 
 CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLUSTER_SDC)/flow.sdc \
                LIBS_SS="$(CLUSTER_LIBS_SS)" LIBS_FF="$(CLUSTER_LIBS_FF)" \
@@ -162,8 +164,11 @@ $(CLUSTER_BUILD)/6_eco_shift.odb: $(CLUSTER_BUILD)/6_eco_func.odb flow/eco.tcl $
 
 # The shift pass repairs hold alone. Its slew and load repair buffered 1,620
 # long spine nets for which func setup had no room, and cluster run 7 ended
-# 160 ps short of setup in func after it.
-$(CLUSTER_BUILD)/6_eco_shift.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=5 \
+# 160 ps short of setup in func after it. The clock gates are held open, so
+# that the error counters behind them are timed, and the router's extraction
+# read their paths from the APB bridge 17 ps slower than sign-off's, which
+# found 11 ps of hold missing there at a 5 ps margin.
+$(CLUSTER_BUILD)/6_eco_shift.odb: private CLUSTER_ENV += FLOW_TOP_LAYER=M7 FLOW_ECO_HOLD_MARGIN=20 FLOW_OPEN_GATES=1 \
                                                 FLOW_ECO_DESIGN_REPAIR=0 \
                                                 FLOW_ECO_FROM=6_eco_func FLOW_ECO_TO=6_eco_shift \
                                                 FLOW_SDC=$(CLUSTER_SDC)/shift.sdc

@@ -35,10 +35,11 @@ foreach inst [$block getInsts] {
 
     # Placement leaves the gate by its enable logic, 40 um from the SRAM,
     # where the x1 gate drove the wire to the clock pin 60 to 140 ps late.
-    # It goes beside the clock pin at x4, since the pin alone took 187 ps
-    # from the x1 gate at SS, and the enable takes the distance.
+    # It goes beside the clock pin at x8, since the pin alone took 187 ps
+    # from the x1 gate at SS and 64 ps from x4, and the enable takes the
+    # distance.
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
 }
@@ -54,14 +55,13 @@ source flow/cluster/clock_trunk.tcl
 
 set tree_nets [lmap net $register_nets {$net getName}]
 
-# A clock gate below a register net gets a tree of its own, which the tree
-# builder makes only for a net that it is given.
+# Each error counter's gate drives its 32 registers itself at x8, with no
+# tree below it. With a tree of its own the counter came 50 to 110 ps after
+# its column's registers, past the cluster's skew limit.
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    if {[lsearch -exact $register_nets [[$inst findITerm CLK] getNet]] >= 0} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        [lsearch -exact $register_nets [[$inst findITerm CLK] getNet]] >= 0} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
     }
 }
 foreach port {apb_pclk jtag_tck} {
@@ -159,13 +159,18 @@ proc column_of {inst} {
     return $nearest
 }
 
-# Mean SS arrival at each column's scan registers, as {mean count}
+# Mean SS arrival at each column's scan registers
+# Registers behind a clock gate are left out: their gates are placed in the
+# tree against these means afterwards.
 proc spine_column_arrivals {} {
     set sums   {0.0 0.0 0.0 0.0}
     set counts {0 0 0 0}
     foreach pin [all_registers -clock clk -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {![string match SDF* [get_property $cell ref_name]]} {
+            continue
+        }
+        if {![string match *clk_registers_* [get_full_name [get_nets -of_objects $pin]]]} {
             continue
         }
         set column [column_of [$::block findInst [get_full_name $cell]]]
@@ -278,18 +283,13 @@ set_dont_touch [get_cells {clk_registers_*}]
 # registers and after every tile register that it captures from (cluster run
 # 7). Each SRAM's buffer takes the feed, among the nets above its leaf, and
 # the size that bring its clock pin nearest to its column's mean arrival.
-set spine_arrivals [spine_column_arrivals]
-set sram_sizes     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-foreach item $sram_clocks {
-    lassign $item pin feed sram
-    set buffer [$block findInst "clkbuf_sram_[string map {. _} [$sram getName]]"]
-    set target [lindex $spine_arrivals [column_of $sram]]
-    set clock_pin [get_pins [$sram getName]/clk]
-
+# The nets from a leaf up to the column's register net, that net left out:
+# it runs from the column's root buffer to every top-level branch, and a
+# buffer hung far along it came 60 ps later timed flat than the placement
+# estimate had it.
+proc tree_feeds {net} {
     set feeds {}
-    set net [[$buffer findITerm A] getNet]
     while {1} {
-        lappend feeds $net
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -299,8 +299,24 @@ foreach item $sram_clocks {
         if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
             break
         }
+        lappend feeds $net
         set net [[$driver findITerm A] getNet]
     }
+    if {[llength $feeds] == 0} {
+        error "cts: no tree net above [$net getName]"
+    }
+    return $feeds
+}
+
+set spine_arrivals [spine_column_arrivals]
+set sram_sizes     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+foreach item $sram_clocks {
+    lassign $item pin feed sram
+    set buffer [$block findInst "clkbuf_sram_[string map {. _} [$sram getName]]"]
+    set target [lindex $spine_arrivals [column_of $sram]]
+    set clock_pin [get_pins [$sram getName]/clk]
+
+    set feeds [tree_feeds [[$buffer findITerm A] getNet]]
 
     set best {}
     foreach feed $feeds {
@@ -321,6 +337,75 @@ foreach item $sram_clocks {
     $buffer swapMaster [[ord::get_db] findMaster $size]
     puts [format "cts: %s clock %.1f ps from its column's mean, %s on %s" \
               [$sram getName] $gap $size [$feed getName]]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Counter clock gates against their column
+# ------------------------------------------------------------------------------
+# Hung on a leaf, a counter's gate clocked the counter after its column's
+# registers, and the APB bridge's paths into the counters missed hold in
+# shift. Each gate takes
+# its clock from the net, among those above its leaf, that brings its
+# registers' mean arrival nearest its column's.
+proc gated_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set port   [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $port eq "CLK"} {
+                lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+            } elseif {[string match BUF* $master] && $port eq "A"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "cts: no register below [$gate getName]"
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || ![string match *clk_registers_* [$net getName]]} {
+        continue
+    }
+    set pins   [gated_clock_pins $gate]
+    set target [lindex $spine_arrivals [column_of $gate]]
+
+    set feeds [tree_feeds $net]
+
+    set best {}
+    foreach feed $feeds {
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        estimate_parasitics -placement
+        set gap [expr {[mean_arrival $pins] - $target}]
+        if {$best eq "" || abs($gap) < abs([lindex $best 0])} {
+            set best [list $gap $feed]
+        }
+    }
+    lassign $best gap feed
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    puts [format "cts: %s %.1f ps from its column's mean on %s" [$gate getName] $gap [$feed getName]]
 }
 estimate_parasitics -placement
 
