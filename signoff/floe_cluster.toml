@@ -140,6 +140,12 @@ workload = "test=workload"
 from_ns = 4502.5
 to_ns = 5502.5
 
+# Full-load power of the specification's power plan (Floe-SW relay cluster
+# specification, section 10), on which the grid and the IR budget were sized
+[[goal]]
+figure = "power_mw"
+max = 90
+
 [[rebuilt]]
 committed = "signoff/floe_cluster_bumps.toml"
 built = "build/floe_cluster/bumps.toml"
