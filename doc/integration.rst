@@ -382,9 +382,9 @@ Two limits of these files should be known before use.
 * The kit has no layout for its fakeram SRAMs, so they are empty cells in the
   cluster's GDS and the chip must merge the memory's own layout. Their timing
   model is typical-only at every corner.
-* The tile's shift constraints set SE of its 24 clock gates to 0, against
-  the 1 that scan_en brings (section 8.2). A timer loading them reports the
-  conflict once for each gate.
+* The shift constraints set SE of the tile's 32 clock gates and the
+  cluster's 28 to 0, against the 1 that scan_en brings (section 8.2). A
+  timer loading them reports the conflict once for each gate.
 
 8.2 Constraints
 ---------------
@@ -425,15 +425,15 @@ The SPEF must be read, and the clocks stay propagated, since the reference
 pins take their arrival from the clock tree. One corner should be loaded in
 each session, as sign-off does.
 
-The kit's clock gate model (ICGx1) passes only the falling clock edge once
-SE or ENA has a known value. Shift mode holds scan_en, and so SE, at 1,
-which would leave the registers behind the tile's 24 clock gates without a
-clock in a plain session. The writer therefore sets SE to 0 at each gate
+The kit's clock gate models (ICGx1, ICGx4) pass only the falling clock edge
+once SE or ENA has a known value. Shift mode holds scan_en, and so SE, at 1,
+which would leave the registers behind the tile's 32 clock gates and the
+cluster's 28 without a clock in a plain session. The writer therefore sets SE to 0 at each gate
 whose SE the mode holds at 1, before the mode file is read, so that the
 gate's unconditioned arc passes both edges while ENA stays free. This is
 the arc that sign-off times through its own copy of the model. The writer
 refuses a mode in which such a gate's ENA is constant, because the rising
-edge would then be lost again. The cluster has no clock gates of its own.
+edge would then be lost again.
 
 8.3 Slack against sign-off
 --------------------------

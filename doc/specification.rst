@@ -69,20 +69,22 @@ The tile has four units, which are listed in the following table.
    * - Unit
      - Function
    * - Ingress
-     - rx input register, head decode, one running CRC-32 for each VC, poison
-       of a tail that fails its check, error event ev_crc_error
+     - rx input register, head decode, one running CRC-32 for each VC clocked
+       only by a flit of its VC, poison of a tail that fails its check, error
+       event ev_crc_error
    * - Route request
      - one pending lookup for each VC (rt_req), reply capture, choice of the
        primary or alternate egress by credit level, drop of a packet whose
        entry is invalid with ev_route_miss
    * - VC buffers
      - four VCs of VC_DEPTH flits each in flip-flops, one clock gate for each
-       slot, front-flit preselect for each VC, then a 4:1 VC select by the grant
-       into the xb_out register
+       slot, write data that reaches a VC's slots only in a cycle that writes
+       the VC, front-flit preselect for each VC, then a 4:1 VC select by the
+       grant into the xb_out register
    * - Egress
      - xb_in register, hop count check and decrement, drop of a packet whose
        head arrives with hop count zero (ev_hop_drop), one running CRC for each
-       VC for regeneration, tx output register
+       VC for regeneration, clocked only by a flit of its VC, tx output register
 
 2.2 Spine
 ---------
@@ -96,10 +98,10 @@ The spine units are listed in the following table.
    * - Unit
      - Function
    * - Route tables
-     - four banks of fakeram_256x64 behind the SRAM wrapper, 4,096 entries of
-       16 bits, one operation a bank a cycle, a repeat cache of one entry
-       for each port,
-       hardware clear after reset (section 7)
+     - four banks of fakeram_256x64 behind the SRAM wrapper, whose clock gate
+       passes the clock only in a cycle with the chip enable set, 4,096
+       entries of 16 bits, one operation a bank a cycle, a repeat cache of one
+       entry for each port, hardware clear after reset (section 7)
    * - Switch allocator
      - separable input-first allocation, oldest packet first over the VCs of
        each input, 8:1 round-robin at each output, registered grant, output-VC
@@ -110,7 +112,8 @@ The spine units are listed in the following table.
        one cycle later so that it meets the flit in xb_out, registered outputs
    * - Register block
      - APB3 slave on apb_pclk with PREADY and PSLVERR, four-phase request and
-       acknowledge handshake into the clk domain, error counters and status
+       acknowledge handshake into the clk domain, error counters (each clocked
+       only for an event, a write or reset) and status
    * - TAP
      - IEEE 1149.1 controller on jtag_tck with BYPASS, IDCODE, SCAN_MODE and
        the MBIST control and status instructions
@@ -825,10 +828,14 @@ Tile against spine registers, boundary path    50 ps
 apb_pclk and jtag_tck have small trees at the west end. In shift apb_pclk and
 clk are driven in phase and timed as one clock, so buffers at the apb_pclk
 root bring its mean arrival at its registers within 20 ps of clk's at the
-spine's registers (twelve buffers at RTL freeze). Each SRAM clock pin has a
-buffer of its own beside the nearest leaf buffer of the register tree, fed from
-the same net. Clock gates are the ASAP7 ICG cell behind a wrapper, with scan_en
-on the test enable. Each tile has one gate for each buffer slot.
+spine's registers (twelve buffers at RTL freeze). Each SRAM is clocked through
+its wrapper's clock gate, which stands at the SRAM's clock pin at x4 and has a
+buffer of its own fed from the net above the nearest leaf of the ungated
+register tree whose arrival is nearest the column's. Clock gates are the ASAP7
+ICG cell behind a wrapper, with scan_en on the test enable. Each tile has one
+gate for each buffer slot and one for each VC's CRC at ingress and at egress
+(32). The spine has one for each SRAM and one for each error counter (28), and
+each counter's gate has a small tree of its own.
 
 9.3 Boundary timing budget
 --------------------------

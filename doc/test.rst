@@ -16,7 +16,7 @@ layout flow replaces each DFFHQNx1, DFFHQNx2 and DFFHQNx3 by SDFHx1 of the
 same threshold flavour, keeps the instance name, and connects SE to scan_en.
 The scan input is held by a tie cell until the first global placement,
 after which the chains are stitched in placement order. The clock gates
-(ICGx1) take scan_en on their test enable from the RTL, so every gated flop
+(ICG cells) take scan_en on their test enable from the RTL, so every gated flop
 is clocked during shift. After stitching, scan_en is given a buffer tree with
 at most 32 loads on a net. Later repair steps resize and regroup that tree
 within the library's slew and capacitance limits, and the routed tile has up
