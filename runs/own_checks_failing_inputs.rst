@@ -170,3 +170,18 @@ gates closed in shift)                            tolerance, the largest output_
 On the release 1.1 files each of them passed: 17,496 path ends timed in
 every tile mode and corner, 36 tile items within 0.2 ps and 60 cluster
 items within 0.9 ps of sign-off.
+
+Release 1.1 power table and gated registers
+-------------------------------------------
+
+flow/power_table.py was run on two bad reports, each a copy of the tile's
+header with one bad row, and stopped with status 1 on both::
+
+    power_table: no group for mystery (XYZ_UNKNOWN)
+    power_table: /tmp/bad2.tsv:2: unreadable power ['nan?', '0', '0']
+
+The flat timing script now sets SE of every clock gate to 0 ahead of a
+mode's constraints. Its first run on a cluster build whose shift repair
+had not yet timed the gated error counters failed as it must::
+
+    flat ff shift    setup    691.5 ps  ...  hold     -6.2 ps  tns      -6.2 ps      1 ends   FAIL
