@@ -128,6 +128,12 @@ $(CLUSTER_BUILD)/2_gplace.odb: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/gpl
                                $(wildcard flow/scan/*.tcl) $(CLUSTER_TILE)/scan_chains.txt $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/gplace.tcl,2_gplace)
 
+# No chain may end on the first flop that a reset pin reaches. Through the
+# synchronizer's test-mode bypass that is the first retiming flop, and the
+# release 1.1 placement ended chain 0 on it, which sign-off's crossings check
+# failed.
+$(CLUSTER_BUILD)/2_gplace.odb: private CLUSTER_ENV += SCAN_SYNC_FIRST="*first_stage* *retime_a_q*"
+
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.tcl $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/place.tcl,3_place)
 
