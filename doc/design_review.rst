@@ -383,10 +383,10 @@ The findings are listed in the following table.
        reads; shift mode clocks the SRAMs through the test enable as before.
      - medium
      - Each SRAM wrapper holds a clock gate enabled by the SRAM's chip
-       enable. The tree step places the gate at the SRAM's clock pin at x4
+       enable. The tree step places the gate at the SRAM's clock pin at x8
        (at x1, 40 um away, the pin was clocked 60 to 140 ps late) and matches
-       its arrival to the column's registers as before. No change to cycle
-       behavior.
+       its arrival to the column's registers from the tree nets below the
+       column's register net. No change to cycle behavior.
      - every testbench run (figures unchanged), sign-off slack and power at
        the cluster
    * - R31
@@ -400,10 +400,18 @@ The findings are listed in the following table.
      - low
      - One clock gate for each VC's CRC at ingress and egress, enabled by a
        flit of that VC or reset, and one for each counter, enabled by an
-       event, a write or reset. The counters' gates get their own trees in
-       the cluster's tree step, and no SRAM clock is taken from below them
-       (the first build hung bank 0 on a counter's gated leaf).
-     - testbench runs errors, resets and tables, sign-off rtl and equiv
+       event, a write or reset. In the cluster's tree step each counter's
+       gate drives its 32 registers at x8 without a tree and takes its clock
+       from the tree net that brings the counter to its column's mean (with
+       a tree of its own a counter came 50 to 110 ps late, past the
+       cluster's skew limit), column means leave out gated registers, and
+       no SRAM clock is taken from below a gate (the first build hung bank 0
+       on a counter's gated leaf). The shift repair times the gated
+       registers with SE set to 0, since with SE at 1 the kit's gate model
+       passes no rising edge (sign-off had found 11 ps of hold missing from
+       the APB bridge into a counter).
+     - testbench runs errors, resets and tables, sign-off rtl, equiv and
+       slack, make clock-skew and flat-timing
    * - R32
      - The 24 buffer slots of a tile shared one write bus that carried a new
        random flit every cycle, and each slot flop spent about 0.26 uW on

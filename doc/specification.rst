@@ -829,13 +829,15 @@ apb_pclk and jtag_tck have small trees at the west end. In shift apb_pclk and
 clk are driven in phase and timed as one clock, so buffers at the apb_pclk
 root bring its mean arrival at its registers within 20 ps of clk's at the
 spine's registers (twelve buffers at RTL freeze). Each SRAM is clocked through
-its wrapper's clock gate, which stands at the SRAM's clock pin at x4 and has a
-buffer of its own fed from the net above the nearest leaf of the ungated
-register tree whose arrival is nearest the column's. Clock gates are the ASAP7
-ICG cell behind a wrapper, with scan_en on the test enable. Each tile has one
-gate for each buffer slot and one for each VC's CRC at ingress and at egress
-(32). The spine has one for each SRAM and one for each error counter (28), and
-each counter's gate has a small tree of its own.
+its wrapper's clock gate, which stands at the SRAM's clock pin at x8 and has a
+buffer of its own fed from the tree net, at or above the nearest leaf of the
+ungated register tree and below the column's register net, that brings the
+SRAM's clock nearest its column's mean. Clock gates are the ASAP7 ICG cell
+behind a wrapper, with scan_en on the test enable. Each tile has one gate for
+each buffer slot and one for each VC's CRC at ingress and at egress (32). The
+spine has one for each SRAM and one for each error counter (28). A counter's
+gate drives its 32 registers at x8 without a tree, fed from the tree net that
+brings them nearest their column's mean.
 
 9.3 Boundary timing budget
 --------------------------
