@@ -618,6 +618,11 @@ Core, snapped                   91.5 x 61.0 um          90.288 x 60.480 um
 Outline                         92 x 61 um              92.448 x 62.640 um (5,791 um2)
 ==============================  ======================  ===========================
 
+From release 1.1 the hold repair's delay cells leave less growth, and the core
+is sized with a growth of 1.20 for 1.24. The tile is then 91.584 x 62.100 um
+(5,687 um2) and the cluster 400.356 x 184.410 um (73,830 um2), both within
+the outlines of the locked limits.
+
 8.2 Cluster outline
 -------------------
 
@@ -938,6 +943,106 @@ replaced by the power that sign-off measures on the workload.
 
 The estimate is below the plan's 90 mW, which the power grid and the IR budget
 keep. The supply figures at 90 mW follow in the next table.
+
+Sign-off measures the power at TT over the workload's measured window, in
+which every port sends a flit each cycle. At the cluster each tile counts
+with its own run's figure, and each SRAM with its Liberty model and the
+3 mW that the requirements count. The following table gives the measured
+power by group and level (flow/power_table.py on sign-off's per-instance
+reports) beside the estimate, for release 1.0 (commit c32db9a) and for the
+release 1.1 attempt on commit 0e69076.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 12
+
+   * - Group
+     - Estimate
+     - 1.0 tile
+     - 1.0 cluster
+     - 1.1 tile
+     - 1.1 cluster
+   * - Clock network (tree buffers, clock gates)
+     - 7
+     - 0.79
+     - 9.05
+     - 0.66
+     - 7.70
+   * - Registers and lockup latches
+     - in the datapaths
+     - 3.05
+     - 30.38
+     - 2.18
+     - 22.48
+   * - Datapath and control logic
+     - 40 + 12
+     - 2.12
+     - 20.25
+     - 2.31
+     - 23.42
+   * - Repeaters, port and hold buffers
+     - 10 (crossbar wires)
+     - 1.62
+     - 27.69
+     - 1.22
+     - 18.74
+   * - SRAMs, Liberty model
+     - none
+     - 0
+     - 10.90
+     - 0
+     - 4.86
+   * - SRAMs, 3 mW each
+     - 12
+     - 0
+     - 12.00
+     - 0
+     - 12.00
+   * - Leakage
+     - in the spine logic
+     - 0.03
+     - 0.82
+     - 0.02
+     - 0.79
+   * - Total (mW)
+     - 81
+     - 7.59
+     - 111.09
+     - 6.39
+     - 89.99
+
+The budget for one tile is its 5 mW of datapath and its share of the
+clock network, about 6 mW. It measured 7.59 mW at release 1.0 and 6.39 mW in
+the release 1.1 attempt. The cluster measured 89.99 mW there, against the
+90 mW plan, which is now a goal of the cluster's sign-off.
+
+Three departures from the plan were largest at release 1.0:
+
+1. The SRAM model charges 1.345 pJ on each edge of its clock pin whether the
+   macro is selected or not, so the clk pins of u_route_table.u_bank0 to
+   u_bank3.u_ram drew 10.9 mW on top of the 3 mW each that the plan counts,
+   while a bank was accessed in 36 to 59% of the cycles. Release 1.1 gates
+   each SRAM's clock by its chip enable (design review, R30).
+2. Repeaters, port and hold buffers drew 27.7 mW against 10 mW for the
+   crossbar wires. The router's coupling cures cut every crossbar input net
+   (u_tile*/xb_out_flit to the crossbar muxes) and route-request net into
+   pieces of about 45 um: 10,416 repair buffers in the spine, 5.7 mW on the
+   xb_out_flit nets alone. Each tile held 4,004 hold buffers (BUFx2 and
+   BUFx4), 724 of them on 256 input paths. Release 1.1 turns the cures off,
+   keeps no repair from timing-driven placement, estimates the spine's wires
+   with the routed nets' values and pads hold with delay cells.
+3. Registers drew 30.4 mW. A tile's 3,216 buffer-slot flops spent 1.03 mW on
+   data-pin toggles from the shared write bus
+   (u_vc_buffer.g_vc[*].g_slot[*].data), the CRC state of every VC and the
+   error counters were clocked in every cycle, and setup repair at a 25 ps
+   margin upsized flit registers to SDFHx4. Release 1.1 gives each VC's slots
+   the write data only in its write cycles (R32), gates the CRCs and counters
+   (R31) and repairs at 10 ps.
+
+Because the cluster leaves a net that a tile pin drives to the tile's own
+figure, the tile's constraints give its outputs the cluster's routed mean
+loads (24 fF on the crossbar outputs, 20 fF on the route, allocator and event
+outputs), which grew once the crossbar inputs lost their repeaters.
 
 ==========================  ===============================  ===============================
 Item                        Plan outline                     RTL freeze

@@ -10,20 +10,20 @@ floe_cluster,bench_stride_1_flits_per_kcycle,8000
 floe_cluster,bench_stride_4_flits_per_kcycle,8000
 floe_cluster,bench_workload_window_end_ns,5502.5
 floe_cluster,bench_workload_window_start_ns,4502.5
-floe_cluster,cell_area_um2,5264.69
-floe_cluster,core_area_um2,74050.3
-floe_cluster,die_area_um2,74903.1
+floe_cluster,cell_area_um2,4414.87
+floe_cluster,core_area_um2,72983.7
+floe_cluster,die_area_um2,73829.6
 floe_cluster,excepted_endpoints,5612
 floe_cluster,exceptions,26
-floe_cluster,hold_slack_ns,0.011039
+floe_cluster,hold_slack_ns,0.010587
 floe_cluster,max_delays_ns,1
 floe_cluster,multicycles,19
 floe_cluster,period_ns,1
-floe_cluster,power_mw,111.087
-floe_cluster,setup_slack_ns,0.029568
-floe_cluster,synth_cells,22747
-floe_cluster,timed_endpoints,48624
-floe_cluster,wire_length_um,740769
+floe_cluster,power_mw,89.9875
+floe_cluster,setup_slack_ns,0.027875
+floe_cluster,synth_cells,22843
+floe_cluster,timed_endpoints,48736
+floe_cluster,wire_length_um,765784
 floe_tile,bench_credit_to_grant_cycles,3
 floe_tile,bench_header_latency_cycles,10
 floe_tile,bench_mbist_cycles,2656
@@ -35,15 +35,15 @@ floe_tile,bench_stride_1_flits_per_kcycle,8000
 floe_tile,bench_stride_4_flits_per_kcycle,8000
 floe_tile,bench_workload_window_end_ns,5502.5
 floe_tile,bench_workload_window_start_ns,4502.5
-floe_tile,cell_area_um2,2823.52
-floe_tile,core_area_um2,5460.62
-floe_tile,die_area_um2,5790.94
+floe_tile,cell_area_um2,2751.87
+floe_tile,core_area_um2,5360.07
+floe_tile,die_area_um2,5687.37
 floe_tile,excepted_endpoints,0
 floe_tile,exceptions,6
-floe_tile,hold_slack_ns,0.012561
+floe_tile,hold_slack_ns,0.013406
 floe_tile,period_ns,1
-floe_tile,power_mw,7.59373
-floe_tile,setup_slack_ns,0.04274
-floe_tile,synth_cells,10115
-floe_tile,timed_endpoints,26244
-floe_tile,wire_length_um,93247.2
+floe_tile,power_mw,6.39137
+floe_tile,setup_slack_ns,0.040734
+floe_tile,synth_cells,10443
+floe_tile,timed_endpoints,26268
+floe_tile,wire_length_um,97729.2

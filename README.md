@@ -8,13 +8,15 @@ crossbar, an APB register block, an IEEE 1149.1 TAP and March C- memory BIST.
 Each port carries one 136-bit flit a cycle in each direction on four
 credit-based virtual channels.
 
-![Routed cluster, 403.8 x 185.5 um](runs/cluster_routed.png)
+![Routed cluster of release 1.0, 403.8 x 185.5 um](runs/cluster_routed.png)
 
-Release 1.0 is commit c32db9a. The tile is signed off (SIGNOFF PASS). The
-cluster is **not signed off**: its sign-off is OPEN, with 29 checks passing
-and one goal open, the permutation workload, which delivers 7,993 flits in
-1,000 cycles against the required 8,000 (design review, finding R21). The
-miss stands in `signoff/pending` with its figure and cause.
+Release 1.0 is commit c32db9a, the signed-off release: the tile is signed
+off (SIGNOFF PASS), and the cluster's sign-off is OPEN, with 29 checks
+passing and one goal open, the permutation workload, which delivers 7,993
+flits in 1,000 cycles against the required 8,000 (design review, finding
+R21). Release 1.1, which brings the cluster's full-load power from 111.1 mW
+to the 90 mW plan, is **not signed off**: its first attempt signed off the
+tile and failed three of the cluster's checks (section Release 1.1).
 
 ## Targets and results
 
@@ -47,7 +49,7 @@ stage.
 | SLVT share | at most 32% of cells | tile 8.78%, cluster with tiles 9.44% | `make slvt-share` |
 | Tile utilization | 52% | 51.7% of the core (52.1% with taps) | `make tile-targets` |
 | Static IR drop, each rail, full load | tile 0.4%, top 2.0% | tile 0.16% and 0.17%, cluster 1.39% and 1.46% | sign-off ir |
-| Power at full load (TT) | none (plan 90 mW) | tile 7.59 mW, cluster 111.1 mW | sign-off power, workload window |
+| Power at full load (TT) | cluster 90 mW (plan, goal from release 1.1) | release 1.0: tile 7.59 mW, cluster 111.1 mW; release 1.1 attempt (0e69076): tile 6.39 mW, cluster 89.99 mW | sign-off power, workload window |
 | Scan: 8 chains a tile, within 2% | 2% | 521 to 522 flops (0.19%) | tile run 10 |
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
@@ -81,6 +83,37 @@ scan_en, because the kit's clock gate model passes no rising edge otherwise
 (integration notes, section 8.2). Since release 1.1 the flow's SPEF is
 extracted as sign-off extracts it, and hand-off slack agrees with
 sign-off's within 0.9 ps (section 8.3).
+
+## Release 1.1
+
+Release 1.1 is in progress on this branch, and its record is
+`runs/release_1_1.rst`. From a clean clone of commit 0e69076, `make signoff
+SIGNOFF_FLAGS="--record -j 8" THREADS=4` gave:
+
+- floe_tile: **SIGNOFF PASS** (27 checks pass) at 6.39 mW, against 7.59 mW
+  at release 1.0.
+- floe_cluster: **SIGNOFF FAIL**, not signed off. 26 checks pass, among them
+  power, whose new goal of 90 mW (specification, section 10) is met at
+  89.99 mW. Crossings failed on a scan chain that ended on the reset's first
+  retiming flop, which the branch has mended since (crossings, slack and
+  power pass on the rebuilt cluster, 88.94 mW). Clocks failed on 22 clock
+  pins of two error counters at 66 ps of slew against 60, and drc on six V4
+  spacing markers; both are open. The workload goal stays open (R21).
+
+The power was recovered at its causes: clock gates on the SRAMs, the
+running CRCs and the error counters, write data that reaches a VC's buffer
+slots only when it is written (design review, R30 to R32), no coupling
+cures or kept placement repair in the cluster's flow, delay cells for the
+tile's hold repair and a tree without oversized leaves. The specification,
+section 10, gives the power by level and group against the estimate. The
+hand-off SPEF now comes from the same extractor as sign-off's, and
+hand-off slack agrees with sign-off within 0.9 ps (integration notes,
+section 8.3). The tables on this page still give release 1.0's figures
+except where release 1.1 is named.
+
+Release 1.0 builds from its own commit: clone the repository, `git
+checkout c32db9a`, link `build/` to an empty folder and run `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` beside the locked limits.
 
 ## Release 1.0
 
@@ -128,6 +161,13 @@ R24). The outlines at RTL freeze, which the locked limits hold, are:
 | floe_tile    | 92.448 x 62.640 um      | 5,791 um2    | 52% of routed cells (51.7% measured) |
 | floe_cluster | 403.812 x 185.490 um    | 74,903 um2   | tiles in two rows, 7.8 to 8.2 um channels |
 
+From release 1.1 the tile's core is sized for the smaller routed growth
+that the hold repair's delay cells leave (release 1.1 changes, after RTL
+freeze: design review R30 to R32, each with its reason from the power
+report). The tile is then 91.584 x 62.100 um (5,687 um2) and the cluster
+400.356 x 184.410 um (73,830 um2), within the locked limits' areas of 5,800
+and 75,000 um2.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
@@ -158,7 +198,7 @@ The project needs these tools:
 - `signoff`, the sign-off command (version 1.6d), configured in `signoff/`;
 - the synthesis, layout, simulation and equivalence tools listed with their
   versions, and the step each runs, in `tools/README.rst`;
-- OpenROAD (pictures), KLayout with its Python module (GDS merge), Verilator,
+- OpenROAD (pictures and the final parasitic extraction), KLayout with its Python module (GDS merge), Verilator,
   Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
   under `$FLOW_HOME`.
 
