@@ -9,7 +9,11 @@ obstruction rectangle that touches a pin on its layer, directly or through
 other such rectangles, is the same metal as the pin and becomes part of it.
 Rectangles that reach inside the edge band of --band um belong to the flow's
 cover obstruction, which the writer merges and cuts into strips, and are
-never joined."""
+never joined.
+
+The writer leaves out cut layers. --cuts names a file of the tile's own cuts
+("LAYER XMIN YMIN XMAX YMAX" in um, one a line), which go into the OBS block
+so that the parent's router keeps its own cuts at spacing from them."""
 
 import argparse
 import collections
@@ -34,7 +38,23 @@ def main():
     parser.add_argument("lef_in")
     parser.add_argument("lef_out")
     parser.add_argument("--band", type=float, required=True, help="width of the uncovered edge band, um")
+    parser.add_argument("--cuts", required=True, help="file of cut rectangles to add as obstructions")
     arguments = parser.parse_args()
+
+    cuts = collections.defaultdict(list)
+    for number, line in enumerate(open(arguments.cuts), 1):
+        words = line.split()
+        if len(words) != 5 or not re.fullmatch(r"V\d+", words[0]):
+            sys.exit("abstract_pins: %s line %d is not a cut: %r" % (arguments.cuts, number, line))
+        try:
+            rect = [float(value) for value in words[1:]]
+        except ValueError:
+            sys.exit("abstract_pins: %s line %d is not a cut: %r" % (arguments.cuts, number, line))
+        if rect[0] >= rect[2] or rect[1] >= rect[3]:
+            sys.exit("abstract_pins: %s line %d is an empty rectangle" % (arguments.cuts, number))
+        cuts[words[0]].append("RECT %.3f %.3f %.3f %.3f ;" % tuple(rect))
+    if not cuts:
+        sys.exit("abstract_pins: no cuts in %s" % arguments.cuts)
 
     lines = open(arguments.lef_in).read().split("\n")
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", "\n".join(lines), re.M)
@@ -130,6 +150,10 @@ def main():
             for layer, rects in sorted(joined[name].items()):
                 output.append("      LAYER %s ;" % layer)
                 output.extend("        " + rect for rect in rects)
+        if number == obs_end:
+            for layer, rects in sorted(cuts.items()):
+                output.append("    LAYER %s ;" % layer)
+                output.extend("      " + rect for rect in rects)
         output.append(line)
 
     # An OBS block must keep a layer statement ahead of every rectangle
@@ -141,7 +165,9 @@ def main():
             continue
         cleaned.append(line)
     open(arguments.lef_out, "w").write("\n".join(cleaned))
-    print("abstract_pins: %d obstruction rectangles joined to %d pins" % (len(removed), len(joined)))
+    print("abstract_pins: %d obstruction rectangles joined to %d pins; %d cuts added (%s)"
+          % (len(removed), len(joined), sum(len(rects) for rects in cuts.values()),
+             ", ".join("%s %d" % (layer, len(rects)) for layer, rects in sorted(cuts.items()))))
 
 
 if __name__ == "__main__":
