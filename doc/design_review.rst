@@ -32,7 +32,8 @@ flat timing, clock skew and routing rules results of cluster run 6, R28
 from the IR drop of cluster run 10 at full load, and R29 from a seeded run
 of sign-off's drc check on the release layout. Findings R30 to R32 come from
 sign-off's power report of release 1.0. Each changes clocking or gating, and
-its row gives the cases worked through against it.
+its row gives the cases worked through against it. Findings R33 and R34
+come from the clocks and drc results of the release 1.1 attempt.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -422,6 +423,37 @@ The findings are listed in the following table.
        their data pins toggle only in cycles that write the VC. The value
        captured is unchanged, since a slot's clock opens only on a write.
      - every testbench run, sign-off rtl and equiv at the tile
+   * - R33
+     - Each error counter's x8 gate drove its 32 registers with no buffer
+       (R31). Where placement spread a counter's registers, the gate of
+       u_registers.g_port[0].g_group[2] drove them over a box of 36 by
+       16 um, and 22 clock pins of two counters had a 66 ps edge at TT
+       against the clock slew limit of 60 ps (release 1.1 attempt, sign-off
+       clocks). Cases worked through: a buffer below the gate adds its delay
+       to the counter's clock, which the feed chosen from the tree nets
+       above the leaf takes up; the counter's gate still opens on the same
+       enable, so the cycle behavior is unchanged; the SRAM buffers' feed
+       search never starts below a gate.
+     - medium
+     - The cluster's tree step halves a counter's registers along the longer
+       side of their box until each group spans at most 24 um (half
+       perimeter) or holds at most 8 registers, and gives each group a
+       BUFx4 at its centre; the gate moves to the centre of its buffers.
+       14 of the 24 counters were split, into two or three groups.
+     - sign-off clocks, slack and power at the cluster, make clock-skew and
+       flat-timing
+   * - R34
+     - The tile's abstract carries no cut layers, so the cluster's router did
+       not see the V4 cut under each M5 spine pin's inner end. Reaching a
+       pin from M4 inside the tile's edge band, it put its own V4 cut 30 nm
+       from the tile's (33 nm is the rule): six V4.S.1-2-3 markers at
+       sign-off's drc on the release 1.1 attempt, at three pins of three
+       southern tiles.
+     - medium
+     - The abstract lists the tile's own V2 to V4 cuts within 2.2 um of its
+       edge and its V5 cuts everywhere as obstructions (14,983 cuts), so
+       the router keeps its cuts at spacing from them.
+     - sign-off drc and routing at the cluster
 
 3. Spine change trials
 ======================

@@ -55,15 +55,91 @@ source flow/cluster/clock_trunk.tcl
 
 set tree_nets [lmap net $register_nets {$net getName}]
 
-# Each error counter's gate drives its 32 registers itself at x8, with no
-# tree below it. With a tree of its own the counter came 50 to 110 ps after
-# its column's registers, past the cluster's skew limit.
+# Each error counter's gate drives its 32 registers at x8, with no tree of
+# the tree builder's below it. With a tree of its own the counter came 50 to
+# 110 ps after its column's registers, past the cluster's skew limit.
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] &&
         [lsearch -exact $register_nets [[$inst findITerm CLK] getNet]] >= 0} {
         $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
     }
 }
+
+# A counter whose registers lie spread over the spine gets a buffer for each
+# group of them. On the release 1.1 attempt the gate of
+# u_registers.g_port[0].g_group[2] drove its registers over a box of 36 by
+# 16 um, and 22 clock pins of two such counters had a 66 ps edge at TT
+# against the clock slew limit of 60. The registers are halved along the
+# longer side of their box until each group's box spans at most 24 um (half
+# perimeter) or holds at most 8 registers; each group gets a BUFx4 at its
+# centre and the gate moves to the centre of its buffers. The feed chosen
+# below takes up the buffer's delay.
+set counter_group_span 24.0
+proc sink_span {sinks} {
+    set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc sink_groups {sinks span_limit} {
+    lassign [sink_span $sinks] width height
+    if {$width + $height <= $span_limit || [llength $sinks] <= 8} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span_limit] \
+                   [sink_groups [lrange $sorted $half end] $span_limit]]
+}
+set counter_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] ||
+        [lsearch -exact $register_nets [[$gate findITerm CLK] getNet]] < 0} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+    set groups [sink_groups $sinks $counter_group_span]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set base  [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+    set gate_x 0.0
+    set gate_y 0.0
+    set index  0
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        set buffer [odb::dbInst_create $block $counter_buffer clkbuf_counter_${base}_$index]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clkbuf_counter_${base}_${index}_y]
+        $net setSigType CLOCK
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $net
+        set gate_x [expr {$gate_x + $x / [llength $groups]}]
+        set gate_y [expr {$gate_y + $y / [llength $groups]}]
+        lassign [sink_span $group] width height
+        puts [format "cts: %s group %d, %d registers over %.1f by %.1f um" \
+                  [$gate getName] $index [llength $group] $width $height]
+        incr index
+    }
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+}
+
 foreach port {apb_pclk jtag_tck} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
