@@ -185,3 +185,25 @@ mode's constraints. Its first run on a cluster build whose shift repair
 had not yet timed the gated error counters failed as it must::
 
     flat ff shift    setup    691.5 ps  ...  hold     -6.2 ps  tns      -6.2 ps      1 ends   FAIL
+
+Release 1.1 chain order: a block's scan enable through inverters
+----------------------------------------------------------------
+
+On the release 1.1 cluster the router's repair had put an inverter pair
+(INVx3 and INVx6) on u_tile0's scan_en, and flow/handoff/chain_order.py,
+which then followed a block's enable through buffers only, stopped
+``make handoff`` with "scan_en of u_tile0 does not come from the port".
+It now follows a block's enable through buffers and inverters and requires
+an even number of inverters, as it does for each flop's SE. On the release
+1.1 final netlists it passes (8 chains of 4,603 to 4,604 flops, 80
+latches). On a copy of the cluster netlist in which u_tile0's scan_en is
+driven by one added inverter from the scan enable tree it stopped with
+status 1::
+
+    chain-order: floe_cluster: scan_en of u_tile0 does not come from the port (inverted)
+
+On a copy in which the pair's second inverter is bypassed, so that one
+inverter drives the tile's enable and its flops', it stopped at the first
+flop::
+
+    chain-order: floe_cluster: SE of u_apb_bridge.access_wdata[13]$_DFFE_PP_ comes from inverted scan_en, not scan_en

@@ -398,13 +398,23 @@ def level_chains(level, count, in_port, out_port, enable_port, blocks):
             skipped = [chain for chain in range(count) if f"{name}/{chain}" not in owners]
             if skipped:
                 raise ChainError(f"{level.module.name}: chain {skipped[0]} does not pass {name}")
+            # The router's repair may put an inverter pair on the block's
+            # enable, so inverters count as they do for a flop's SE.
             net = level.net(name, enable_port)
             driver, port = level.driver(net, f"{enable_port} of {name}")
-            while driver is not None and BUFFER.match(level.module.instances[driver]):
+            inverted = False
+            for _ in range(64):
+                if driver is None:
+                    break
+                cell = level.module.instances[driver]
+                if INVERTER.match(cell):
+                    inverted = not inverted
+                elif not BUFFER.match(cell):
+                    break
                 driver, port = level.driver(level.net(driver, "A"), f"{enable_port} of {name}")
-            if driver is not None or port != enable_port:
+            if driver is not None or port != enable_port or inverted:
                 raise ChainError(f"{level.module.name}: {enable_port} of {name} does not come "
-                                 f"from the port")
+                                 f"from the port{' (inverted)' if inverted and driver is None else ''}")
     return chains
 
 
