@@ -58,10 +58,19 @@ HANDOFF_CORNERS_UPPER := SS TT FF
 HANDOFF_SIGNOFF       ?= build/signoff
 
 # With the SPEF from sign-off's extractor and the clock gates held open in
-# shift, the worst item differed by 0.9 ps (cluster output setup at TT,
-# where each corner's reference register differs). A lost reference pin or
-# exception moves slack by an insertion delay, 94 ps or more.
-HANDOFF_TOLERANCE_PS  ?= 2
+# shift, register checks agree within 0.05 ps. Port checks count from a
+# reference register near the mean clock arrival, which the mode file picks
+# among registers a fraction of a ps apart. A plain session picks another
+# register than sign-off does, even with sign-off's own parasitics loaded
+# (u_allocator.credit_q[124] for u_registers.g_port[5].g_group[0].value[24],
+# 0.45 ps apart at SS), and the pick changes the common clock path with the
+# port's register.
+# The worst item differed by 0.9 ps on the first release 1.1 cluster and by
+# 2.4 ps on the release layout (output setup at SS, against the 2 ps then
+# allowed; files written for each corner alone differed by 4.3 ps). A lost
+# reference pin or exception moves slack by an insertion delay, 94 ps or
+# more.
+HANDOFF_TOLERANCE_PS  ?= 3
 
 # $(call handoff_sdc,TOP,BUILD,MODE_SDC,LIBS_SS,LIBS_TT,LIBS_FF)
 define handoff_sdc
