@@ -949,8 +949,8 @@ which every port sends a flit each cycle. At the cluster each tile counts
 with its own run's figure, and each SRAM with its Liberty model and the
 3 mW that the requirements count. The following table gives the measured
 power by group and level (flow/power_table.py on sign-off's per-instance
-reports) beside the estimate, for release 1.0 (commit c32db9a) and for the
-release 1.1 attempt on commit 0e69076.
+reports) beside the estimate, for release 1.0 (commit c32db9a) and for
+release 1.1 (commit 6a7a576), each from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -967,25 +967,25 @@ release 1.1 attempt on commit 0e69076.
      - 0.79
      - 9.05
      - 0.66
-     - 7.70
+     - 7.66
    * - Registers and lockup latches
      - in the datapaths
      - 3.05
      - 30.38
      - 2.18
-     - 22.48
+     - 22.41
    * - Datapath and control logic
      - 40 + 12
      - 2.12
      - 20.25
      - 2.31
-     - 23.42
+     - 23.37
    * - Repeaters, port and hold buffers
      - 10 (crossbar wires)
      - 1.62
      - 27.69
      - 1.22
-     - 18.74
+     - 18.43
    * - SRAMs, Liberty model
      - none
      - 0
@@ -1003,18 +1003,18 @@ release 1.1 attempt on commit 0e69076.
      - 0.03
      - 0.82
      - 0.02
-     - 0.79
+     - 0.76
    * - Total (mW)
      - 81
      - 7.59
      - 111.09
      - 6.39
-     - 89.99
+     - 89.49
 
 The budget for one tile is its 5 mW of datapath and its share of the
-clock network, about 6 mW. It measured 7.59 mW at release 1.0 and 6.39 mW in
-the release 1.1 attempt. The cluster measured 89.99 mW there, against the
-90 mW plan, which is now a goal of the cluster's sign-off.
+clock network, about 6 mW. It measured 7.59 mW at release 1.0 and 6.39 mW at
+release 1.1. The cluster measured 89.49 mW at release 1.1, against the 90 mW
+plan, which is now a goal of the cluster's sign-off.
 
 Three departures from the plan were largest at release 1.0:
 

@@ -89,8 +89,7 @@ segment ends on it.
 
 The lengths of the cluster chains are listed in the next table. They are
 read from the chain order file that ``make handoff`` wrote in the release
-run (commit c32db9a: the layout of tile run 10, and that of cluster run 11
-with four grid via arrays removed, design review R29), with
+1.1 run (Release 1.1 run record, section 1), with
 3,468 scan flops in the top: the 3,464 of cluster run 6 and the four
 retiming flops that the reset synchronizers gained after it. Every chain
 passes ten lockup latches. A chain's output is inverted when its scan cells
@@ -104,20 +103,20 @@ Chain    Tile chains  Top segment  Whole chain  Output is inverted
 4 to 7   8 x 521      435          4,603        yes
 =======  ===========  ===========  ===========  ==================
 
-Each chain starts in u_tile0 and ends in the top's register block. The
+Each chain starts in u_tile0 and ends among the top's registers. The
 first and last flops of each chain are:
 
 =====  ================================================  ==============================================
 Chain  First flop                                        Last flop
 =====  ================================================  ==============================================
-0      u_tile0/u_route_request.g_vc[3].request_id[0]     u_registers.g_port[7].g_group[1].value[30]
-1      u_tile0/u_egress.cr_ret[2]                        u_registers.access_rdata[23]
-2      u_tile0/u_route_request.g_vc[3].request_id[11]    u_registers.g_port[6].g_group[0].value[31]
-3      u_tile0/u_route_request.g_vc[1].routed            u_registers.g_port[3].g_group[0].value[31]
-4      u_tile0/u_route_request.g_vc[0].miss              u_registers.g_port[3].g_group[0].value[29]
-5      u_tile0/u_route_request.g_vc[3].routed            u_registers.g_port[2].g_group[0].value[30]
-6      u_tile0/u_vc_buffer.g_vc[3].g_slot[4].data[129]   u_registers.g_port[2].g_group[0].value[27]
-7      u_tile0/u_vc_buffer.xb_out_flit[130]              u_registers.g_port[7].g_group[0].value[31]
+0      u_tile0/u_route_request.g_vc[3].request_id[10]    u_rst_sync.retime_b_q
+1      u_tile0/u_route_request.g_vc[3].request_id[6]     u_registers.access_rdata[6]
+2      u_tile0/u_egress.cr_refund[3]                     u_registers.access_rdata[18]
+3      u_tile0/u_egress.ev_hop_drop                      u_registers.access_rdata[25]
+4      u_tile0/u_route_request.g_vc[0].alternate_port[0] u_registers.access_rdata[28]
+5      u_tile0/u_route_request.g_vc[0].use_alternate     u_registers.g_port[3].g_group[0].value[18]
+6      u_tile0/u_vc_buffer.xb_out_flit[131]              u_registers.g_port[3].g_group[0].value[30]
+7      u_tile0/u_route_request.g_vc[1].primary_port[1]   u_reset_tree.stage_b_tile_q[4]
 =====  ================================================  ==============================================
 
 The names are the netlist's register names without the cell suffix that
@@ -488,6 +487,8 @@ Netlist                                        Result  Strobes checked  Latch ch
 =============================================  ======  ===============  =======================
 routed tile, tile run 10                       pass    4,682            none, the tile has none
 routed cluster, cluster run 11, with the tile  pass    37,340           308,428
+release 1.1 tile (its release run)             pass    4,682            none, the tile has none
+release 1.1 cluster, with the tile             pass    37,340           302,813
 =============================================  ======  ===============  =======================
 
 Both testbenches were also run on copies of the routed netlists in which the
@@ -553,15 +554,30 @@ which sets test_mode.
 9.1 Surviving mutants
 ---------------------
 
-Two mutants of the release draw survive sign-off's mutants check, within its
-bars: the tile's testbench runs catch 30 of 30 mutants and 19 of 20 in control
-logic, and the cluster's 29 of 30 and 20 of 20, both in the release run and
-in a later run of the mutants check alone. No test within the specification
-can catch either survivor.
+In the release 1.1 run, the tile's testbench runs catch 29 of 30 mutants and
+20 of 20 in control logic, and the cluster's 28 of 30 and 20 of 20, within
+the bars of 26 and 14. The survivors are tile mutant 4 and cluster mutants 9
+and 21; in release 1.0 they were tile mutant 105 and cluster mutant 8, the
+same changes as cluster mutants 21 and 9. The locked testbench cannot be
+extended, so tile mutant 4 stays a listed weakness; for the other two no
+test within the specification can catch them.
+
+Tile mutant 4 holds the enable of the clock gate of VC 2's running CRC at
+the egress open whenever the egress's VC is 2 ('flit_valid && !drop' stuck
+at 1 at rtl/floe_egress.sv, line 95). The CRC state then also changes in
+cycles without a flit while the egress's VC still reads 2. Reasoned from
+the RTL, not traced: where the egress holds the last flit in such cycles,
+a held tail sets the state back to 0xFFFFFFFF, so only a cycle without a
+flit inside a VC 2 packet changes that packet's CRC, and no run of the
+locked testbench gives one there, as the survivor shows. A run that
+stalls a packet part-way at an egress would be the test for it; none was
+run.
 
 The egress updates its running CRC only with the flits that it transmits
-(the specification, section 3.3). Tile mutant 105 makes it update the value
-with dropped flits too ('!drop' stuck at 1 at rtl/floe_egress.sv, line 91).
+(the specification, section 3.3). Cluster mutant 21 (tile mutant 105 of
+release 1.0) makes it update the value with dropped flits too ('!drop'
+stuck at 1 at rtl/floe_egress.sv, line 95, in the CRC clock gate's enable
+of tile 1's VC 2).
 The running value
 then differs only between the head and the tail of a packet dropped at the
 egress, and the tail sets it back to 0xFFFFFFFF, as every tail does. The next
@@ -576,7 +592,8 @@ the reference model, which starts every packet's CRC from 0xFFFFFFFF. A trace
 of that run with and without the mutant differed in 52 cycles, each with
 tx_valid low and each in bits 31:0 of a dropped tail.
 
-Cluster mutant 8 inverts the clock of the lockup latch u_lockup_c6_s8. In the
+Cluster mutant 9 (mutant 8 of release 1.0) inverts the clock of the lockup
+latch u_lockup_c6_s8. In the
 RTL every tile ties scan_out low, so the D input of each boundary latch is a
 constant 0, and its output is 0 from the first time the latch is transparent.
 Inverted, the latch is transparent while clk is high, and its output can

@@ -58,7 +58,8 @@ HANDOFF_CORNERS_UPPER := SS TT FF
 HANDOFF_SIGNOFF       ?= build/signoff
 
 # With the SPEF from sign-off's extractor and the clock gates held open in
-# shift, register checks agree within 0.05 ps. Port checks count from a
+# shift, setup, hold and recovery items agreed within 0.6 ps on the release
+# 1.1 layouts (their worst paths start at input ports). Port checks count from a
 # reference register near the mean clock arrival, which the mode file picks
 # among registers a fraction of a ps apart. A plain session picks another
 # register than sign-off does, even with sign-off's own parasitics loaded

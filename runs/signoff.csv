@@ -10,20 +10,20 @@ floe_cluster,bench_stride_1_flits_per_kcycle,8000
 floe_cluster,bench_stride_4_flits_per_kcycle,8000
 floe_cluster,bench_workload_window_end_ns,5502.5
 floe_cluster,bench_workload_window_start_ns,4502.5
-floe_cluster,cell_area_um2,4414.87
+floe_cluster,cell_area_um2,4333.64
 floe_cluster,core_area_um2,72983.7
 floe_cluster,die_area_um2,73829.6
 floe_cluster,excepted_endpoints,5612
 floe_cluster,exceptions,26
-floe_cluster,hold_slack_ns,0.010587
+floe_cluster,hold_slack_ns,0.014382
 floe_cluster,max_delays_ns,1
 floe_cluster,multicycles,19
 floe_cluster,period_ns,1
-floe_cluster,power_mw,89.9875
-floe_cluster,setup_slack_ns,0.027875
+floe_cluster,power_mw,89.4864
+floe_cluster,setup_slack_ns,0.039645
 floe_cluster,synth_cells,22843
 floe_cluster,timed_endpoints,48736
-floe_cluster,wire_length_um,765784
+floe_cluster,wire_length_um,769935
 floe_tile,bench_credit_to_grant_cycles,3
 floe_tile,bench_header_latency_cycles,10
 floe_tile,bench_mbist_cycles,2656

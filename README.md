@@ -8,53 +8,54 @@ crossbar, an APB register block, an IEEE 1149.1 TAP and March C- memory BIST.
 Each port carries one 136-bit flit a cycle in each direction on four
 credit-based virtual channels.
 
-![Routed cluster of release 1.0, 403.8 x 185.5 um](runs/cluster_routed.png)
+![Routed cluster of release 1.1, 400.4 x 184.4 um](runs/cluster_routed.png)
 
-Release 1.0 is commit c32db9a, the signed-off release: the tile is signed
-off (SIGNOFF PASS), and the cluster's sign-off is OPEN, with 29 checks
-passing and one goal open, the permutation workload, which delivers 7,993
-flits in 1,000 cycles against the required 8,000 (design review, finding
-R21). Release 1.1, which brings the cluster's full-load power from 111.1 mW
-to the 90 mW plan, is **not signed off**: its first attempt signed off the
-tile and failed three of the cluster's checks (section Release 1.1).
+Release 1.1 is commit 9fe12d2, the current release: the tile is signed off
+(SIGNOFF PASS), and the cluster's sign-off is OPEN, with 29 checks passing,
+its full-load power at 89.49 mW against the 90 mW goal of the specification
+(section 10), and one goal open, the permutation workload, which delivers
+7,993 flits in 1,000 cycles against the required 8,000 (design review,
+finding R21). Release 1.0 (commit c32db9a) had the same sign-off state at
+111.1 mW.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in the release run, a clean clone of commit c32db9a built and signed off with
-`make signoff SIGNOFF_FLAGS="--record -j 8"` and `make handoff` (record in
-`runs/release_1_0.rst`). Sign-off figures are those of the installed
-`signoff` command, whose recorded figures are in `runs/signoff.csv`; own
-scripts are the make targets named; the flow's figures are those of its last
-stage.
+in the release 1.1 run, a clean clone of commit 9fe12d2 built and signed off
+with `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make
+handoff THREADS=4` (record in `runs/release_1_1.rst`). Sign-off figures are
+those of the installed `signoff` command, whose recorded figures are in
+`runs/signoff.csv`; own scripts are the make targets named; the flow's
+figures are those of its last stage.
 
 | Target (requirements) | Limit | Measured | Check |
 |---|---|---|---|
-| Clock, every mode at SS and FF | 1.0 GHz | sign-off, worst of all modes and corners: tile setup +42.7 ps, hold +12.6 ps; cluster setup +29.6 ps, hold +11.0 ps (84 items met); the flow's final stage at the cluster: setup +15.2 ps, hold +12.7 ps | sign-off slack; flow |
-| Flat timing across the hierarchy, every mode | setup 10 ps, hold 0 | setup +15.4 ps (SS), hold +11.3 ps (FF) | `make flat-timing` |
+| Clock, every mode at SS and FF | 1.0 GHz | sign-off, worst of all modes and corners: tile setup +40.7 ps, hold +13.4 ps; cluster setup +39.6 ps, hold +14.4 ps (84 items met); the flow's final stage at the cluster: setup +39.6 ps, hold +16.5 ps | sign-off slack; flow |
+| Flat timing across the hierarchy, every mode | setup 10 ps, hold 0 | setup +36.0 ps (SS), hold +13.9 ps (FF) | `make flat-timing` |
 | Permutation workload | 8,000 flits / 1,000 cycles | **7,993** (miss, listed) | sign-off goal, testbench run workload |
 | Strided destination IDs 1, 4, 16; one bank | 8,000 | 8,000 each | testbench run stride |
-| Header latency | at most 10 cycles | 10 | testbench run latency |
-| Credit to grant | at most 4 cycles | 3 | testbench run latency |
-| Memory BIST | at most 3,000 cycles | 2,656 | testbench runs mbist and bist_fault |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | cluster 29 and 20, tile 30 and 19 (survivors listed in the production test document, section 9.1) | sign-off mutants |
-| Netlist equal to the RTL | proved | both levels in sign-off; at the tile 313 of 12,886 compare points (CRC state) on random cycles there, proved register by register on the final netlist | sign-off rtl and equiv; `make tile-equiv-final` |
+| Header latency | at most 10 cycles | 10 | sign-off goal, testbench run latency |
+| Credit to grant | at most 4 cycles | 3 | sign-off goal, testbench run latency |
+| Memory BIST | at most 3,000 cycles | 2,656 | sign-off goal, testbench runs mbist and bist_fault |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | cluster 28 and 20, tile 29 and 20 (survivors listed in the production test document, section 9.1) | sign-off mutants |
+| Netlist equal to the RTL | proved | both levels in sign-off; at the tile 313 of 4,170 registers' next states (CRC state) on random cycles there, proved register by register on the final netlist | sign-off rtl and equiv; `make tile-equiv-final` |
 | Coverage, lines and branches | 90% | cluster 99.5% and 99.3%, tile 100% and 100% | sign-off coverage |
-| Tile size | about 22,000 cells | 10,115 synthesized, 15,890 routed (VC_DEPTH 6, the largest allowed) | synthesis, tile run 10 |
-| Top size | about 17,000 cells | 22,747 synthesized, 40,662 standard cells routed | synthesis, cluster run 11 |
-| Skew within a tile | 80 ps | 26.9 ps (SS) | `make clock-skew` |
-| Skew tile to spine (boundary budget) | 50 ps | 40.5 ps (SS), 20.7 ps (FF) | `make clock-skew` |
-| Skew over the cluster | 100 ps | 58.6 ps (SS) | `make clock-skew` |
-| Port register skew | 50 ps | pass at both levels | sign-off clocks |
-| SLVT share | at most 32% of cells | tile 8.78%, cluster with tiles 9.44% | `make slvt-share` |
-| Tile utilization | 52% | 51.7% of the core (52.1% with taps) | `make tile-targets` |
-| Static IR drop, each rail, full load | tile 0.4%, top 2.0% | tile 0.16% and 0.17%, cluster 1.39% and 1.46% | sign-off ir |
-| Power at full load (TT) | cluster 90 mW (plan, goal from release 1.1) | release 1.0: tile 7.59 mW, cluster 111.1 mW; release 1.1 attempt (0e69076): tile 6.39 mW, cluster 89.99 mW | sign-off power, workload window |
-| Scan: 8 chains a tile, within 2% | 2% | 521 to 522 flops (0.19%) | tile run 10 |
+| Tile size | about 22,000 cells | 10,443 synthesized, 16,500 routed (VC_DEPTH 6, the largest allowed) | sign-off size |
+| Top size | about 17,000 cells | 22,843 synthesized, 34,359 standard cells placed and routed | sign-off size |
+| Skew within a tile | 80 ps | 25.8 ps (SS) | `make clock-skew` |
+| Skew tile to spine (boundary budget) | 50 ps | 49.6 ps (SS, at u_tile4/rst_n), 25.7 ps (FF) | `make clock-skew` |
+| Skew over the cluster | 100 ps | 58.7 ps (SS) | `make clock-skew` |
+| Port register skew, clock slew | 50 ps, 60 ps at TT | pass at both levels; worst clock slew 38.7 ps at the cluster, 25.0 ps at the tile | sign-off clocks |
+| SLVT share | at most 32% of cells | tile 7.25%, cluster with tiles 8.90% | `make slvt-share` |
+| Tile utilization | 52% | 51.8% of the core | `make tile-targets` |
+| Static IR drop, each rail, full load | tile 0.4%, top 2.0% | tile 0.16% and 0.16%, cluster 1.53% and 1.17% | sign-off ir |
+| Power at full load (TT) | cluster 90 mW (plan, sign-off goal since release 1.1) | tile 6.39 mW, cluster 89.49 mW (release 1.0: 7.59 and 111.1 mW) | sign-off power, workload window |
+| Scan: 8 chains a tile, within 2% | 2% | 521 to 522 flops (0.19%) | `make handoff` chain order |
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows: tile 63 of 70 (90.0%) over 9 runs, cluster 454 of 779 (58.3%) over 12 runs, short of 90% (open); no marker on the release layout (the earlier layout's one fault, R29, is mended) | sign-off routing, drc (with seeds), lvs |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 10 runs, cluster 455 of 779 (58.4%) over 10 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
+| Hand-off slack against sign-off | within 3 ps | tile 36 items within 1.1 ps, cluster 60 items within 2.4 ps | `make handoff` |
 
 Power and IR drop are taken over the workload's measured window, in which
 every port sends a flit each cycle.
@@ -62,91 +63,72 @@ every port sends a flit each cycle.
 Three kinds of figure rest on a sample or an estimate:
 
 - DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
-  of the tile's 70, 156 of the cluster's 779 in the release run). Further
-  runs of it with other seeds covered 90.0% of the tile. On the cluster the
-  draw favours the spine, and 12 runs covered 454 of 779 windows (58.3%),
-  short of 90%: of the 340 windows wholly inside a tile only 99 were drawn
-  (release record, section 3.4). This item is open.
+  of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
+  with other seeds covered 92.9% of the tile. On the cluster the draw
+  favours the spine, and 10 runs covered 455 of 779 windows (58.4%), short
+  of 90%: of the 320 windows wholly inside a tile 130 were drawn (Release
+  1.1 run record, section 5). This item is
+  open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
   so timing paths through it, power and IR drop that involve it are
   estimates.
-- Equivalence: sign-off's rtl check leaves 313 of the tile's 12,886 compare
-  points, the running CRC registers, on 64 random runs of 20,000 cycles;
-  `make tile-equiv-final`, run by `make signoff`, proves them on the final
-  netlist, register by register, without its check for glitches on clocks
-  and resets (which sign-off's checks prove equal to the RTL).
+- Equivalence: sign-off's rtl check leaves the next states of 313 of the
+  tile's 4,170 registers, the running CRC registers, to 64 random runs of
+  20,000 cycles; `make tile-equiv-final`, run by `make signoff`, proves them
+  on the final netlist, register by register, without its check for
+  glitches on clocks and resets (which sign-off's checks prove equal to the
+  RTL).
 
-Known weaknesses, each described where named: two mutants survive
-(production test document, section 9.1); the tile's hand-off shift
-constraints hold its clock gates open by a case on SE that conflicts with
-scan_en, because the kit's clock gate model passes no rising edge otherwise
-(integration notes, section 8.2). Since release 1.1 the flow's SPEF is
-extracted as sign-off extracts it, and hand-off slack agrees with
-sign-off's within 0.9 ps (section 8.3).
+Known weaknesses, each described where named: three mutants survive
+(production test document, section 9.1), and no run of the locked testbench
+stalls a packet part-way at an egress, which would catch one of them; the
+tile's hand-off shift constraints hold its clock gates open by a case on SE
+that conflicts with scan_en, because the kit's clock gate model passes no
+rising edge otherwise (integration notes, section 8.2); the tile-to-spine
+skew of 49.6 ps leaves 0.4 ps of the boundary budget; hand-off port checks
+differ from sign-off's by up to 2.4 ps because the two pick different
+reference registers (integration notes, section 8.3).
 
 ## Release 1.1
 
-Release 1.1 is in progress on this branch, and its record is
-`runs/release_1_1.rst`. From a clean clone of commit 0e69076, `make signoff
-SIGNOFF_FLAGS="--record -j 8" THREADS=4` gave:
+Release 1.1 recovers the cluster's full-load power from 111.1 mW to
+89.49 mW, under the 90 mW plan, and mends the two hand-off weaknesses of
+release 1.0. Its record is `runs/release_1_1.rst`. From a clean clone of
+commit 9fe12d2, `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and
+`make handoff THREADS=4` gave:
 
 - floe_tile: **SIGNOFF PASS** (27 checks pass) at 6.39 mW, against 7.59 mW
-  at release 1.0.
-- floe_cluster: **SIGNOFF FAIL**, not signed off. 26 checks pass, among them
-  power, whose new goal of 90 mW (specification, section 10) is met at
-  89.99 mW. Crossings failed on a scan chain that ended on the reset's first
-  retiming flop, which the branch has mended since (crossings, slack and
-  power pass on the rebuilt cluster, 88.94 mW). Clocks failed on 22 clock
-  pins of two error counters at 66 ps of slew against 60, and drc on six V4
-  spacing markers; both are open. The workload goal stays open (R21).
+  at release 1.0. The tile is signed off.
+- floe_cluster: **SIGNOFF OPEN**, not signed off. 29 checks pass, among them
+  power, whose goal of 90 mW is met at 89.49 mW; the workload goal stays
+  open (R21).
+- Every own script of `make signoff` passed, and `make handoff` wrote both
+  levels' hand-off files and timed them against sign-off (all 96 items within 2.4 ps).
 
 The power was recovered at its causes: clock gates on the SRAMs, the
 running CRCs and the error counters, write data that reaches a VC's buffer
 slots only when it is written (design review, R30 to R32), no coupling
 cures or kept placement repair in the cluster's flow, delay cells for the
 tile's hold repair and a tree without oversized leaves. The specification,
-section 10, gives the power by level and group against the estimate. The
-hand-off SPEF now comes from the same extractor as sign-off's, and
-hand-off slack agrees with sign-off within 0.9 ps (integration notes,
-section 8.3). The tables on this page still give release 1.0's figures
-except where release 1.1 is named.
+section 10, gives the power by level and group against the estimate. Two
+earlier release 1.1 runs are kept in the record: the first (commit
+0e69076) failed the cluster's crossings, clocks and drc checks, mended by
+the reset flop's place in its scan chain, a buffer for each group of a
+spread error counter's registers (R33) and the tile's own cuts in its
+abstract (R34); the second (commit 6a7a576) signed off as this one did, but
+its hand-off stopped on the chain order script and the slack tolerance,
+both mended in the release commit. The hand-off SPEF comes from the same
+extractor as sign-off's (integration notes, section 8.3).
 
 Release 1.0 builds from its own commit: clone the repository, `git
 checkout c32db9a`, link `build/` to an empty folder and run `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` beside the locked limits.
+SIGNOFF_FLAGS=--record THREADS=8` beside the locked limits. Its record is
+`runs/release_1_0.rst`, and its figures were: tile setup +42.7 ps and hold
++12.6 ps, cluster setup +29.6 ps and hold +11.0 ps, flat +15.4 / +11.3 ps,
+tile 7.59 mW, cluster 111.1 mW, die 403.812 x 185.490 um.
 
-## Release 1.0
-
-Release 1.0 is commit c32db9a, and every figure of this page comes from its
-release run unless another run is named. From a clean clone of that commit,
-`make signoff` built both levels to GDS and hand-off views in 5 minutes and
-signed them off in 49 minutes on eight threads, and `make handoff` took 15
-more:
-
-- floe_tile: **SIGNOFF PASS** (27 checks pass). The tile is signed off.
-- floe_cluster: **SIGNOFF OPEN**, not signed off. 29 checks pass, the lock
-  and rebuilt checks among them; the goal bench_permutation_flits_per_kcycle
-  is open at 7,993 against 8,000. When several of the eight lockstep heads
-  of the permutation meet in one route bank, the last waits up to six cycles
-  for its lookup, and a port loses a flit each time a wait exceeds the
-  longest it has seen. Three different fixes missed (design review, R21);
-  the specification, section 6.1, derives the bound on each port's loss.
-- Every own script of `make signoff` passed: equivalence of the final tile,
-  chain shift at both levels with the scan port assertions and the lockup
-  latch check, four-state check, targets, router markers, flat timing,
-  clock skew and SLVT share.
-- `make handoff` wrote the GDS, LEF, Liberty at SS, TT and FF, netlists,
-  SPEF, stand-alone constraints, chain order and test pins of both levels,
-  and timed the constraints in a plain timer session against sign-off
-  (within 15 ps in all 96 items, 9.4 ps at most).
-
-Two earlier attempts are kept in the release record. The first, on commit
-4d8c544, failed the cluster's rebuilt check because a clean build did not
-make the bump file. The second, on commit 200e1d3, passed as this one did,
-but a later run of the drc check with another seed found overlapping via
-arrays at two crossings of the cluster's power grid (design review, R29),
-which the release commit removes in the cluster's final stage. The chip team's notes are in `doc/integration.rst`, and the scan and
-BIST procedures in `doc/test.rst`.
+The chip team's notes are in `doc/integration.rst`, and the scan and BIST
+procedures in `doc/test.rst`.
 
 ## RTL freeze and outlines
 
