@@ -80,7 +80,8 @@
       "+test=tables",
       "+test=tap",
       "+test=mbist",
-      "+test=bist_fault +sram_fault=2"
+      "+test=bist_fault +sram_fault=2",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

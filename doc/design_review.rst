@@ -33,7 +33,8 @@ from the IR drop of cluster run 10 at full load, and R29 from a seeded run
 of sign-off's drc check on the release layout. Findings R30 to R32 come from
 sign-off's power report of release 1.0. Each changes clocking or gating, and
 its row gives the cases worked through against it. Findings R33 and R34
-come from the clocks and drc results of the release 1.1 attempt.
+come from the clocks and drc results of the release 1.1 attempt, and R35
+from the mutants that survived release 1.1.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -454,6 +455,22 @@ The findings are listed in the following table.
        edge and its V5 cuts everywhere as obstructions (14,983 cuts), so
        the router keeps its cuts at spacing from them.
      - sign-off drc and routing at the cluster
+   * - R35
+     - No testbench run stalled a packet part-way at an egress. Idle cycles
+       inside a packet came only with one packet at a time on its link,
+       flits of two VCs interleaved on a link only in equal-length pairs
+       without gaps, and link partners held credits only between packets.
+       A fault in the VC state, the CRC state or the credit counters that
+       shows only mid-packet could pass every run. Tile mutant 4 of release
+       1.1 survived.
+     - medium
+     - Testbench run stalls: idle cycles and VCs interleaved flit by flit on
+       every link, egress credits held for random spells and returned in
+       bursts, four inputs on four VCs of each output with credits short,
+       every credit tracked to the slot it frees. It passes on the released
+       RTL and netlists, so no fault was found. Tile mutant 4 still survives
+       for the reason given in the production test document, section 9.1.
+     - testbench run stalls, also on the synthesized and final netlists
 
 3. Spine change trials
 ======================

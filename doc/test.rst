@@ -554,24 +554,31 @@ which sets test_mode.
 9.1 Surviving mutants
 ---------------------
 
-In the release 1.1 run, the tile's testbench runs catch 29 of 30 mutants and
-20 of 20 in control logic, and the cluster's 28 of 30 and 20 of 20, within
-the bars of 26 and 14. The survivors are tile mutant 4 and cluster mutants 9
+With the stalls run added in release 1.2 (section 9.3), the tile's testbench
+runs catch 29 of 30 mutants and 20 of 20 in control logic, and the
+cluster's 28 of 30 and 20 of 20, within the bars of 26 and 14, as in
+release 1.1. The survivors are still tile mutant 4 and cluster mutants 9
 and 21; in release 1.0 they were tile mutant 105 and cluster mutant 8, the
-same changes as cluster mutants 21 and 9. The locked testbench cannot be
-extended, so tile mutant 4 stays a listed weakness; for the other two no
-test within the specification can catch them.
+same changes as cluster mutants 21 and 9. No test within the specification
+can catch any of the three.
 
 Tile mutant 4 holds the enable of the clock gate of VC 2's running CRC at
-the egress open whenever the egress's VC is 2 ('flit_valid && !drop' stuck
-at 1 at rtl/floe_egress.sv, line 95). The CRC state then also changes in
-cycles without a flit while the egress's VC still reads 2. Reasoned from
-the RTL, not traced: where the egress holds the last flit in such cycles,
-a held tail sets the state back to 0xFFFFFFFF, so only a cycle without a
-flit inside a VC 2 packet changes that packet's CRC, and no run of the
-locked testbench gives one there, as the survivor shows. A run that
-stalls a packet part-way at an egress would be the test for it; none was
-run.
+the egress open whenever the egress's VC field reads 2 ('flit_valid &&
+!drop' stuck at 1 at rtl/floe_egress.sv, line 95). The stalls run was
+written to catch it, with packets stalled part-way at every egress and
+other VCs' flits between the flits of a VC 2 packet, and it does not. The
+crossbar's output register loads zero in every cycle in which its output
+is granted no flit, so in the gaps of a stalled packet the egress reads VC
+field 0, or the VC of an interleaved flit, and VC 2's gate stays shut. The
+mutant therefore differs only while a dropped flit of VC 2 is at the
+egress. Those flits change VC 2's running value, the dropped tail sets it
+back to 0xFFFFFFFF, and the only change that leaves the tile is in tx_flit
+bits 31:0 in the cycle of the dropped tail, with tx_valid low, as for
+cluster mutant 21 below. Traces of tx_valid and tx_flit at all eight ports
+with and without the mutant differed in 7 port-cycles of the stalls run and
+19 of the errors run, and in none of the workload, contention and latency
+runs. Every difference had tx_valid low and lay in bits 31:0 of a dropped
+VC 2 tail.
 
 The egress updates its running CRC only with the flits that it transmits
 (the specification, section 3.3). Cluster mutant 21 (tile mutant 105 of
@@ -640,3 +647,82 @@ Each compared 448 points, 376 of them outputs, over 4,194 register bits on
 each side. The paired job, given a copy of the final netlist in which one
 XOR gate had become an XNOR, failed with the two netlists found not
 equivalent.
+
+9.3 Stalled and interleaved packets
+-----------------------------------
+
+The testbench run stalls, added in release 1.2, stalls packets part-way at
+every ingress and egress. It is written from the interface specification
+(sections 3.2 to 3.4) and the relay cluster specification (sections 3.2
+and 4.1), and every flit that leaves is compared with the reference
+model's, data, control, hop count and regenerated CRC included. Its three
+phases are given in the next table. The first two send CRC errors,
+packets with hop count zero and route misses (5 % each), and the counters
+are read after each phase.
+
+=====  ================================================  ===============================================
+Phase  Traffic at every ingress                          Link partner at every egress
+=====  ================================================  ===============================================
+1      24 packets of 1 to 8 flits on random VCs and      returns each credit in the cycle after the flit
+       outputs, the flits of one packet a VC
+       interleaved flit by flit in random order, 0 to
+       7 idle cycles ahead of each flit
+2      100 packets of 1 to 6 flits, interleaved the      holds each VC's credits for random spells of 0
+       same way, 0 or 1 idle cycle ahead of each flit    to 40 cycles, then returns 1 to 3 of them
+3      8 packets of 1, 4, 6 or 8 flits on each VC, VC    holds for 0 to 16 cycles, then returns one
+       v to output p + 1 + v, so that four inputs on
+       four VCs share each output
+=====  ================================================  ===============================================
+
+The link partner at the egresses holds two slots a VC in this run, against
+four elsewhere, so that packets run short of credits. A link that sent its
+flits strictly in queue order could hold a packet's remaining flits behind
+another VC's flit that has no credit, while the packet owns its output VC.
+The first version of the run stopped that way in phase 1, so each link now
+sends its oldest flit whose VC holds a credit, as a link layer with a queue
+for each VC does.
+
+Besides the flit checks, the run checks the credits at every port:
+
+* Each flit sent fills a slot of its VC, and each rx_credit pulse after the
+  initial credits frees the oldest filled slot. A pulse with no slot filled
+  fails.
+* A forwarded flit leaves its tx port exactly three cycles after the pulse
+  that freed its slot, since the read at g+1 and the flit in the tx output
+  register at g+4 are fixed by the interface specification (sections 3.2
+  and 3.3). Dropped flits free their slots and never leave.
+* A partner never holds more credits than the buffer depth, nor the
+  cluster more than 15, and a flit is never sent without a credit.
+* After the last phase every credit is back on both sides of every link,
+  and every slot filled has been freed.
+* Every VC of every egress had packets stalled for want of a credit right
+  after the head and right before the tail. The run fails otherwise.
+
+In the run of the testbench on the release RTL, the least count over the
+32 output VCs is 3 stalls right after a head and 7 right before a tail (274
+and 438 over all of them), with 4,363 flits checked. The run passes on the
+release 1.1 RTL, and on its synthesized and final netlists at both levels
+(sign-off's gatesim, from three random starts and from all ones), so no
+fault was found and release 1.2 makes no ECO. The stimulus repeats exactly:
+the cases come from model/make_cases.py with seed 1212, and each egress
+partner draws its spells from its own generator, seeded 0x9E3779B9 and
+0x7F4A7C15, each exclusive-ORed with the port number shifted left by 8.
+
+The run's own checks were seen to fail on the inputs of the next table,
+each a copy of the RTL or of the case with one change.
+
+=======================================================  =========================================================
+Bad input                                                First failure
+=======================================================  =========================================================
+rx_credit one cycle late                                 a flit left 2 cycles after its slot was freed, not 3
+no rx_credit for a flit discarded as a route miss        a flit from input 5 left 2 cycles after its slot was
+                                                         freed, not 3, then left before rx5_credit freed its slot
+no random holds at the egresses                          tx0 VC0: no packet stalled right after its head or
+                                                         right before its tail
+random holds still on at the end                         tx0 VC0: 2 of 2 credits with the cluster, 0 held by
+                                                         the partner, whose random holds are still on
+=======================================================  =========================================================
+
+The check that every rx credit is back at the end was not seen failing on
+its own. A lost credit starves the link first, and the drain then reports
+flits never sent.

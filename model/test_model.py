@@ -3,10 +3,12 @@
 # -----------------------------------------------------------------------------
 
 import random
+from pathlib import Path
 
 import pytest
 
 import floe_model as model
+import make_cases
 
 
 # -----------------------------------------------------------------------------
@@ -253,3 +255,40 @@ def test_vector_packets_built_by_the_model():
     payload = [data for _, data in PACKET_B]
     assert model.make_packet(0x0A5, 3, 2, payload) == flits_of(PACKET_B)
     assert model.make_packet(0x123, 5, 1, [PACKET_A[0][1]]) == flits_of(PACKET_A)
+
+
+# -----------------------------------------------------------------------------
+# Test cases
+# -----------------------------------------------------------------------------
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def test_interleaved_link_keeps_each_vc_in_order():
+    case = make_cases.Case("interleave", 7)
+    idents = [0x010, 0x020]
+    case.write_routes({ident: model.make_entry(3) for ident in idents})
+    case.unmapped = [0x7F0]
+    packets = make_cases.mixed_packets(case, 1, 40, idents)
+    make_cases.send_interleaved(case, 1, packets, gaps=(0, 2))
+    for vc, chosen in packets.items():
+        sent = [flit for _, port, _, _, flit in case.rx if model.flit_vc(flit) == vc]
+        assert sent == [flit for flits in chosen for flit in flits]
+    open_packets = set()
+    switches = 0
+    last = None
+    for _, _, _, _, flit in case.rx:
+        vc = model.flit_vc(flit)
+        assert model.is_head(flit) == (vc not in open_packets)
+        open_packets.add(vc)
+        if model.is_tail(flit):
+            open_packets.discard(vc)
+        switches += last is not None and vc != last and bool(open_packets - {vc})
+        last = vc
+    assert switches > 0
+
+
+def test_committed_cases_match_the_generator(tmp_path):
+    for name in make_cases.RUNS:
+        make_cases.RUNS[name]().write_files(tmp_path)
+    for path in sorted(CASES.glob("*.hex")):
+        assert (tmp_path / path.name).read_text() == path.read_text(), f"{path.name} differs from the generator"
