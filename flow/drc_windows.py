@@ -5,13 +5,22 @@ On ASAP7 sign-off's drc check runs the deck on a sample of the die's 10 um
 windows and keeps each window's clip as drc/windowN.gds in its run folder.
 This script reads the clips of each run folder given, finds the window each
 one covers, and prints the windows of every run and of their union. It
-fails when a run's clips or report are missing or unreadable, when a clip
-cannot be placed on exactly one window, when the windows found differ in
-number from the run's own note, when a run's drc check did not pass, or
-when the union covers less than --min of the die.
+fails when a run's report is missing or unreadable, when a run has neither
+clips nor saved windows, when a clip cannot be placed on exactly one
+window, when the windows found differ in number from the run's own note,
+when a run's drc check did not pass, or when the union covers less than
+--min of the die.
 
-    drc_windows.py --min 0.9 RUN_FOLDER [RUN_FOLDER ...]
+    drc_windows.py --min 0.9 [--list] [--save] RUN_FOLDER [RUN_FOLDER ...]
         [--earlier RUN_FOLDER ... --changed COL,ROW ...]
+
+A cluster run folder takes about 2 GB, nearly all of it clips. With --save
+the windows found in a folder's clips are written to drc/windows.json there,
+with the grid, the note's counts, the level and the SHA-256 of the folder's
+report.json, so the clips can be deleted afterwards. A folder without clips
+is counted from its windows.json, which must hold the hash of the report as
+it stands and the counts of its note. Where both are present the clips are
+read again and must give the saved windows.
 
 Runs given with --earlier were made on an earlier layout that differs from
 the current one only in the windows named by --changed; their windows count
@@ -31,6 +40,7 @@ extents. A tie on all three fails.
 
 import argparse
 import glob
+import hashlib
 import json
 import math
 import os
@@ -43,6 +53,7 @@ BOUNDARY = (235, 0)
 WINDOW_UM = 10.0
 HALO_UM = 5.0
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+SAVED_KEYS = ("level", "report_sha256", "total", "checked", "grid", "windows")
 
 
 def fail(text):
@@ -54,8 +65,12 @@ def read_report(folder):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         fail(f"{path} is missing")
-    with open(path) as handle:
-        report = json.load(handle)
+    with open(path, "rb") as handle:
+        content = handle.read()
+    try:
+        report = json.loads(content)
+    except ValueError as error:
+        fail(f"{path}: {error}")
     drc = report.get("checks", {}).get("drc")
     if drc is None:
         fail(f"{path} has no drc check")
@@ -70,7 +85,7 @@ def read_report(folder):
     violations = figures.get("drc_violations", {}).get("value")
     if violations != 0:
         fail(f"{path}: drc_violations is {violations}")
-    return report.get("top"), checked, total
+    return report.get("top"), checked, total, hashlib.sha256(content).hexdigest()
 
 
 def clip_extents(path):
@@ -134,11 +149,55 @@ def place_clip(path, die, columns, rows, extents):
     return best[1], best[2]
 
 
-def windows_of(folder):
-    top, checked, total = read_report(folder)
+def read_saved(path):
+    try:
+        with open(path) as handle:
+            saved = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"{path}: {error}")
+    if not isinstance(saved, dict) or sorted(saved) != sorted(SAVED_KEYS):
+        fail(f"{path}: keys are not {', '.join(SAVED_KEYS)}")
+    return saved
+
+
+def is_pair(value):
+    return isinstance(value, list) and len(value) == 2 and all(type(item) is int for item in value)
+
+
+def saved_windows(path, saved, top, checked, total, digest):
+    if saved["report_sha256"] != digest:
+        fail(f"{path}: report.json has changed since the windows were saved")
+    if (saved["level"], saved["checked"], saved["total"]) != (top, checked, total):
+        fail(f"{path}: {saved['level']} with {saved['checked']} of {saved['total']} windows,"
+             f" but the report gives {top} with {checked} of {total}")
+    grid = saved["grid"]
+    if not is_pair(grid) or min(grid) < 1 or grid[0] * grid[1] != total:
+        fail(f"{path}: grid {grid} does not hold {total} windows")
+    windows = saved["windows"]
+    if not isinstance(windows, list) or not all(is_pair(window) for window in windows):
+        fail(f"{path}: windows are not a list of COL,ROW pairs")
+    found = set(tuple(window) for window in windows)
+    if len(found) != len(windows) or windows != sorted(windows):
+        fail(f"{path}: windows are not sorted and distinct")
+    outside = [window for window in windows
+               if not (0 <= window[0] < grid[0] and 0 <= window[1] < grid[1])]
+    if outside:
+        fail(f"{path}: window {outside[0]} lies outside the {grid[0]} x {grid[1]} grid")
+    if len(found) != checked:
+        fail(f"{path}: {len(found)} windows, but the note gives {checked}")
+    return top, total, tuple(grid), found
+
+
+def windows_of(folder, save):
+    top, checked, total, digest = read_report(folder)
+    saved_path = os.path.join(folder, "drc", "windows.json")
+    saved = read_saved(saved_path) if os.path.exists(saved_path) else None
     clips = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     if not clips:
-        fail(f"{folder}/drc holds no window clips")
+        if saved is None:
+            fail(f"{folder}/drc holds no window clips and no windows.json")
+        return saved_windows(saved_path, saved, top, checked, total, digest)
+
     found = set()
     die_seen = None
     for clip in sorted(clips):
@@ -157,6 +216,16 @@ def windows_of(folder):
         found.add((column, row))
     if len(found) != checked:
         fail(f"{folder}: {len(found)} clips, but the note gives {checked} windows")
+
+    record = {"level": top, "report_sha256": digest, "total": total, "checked": checked,
+              "grid": [columns, rows], "windows": [list(window) for window in sorted(found)]}
+    if saved is not None and saved != record:
+        differing = [key for key in SAVED_KEYS if saved[key] != record[key]]
+        fail(f"{saved_path}: {', '.join(differing)} differ from the clips and report")
+    if save:
+        with open(saved_path, "w") as handle:
+            json.dump(record, handle)
+            handle.write("\n")
     return top, total, (columns, rows), found
 
 
@@ -164,6 +233,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--min", type=float, required=True, help="share of the die the union must cover")
     parser.add_argument("--list", action="store_true", help="print each run's windows")
+    parser.add_argument("--save", action="store_true", help="write drc/windows.json in each run read from clips")
     parser.add_argument("--earlier", action="append", default=[],
                         help="a run on an earlier layout, counted outside the changed windows")
     parser.add_argument("--changed", action="append", default=[],
@@ -184,7 +254,7 @@ def main():
     union = set()
     level = grid = total = None
     for folder in args.runs + args.earlier:
-        top, count, shape, found = windows_of(folder)
+        top, count, shape, found = windows_of(folder, args.save)
         if folder in args.earlier:
             found = found - changed
         if level is None:
