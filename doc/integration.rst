@@ -283,6 +283,96 @@ Over each SRAM                              M1 to M4 blocked, the top uses M5 an
 Tile spine-edge pins                        clear of the outer 23 um at each end of the edge
 ==========================================  ================================================
 
+5.4 Crosstalk
+-------------
+
+The cluster's layout stages turn the router's coupling cures off. Each
+stage from global placement on loads its database and then sets the
+router not to cure reset nets, tile inputs and wires over the tiles
+against their neighbours' coupling, because at release 1.0 those cures cut
+every crossbar input and route-request net into pieces of about 45 um
+(specification, section 10). Timing, slew and load repair stay on.
+Global and detailed routing then run on M2 to M7 with the default width
+and spacing for every signal net, and no net is shielded. Only 69 of the
+304 clock nets carry a non-default rule, the clock tree's double spacing.
+No check of sign-off or of the project's own scripts judges crosstalk,
+noise or crosstalk delay.
+
+The figures below were produced by flow/coupling_report.py from the final
+DEF and SPEF of the release 1.1 layout, and its output is kept in
+runs/cluster_coupling.txt. Lengths are the routed wire of each net in the
+DEF. Capacitances come from the SPEF of section 8.1, which holds coupling
+capacitors between nets and names no corner. The coupling share is a net's
+coupling capacitance over its total capacitance (ground and coupling,
+without pins). The next table gives the cluster as a whole.
+
+========================================  =====================================
+Item                                      Figure
+========================================  =====================================
+Routed signal and clock nets              38,935, 769.9 mm of wire
+Total net capacitance                     148.2 pF, 60.4 % of it coupling
+Nets over 100 um                          1,586
+Crossbar input nets, over 100 um          1,096, 305
+Largest coupling share over 100 um        82.2 % (net30998, 103.9 um, 88 % on
+                                          M6)
+========================================  =====================================
+
+A crossbar input net runs from a tile's xb_out_flit or xb_out_valid pin to
+the spine. The ten longest are listed in the next table, with the layers
+that carry at least 5 % of their length.
+
+=========  ========================  ======  ============================  ========  ========
+Net        Tile pin                  Length  Layers                        Total     Coupling
+                                     (um)                                  (fF)      share
+=========  ========================  ======  ============================  ========  ========
+_05663_    u_tile7 xb_out_flit[74]   178.2   M7 49 %, M6 47 %              26.43     38.7 %
+_03749_    u_tile4 xb_out_flit[117]  163.5   M6 62 %, M7 34 %              27.69     46.1 %
+_05640_    u_tile7 xb_out_flit[51]   161.5   M6 44 %, M5 40 %, M4 10 %     25.27     51.1 %
+_04871_    u_tile3 xb_out_flit[11]   160.2   M6 38 %, M5 20 %, M4 19 %,    28.59     57.8 %
+                                             M7 13 %, M2 6 %
+_03683_    u_tile4 xb_out_flit[51]   156.3   M6 64 %, M7 31 %              30.91     63.2 %
+_04940_    u_tile3 xb_out_flit[80]   155.7   M6 54 %, M7 41 %              23.42     43.2 %
+_03756_    u_tile4 xb_out_flit[124]  153.8   M6 59 %, M7 30 %, M5 10 %     26.38     55.5 %
+_05237_    u_tile5 xb_out_flit[134]  153.1   M6 61 %, M5 20 %, M4 12 %     31.88     70.1 %
+_05187_    u_tile5 xb_out_flit[84]   151.7   M6 60 %, M4 13 %, M7 12 %,    30.89     68.8 %
+                                             M5 11 %
+_03762_    u_tile4 xb_out_flit[130]  150.5   M6 45 %, M5 29 %, M4 12 %,    25.69     61.5 %
+                                             M2 7 %
+=========  ========================  ======  ============================  ========  ========
+
+Of the 1,096 crossbar inputs, 808 reach the crossbar's gates through
+repeaters that the timing and slew repair placed, 1,840 in all and up to
+five in series. From the tile pin to the gates such a path holds up to
+360.4 um of wire (u_tile0 xb_out_flit[103], four repeaters, 76.8 %
+coupling on its worst net). The 288 inputs without a repeater hold at most
+145.9 um.
+
+The longest nets of the cluster are the route tables' write data, each
+driven by one repeater to the wd_in pin of the same bit on all four SRAMs.
+The six longest are listed in the next table, with layers as above.
+
+=========  =========  ======  ============================  ========  ========
+Net        wd_in bit  Length  Layers                        Total     Coupling
+                      (um)                                  (fF)      share
+=========  =========  ======  ============================  ========  ========
+net25672   43         289.3   M6 73 %, M7 22 %              62.88     67.1 %
+net25673   48         287.8   M6 65 %, M7 21 %, M4 11 %     63.82     67.3 %
+net31167   54         286.2   M6 70 %, M7 23 %, M4 6 %      63.21     67.2 %
+net33675   56         276.3   M6 75 %, M7 20 %              62.31     70.6 %
+net33674   46         276.0   M6 69 %, M7 18 %, M4 9 %      59.36     65.1 %
+net25660   53         275.4   M4 44 %, M6 26 %, M5 16 %,    58.73     67.0 %
+                              M2 10 %
+=========  =========  ======  ============================  ========  ========
+
+These are routed lengths and extracted capacitances only. No noise,
+glitch or crosstalk delay figure has been computed for the cluster. Where
+a top net runs over a tile, in its M6 bands or on M7, the cluster's SPEF
+holds no coupling to the tile's own wires, because the tile is an
+abstract there. The chip team is advised to run its own noise and
+crosstalk delay analysis of the cluster with the tile's layout in place,
+starting with the crossbar input paths and the route-table write data
+nets above.
+
 6. Resets
 =========
 

@@ -146,6 +146,20 @@ Its options for runs on an earlier layout failed on bad use as well::
     drc-windows: FAIL: --earlier runs need the --changed windows
     drc-windows: FAIL: --changed 3,x is not COL,ROW
 
+Its saved window lists (drc/windows.json, written with --save) were tried on
+copies of cluster drc run seed 1 that held its report, with the note cut to
+three windows, and three of its clips:
+
+    drc-windows: FAIL: .../bad_hash/drc/windows.json: report.json has changed since the windows were saved
+    drc-windows: FAIL: .../clips_edit/drc/windows.json: windows differ from the clips and report
+
+The first copy had no clips and a list whose report hash had been replaced.
+In the second one saved window had been changed while the clips were still
+present. A report edited after the save, a truncated list, a window outside
+the grid, a list one window short of the note and a folder with neither
+clips nor list failed as well. The copy with its clips, and then with its
+list alone, gave the same three windows.
+
 Release 1.1 hand-off checks
 ---------------------------
 
@@ -207,3 +221,30 @@ inverter drives the tile's enable and its flops', it stopped at the first
 flop::
 
     chain-order: floe_cluster: SE of u_apb_bridge.access_wdata[13]$_DFFE_PP_ comes from inverted scan_en, not scan_en
+
+Release 1.2 coupling report
+---------------------------
+
+flow/coupling_report.py, which gives the crosstalk figures of the
+integration notes, section 5.4, stopped with status 1 on each of the
+following copies of the release 1.1 cluster's final SPEF and DEF: the
+SPEF cut to its first 50 MB, the SPEF cut at its last complete net, the
+SPEF without the net _05663_, the SPEF with its capacitance unit changed
+to 1 NF, a SPEF capacitance given as three values, a missing file, the DEF
+cut to its first 40 MB, and the DEF cut inside a net with other text
+after it. The messages were::
+
+    coupling-report: FAIL: SPEF: ends inside net _17697_
+    coupling-report: FAIL: routed net _17697_ has no *D_NET in the SPEF
+    coupling-report: FAIL: routed net _05663_ has no *D_NET in the SPEF
+    coupling-report: FAIL: capacitance unit '1 NF' not understood
+
+The others named the unparsed capacitance, the missing file, the DEF
+ending inside NETS and a path that goes on after a via.
+
+Release 1.2 stalls run
+----------------------
+
+The checks of the testbench run stalls were seen to fail on copies of the
+RTL or the case with one change each. They are listed in the production
+test document, section 9.3.
