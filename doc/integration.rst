@@ -20,6 +20,9 @@ reused on its own.
 The tile is signed off, and the cluster's sign-off is OPEN on the one item of
 section 9. Figures in these notes come from the release 1.1 run (commit
 9fe12d2, record in runs/release_1_1.rst) unless another run is named.
+Release 1.2 (commit fc2241d, record in runs/release_1_2.rst) adds a
+testbench run and changes neither design nor layout: its final DEFs equal
+release 1.1's byte for byte, and its release run gave the same figures.
 Release 1.1 has a smaller tile (91.584 x 62.100 um) and cluster
 (400.356 x 184.410 um) than release 1.0, so its outline, pins, bumps and
 straps differ from release 1.0's.
@@ -629,11 +632,12 @@ Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 
 
 Sign-off's drc check runs the deck on a sample of 10 um windows: 36 of the
 tile's 70 and 156 of the cluster's 779 in a run. Further runs of that check
-alone, with other seeds, on the release 1.1 layouts brought the checked
-windows to 92.9% of the tile and to 58.4% of the cluster, 455 of 779
-(Release 1.1 run record, section 5). None found a marker on the release
-layouts. The windows of the cluster that lie wholly inside a tile are drawn
-in few runs (130 of 320); the tile's own layout is checked at its level.
+alone, with other seeds, on the release 1.1 and 1.2 layouts brought the
+checked windows to 92.9% of the tile and to 66.9% of the cluster, 521 of
+779 (Release 1.2 run record, section 6). None found a marker on the
+release layouts. The windows of the cluster that lie wholly inside a tile
+are drawn in few runs (158 of 340); the tile's own layout is checked at
+its level.
 
 The route-table SRAMs have a typical-only timing model, so every path and
 power figure that touches them is an estimate.

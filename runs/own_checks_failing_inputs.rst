@@ -248,3 +248,14 @@ Release 1.2 stalls run
 The checks of the testbench run stalls were seen to fail on copies of the
 RTL or the case with one change each. They are listed in the production
 test document, section 9.3.
+
+Release 1.2 drc windows inside the tiles
+----------------------------------------
+
+flow/drc_block_windows.py, which counts the cluster's drc windows that lie
+wholly inside a tile, stopped with status 1 when asked for a block that the
+final DEF does not place, and on a union file without its "not checked:"
+line::
+
+    drc-block-windows: FAIL: build/floe_cluster/final.def: no placed instance of floe_tileX
+    drc-block-windows: FAIL: /tmp/u9bad.txt: 0 'not checked:' lines, expected one

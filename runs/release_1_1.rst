@@ -92,8 +92,12 @@ Raising the tile's output loads to the cluster's routed means added about
 0.2 mW a tile. Without it the tile's figure would leave out the wire that
 the crossbar inputs gained when their repeaters went, which the cluster's
 figure leaves to the tile. The coupling cures that were turned off answer
-crosstalk, which no check of sign-off judges; the unbuffered crossbar
-input nets run up to about 210 um.
+crosstalk, which no check of sign-off judges. This record said here that
+the unbuffered crossbar input nets run up to about 210 um, a figure of
+release 1.0's layout. On the release 1.1 layout 808 of the 1,096 crossbar
+inputs keep repeaters from the timing and slew repair, and the 288 without
+one hold at most 146 um of wire (integration notes, section 5.4, written
+at release 1.2).
 
 
 3. Other figures

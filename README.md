@@ -8,22 +8,26 @@ crossbar, an APB register block, an IEEE 1149.1 TAP and March C- memory BIST.
 Each port carries one 136-bit flit a cycle in each direction on four
 credit-based virtual channels.
 
-![Routed cluster of release 1.1, 400.4 x 184.4 um](runs/cluster_routed.png)
+![Routed cluster of releases 1.1 and 1.2, 400.4 x 184.4 um](runs/cluster_routed.png)
 
-Release 1.1 is commit 9fe12d2, the current release: the tile is signed off
+Release 1.2 is commit fc2241d, the current release: the tile is signed off
 (SIGNOFF PASS), and the cluster's sign-off is OPEN, with 29 checks passing,
 its full-load power at 89.49 mW against the 90 mW goal of the specification
 (section 10), and one goal open, the permutation workload, which delivers
 7,993 flits in 1,000 cycles against the required 8,000 (design review,
-finding R21). Release 1.0 (commit c32db9a) had the same sign-off state at
-111.1 mW.
+finding R21). Release 1.2 adds a testbench run that stalls packets
+part-way at every link; it found no fault, so the design and layouts are
+those of release 1.1 (commit 9fe12d2). Release 1.0 (commit c32db9a) had
+the same sign-off state at 111.1 mW.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in the release 1.1 run, a clean clone of commit 9fe12d2 built and signed off
+in the release 1.2 run, a clean clone of commit fc2241d built and signed off
 with `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make
-handoff THREADS=4` (record in `runs/release_1_1.rst`). Sign-off figures are
+handoff THREADS=4` (record in `runs/release_1_2.rst`). Every figure equals
+that of the release 1.1 run on commit 9fe12d2 (`runs/release_1_1.rst`), as
+the layouts do, except where the row says otherwise. Sign-off figures are
 those of the installed `signoff` command, whose recorded figures are in
 `runs/signoff.csv`; own scripts are the make targets named; the flow's
 figures are those of its last stage.
@@ -37,7 +41,8 @@ figures are those of its last stage.
 | Header latency | at most 10 cycles | 10 | sign-off goal, testbench run latency |
 | Credit to grant | at most 4 cycles | 3 | sign-off goal, testbench run latency |
 | Memory BIST | at most 3,000 cycles | 2,656 | sign-off goal, testbench runs mbist and bist_fault |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | cluster 28 and 20, tile 29 and 20 (survivors listed in the production test document, section 9.1) | sign-off mutants |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | cluster 28 and 20, tile 29 and 20, with the stalls run among the twelve runs (survivors listed in the production test document, section 9.1) | sign-off mutants |
+| Packets stalled part-way at every ingress and egress | every credit back, model checks on each flit | pass on the RTL and on both levels' synthesized and final netlists; every output VC stalled at least 3 times right after a head and 7 right before a tail | testbench run stalls; sign-off bench and gatesim |
 | Netlist equal to the RTL | proved | both levels in sign-off; at the tile 313 of 4,170 registers' next states (CRC state) on random cycles there, proved register by register on the final netlist | sign-off rtl and equiv; `make tile-equiv-final` |
 | Coverage, lines and branches | 90% | cluster 99.5% and 99.3%, tile 100% and 100% | sign-off coverage |
 | Tile size | about 22,000 cells | 10,443 synthesized, 16,500 routed (VC_DEPTH 6, the largest allowed) | sign-off size |
@@ -54,7 +59,7 @@ figures are those of its last stage.
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 10 runs, cluster 455 of 779 (58.4%) over 10 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 10 runs, cluster 521 of 779 (66.9%) over 16 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
 | Hand-off slack against sign-off | within 3 ps | tile 36 items within 1.1 ps, cluster 60 items within 2.4 ps | `make handoff` |
 
 Power and IR drop are taken over the workload's measured window, in which
@@ -65,9 +70,9 @@ Three kinds of figure rest on a sample or an estimate:
 - DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
   of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
   with other seeds covered 92.9% of the tile. On the cluster the draw
-  favours the spine, and 10 runs covered 455 of 779 windows (58.4%), short
-  of 90%: of the 320 windows wholly inside a tile 130 were drawn (Release
-  1.1 run record, section 5). This item is
+  favours the spine, and 16 runs on the release layout covered
+  521 of 779 windows (66.9%), short of 90%: of the 320 windows wholly inside a tile
+  158 were drawn (Release 1.2 run record, section 6). This item is
   open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
   so timing paths through it, power and IR drop that involve it are
@@ -79,53 +84,59 @@ Three kinds of figure rest on a sample or an estimate:
   glitches on clocks and resets (which sign-off's checks prove equal to the
   RTL).
 
-Known weaknesses, each described where named: three mutants survive
-(production test document, section 9.1), and no run of the locked testbench
-stalls a packet part-way at an egress, which would catch one of them; the
-tile's hand-off shift constraints hold its clock gates open by a case on SE
+Known weaknesses, each described where named: three mutants survive, and
+no test within the specification can catch them, the stalls run included
+(production test document, section 9.1); the tile's hand-off shift constraints hold its clock gates open by a case on SE
 that conflicts with scan_en, because the kit's clock gate model passes no
 rising edge otherwise (integration notes, section 8.2); the tile-to-spine
 skew of 49.6 ps leaves 0.4 ps of the boundary budget; hand-off port checks
 differ from sign-off's by up to 2.4 ps because the two pick different
-reference registers (integration notes, section 8.3).
+reference registers (integration notes, section 8.3); no check judges
+crosstalk, and the cluster's flow turns the router's coupling cures off
+(integration notes, section 5.4).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 recovers the cluster's full-load power from 111.1 mW to
-89.49 mW, under the 90 mW plan, and mends the two hand-off weaknesses of
-release 1.0. Its record is `runs/release_1_1.rst`. From a clean clone of
-commit 9fe12d2, `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and
-`make handoff THREADS=4` gave:
+Release 1.2 closes the largest verification gap of release 1.1: no
+testbench run had stalled a packet part-way at an egress (design review,
+R35). The new run stalls (production test document, section 9.3) puts idle
+cycles and interleaved VCs on every link, withholds every egress VC's
+credits for random spells, brings four inputs on four VCs to each output,
+and tracks every credit to the buffer slot it frees. It passes on the
+release 1.1 RTL and on both levels' synthesized and final netlists, so no
+fault was found and no ECO was made. Its record is `runs/release_1_2.rst`.
+From a clean clone of commit fc2241d, `make signoff SIGNOFF_FLAGS="--record
+-j 8" THREADS=4` and `make handoff THREADS=4` gave:
 
-- floe_tile: **SIGNOFF PASS** (27 checks pass) at 6.39 mW, against 7.59 mW
-  at release 1.0. The tile is signed off.
+- floe_tile: **SIGNOFF PASS** (27 checks pass) at 6.39 mW. The tile is
+  signed off.
 - floe_cluster: **SIGNOFF OPEN**, not signed off. 29 checks pass, among them
-  power, whose goal of 90 mW is met at 89.49 mW; the workload goal stays
-  open (R21).
-- Every own script of `make signoff` passed, and `make handoff` wrote both
-  levels' hand-off files and timed them against sign-off (all 96 items within 2.4 ps).
+  power at 89.49 mW against the 90 mW goal; the workload goal stays open
+  (R21).
+- Every own script of `make signoff` passed, and `make handoff` wrote both levels'
+  hand-off files and timed them against sign-off (all 96 items within 2.4 ps).
 
-The power was recovered at its causes: clock gates on the SRAMs, the
-running CRCs and the error counters, write data that reaches a VC's buffer
-slots only when it is written (design review, R30 to R32), no coupling
-cures or kept placement repair in the cluster's flow, delay cells for the
-tile's hold repair and a tree without oversized leaves. The specification,
-section 10, gives the power by level and group against the estimate. Two
-earlier release 1.1 runs are kept in the record: the first (commit
-0e69076) failed the cluster's crossings, clocks and drc checks, mended by
-the reset flop's place in its scan chain, a buffer for each group of a
-spread error counter's registers (R33) and the tile's own cuts in its
-abstract (R34); the second (commit 6a7a576) signed off as this one did, but
-its hand-off stopped on the chain order script and the slack tolerance,
-both mended in the release commit. The hand-off SPEF comes from the same
-extractor as sign-off's (integration notes, section 8.3).
+The final DEFs of both levels are byte for byte those of release 1.1, and
+so are all figures that sign-off records. The integration notes gain a
+section on crosstalk (section 5.4) with the longest nets and their coupling
+share from the final SPEF.
+
+## Earlier releases
+
+Release 1.1 (commit 9fe12d2) recovered the cluster's full-load power from
+111.1 mW to 89.49 mW and mended the two hand-off weaknesses of release 1.0.
+Its record is `runs/release_1_1.rst`. It builds from a clean clone of
+commit 9fe12d2 beside the locked limits and RTL, with the same commands as
+release 1.2, and its layouts are those of release 1.2.
 
 Release 1.0 builds from its own commit: clone the repository, `git
 checkout c32db9a`, link `build/` to an empty folder and run `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` beside the locked limits. Its record is
-`runs/release_1_0.rst`, and its figures were: tile setup +42.7 ps and hold
-+12.6 ps, cluster setup +29.6 ps and hold +11.0 ps, flat +15.4 / +11.3 ps,
-tile 7.59 mW, cluster 111.1 mW, die 403.812 x 185.490 um.
+SIGNOFF_FLAGS=--record THREADS=8`. Its RTL differs from the locked RTL of
+later releases, so its sign-off runs with a lock that holds the locked
+limits alone. Its record is `runs/release_1_0.rst`, and its figures were:
+tile setup +42.7 ps and hold +12.6 ps, cluster setup +29.6 ps and hold
++11.0 ps, flat +15.4 / +11.3 ps, tile 7.59 mW, cluster 111.1 mW, die
+403.812 x 185.490 um.
 
 The chip team's notes are in `doc/integration.rst`, and the scan and BIST
 procedures in `doc/test.rst`.
