@@ -71,9 +71,9 @@ Three kinds of figure rest on a sample or an estimate:
   of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
   with other seeds covered 92.9% of the tile. On the cluster the draw
   favours the spine, and 16 runs on the release layout covered
-  521 of 779 windows (66.9%), short of 90%: of the 320 windows wholly inside a tile
-  158 were drawn (Release 1.2 run record, section 6). This item is
-  open.
+  521 of 779 windows (66.9%), short of 90%: of the 340 windows wholly inside a
+  tile 158 were drawn (Release 1.2 run record, section 6). This item
+  is open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
   so timing paths through it, power and IR drop that involve it are
   estimates.
@@ -86,8 +86,9 @@ Three kinds of figure rest on a sample or an estimate:
 
 Known weaknesses, each described where named: three mutants survive, and
 no test within the specification can catch them, the stalls run included
-(production test document, section 9.1); the tile's hand-off shift constraints hold its clock gates open by a case on SE
-that conflicts with scan_en, because the kit's clock gate model passes no
+(production test document, section 9.1); the tile's hand-off shift
+constraints hold its clock gates open by a case on SE that conflicts with
+scan_en, because the kit's clock gate model passes no
 rising edge otherwise (integration notes, section 8.2); the tile-to-spine
 skew of 49.6 ps leaves 0.4 ps of the boundary budget; hand-off port checks
 differ from sign-off's by up to 2.4 ps because the two pick different
@@ -113,8 +114,9 @@ From a clean clone of commit fc2241d, `make signoff SIGNOFF_FLAGS="--record
 - floe_cluster: **SIGNOFF OPEN**, not signed off. 29 checks pass, among them
   power at 89.49 mW against the 90 mW goal; the workload goal stays open
   (R21).
-- Every own script of `make signoff` passed, and `make handoff` wrote both levels'
-  hand-off files and timed them against sign-off (all 96 items within 2.4 ps).
+- Every own script of `make signoff` passed, and `make handoff` wrote both
+  levels' hand-off files and timed them against sign-off (all 96 items
+  within 2.4 ps).
 
 The final DEFs of both levels are byte for byte those of release 1.1, and
 so are all figures that sign-off records. The integration notes gain a
