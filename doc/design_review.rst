@@ -456,10 +456,11 @@ The findings are listed in the following table.
        the router keeps its cuts at spacing from them.
      - sign-off drc and routing at the cluster
    * - R35
-     - No testbench run stalled a packet part-way at an egress. Idle cycles
-       inside a packet came only with one packet at a time on its link,
-       flits of two VCs interleaved on a link only in equal-length pairs
-       without gaps, and link partners held credits only between packets.
+     - No testbench run stalled a packet part-way at an egress. As the case
+       generator reads, idle cycles inside a packet came only with one
+       packet at a time on its link, flits of two VCs interleaved on a link
+       only in equal-length pairs without gaps, and no link partner held a
+       VC's credits while a packet was in flight on it.
        A fault in the VC state, the CRC state or the credit counters that
        shows only mid-packet could pass every run. Tile mutant 4 of release
        1.1 survived.

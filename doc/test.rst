@@ -723,6 +723,9 @@ random holds still on at the end                         tx0 VC0: 2 of 2 credits
                                                          the partner, whose random holds are still on
 =======================================================  =========================================================
 
-The check that every rx credit is back at the end was not seen failing on
-its own. A lost credit starves the link first, and the drain then reports
-flits never sent.
+In the stalls run a lost rx credit starves its link first, and the drain
+then reports flits never sent. The check that every rx credit is back at
+the end was therefore seen failing on a case of two packets on port 0,
+VC 0, the second a route miss, with the RTL copy that returns no credit
+for a discarded flit and slot tracking off: "rx0 VC0: 4 of 6 credits back
+at the end". The same case passes on the released RTL.
