@@ -145,11 +145,11 @@ runs/drc_windows_cluster.txt gives each run's windows and the union.
 
 - Tile: 65 of 70 windows (92.9%) over the release 1.1 runs, on the same
   tile layout (final DEF c90841b5...).
-- Cluster: the two release draws and seeds 1 to 21, 26 to 31 and 36 cover 654 of 779
-  windows (84.0%), short of the 90% aim, which stays open. Each of the
-  later runs added about 4 to 14 windows. Counted by
-  flow/drc_block_windows.py from the final DEF's tile placements, 244 of
-  the 340 windows that lie wholly inside a tile were drawn, and 410 of the
+- Cluster: the two release draws and seeds 1 to 23, 26 to 33 and 36 cover 673 of 779
+  windows (86.4%), short of the 90% aim, which stays open. Each of the
+  later runs added about 4 to 12 windows. Counted by
+  flow/drc_block_windows.py from the final DEF's tile placements, 255 of
+  the 340 windows that lie wholly inside a tile were drawn, and 418 of the
   other 439. The release 1.1 record gave 130 of 320 for the windows inside
   a tile, a count that could not be reproduced here.
 
