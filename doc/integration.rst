@@ -633,10 +633,10 @@ Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 
 Sign-off's drc check runs the deck on a sample of 10 um windows: 36 of the
 tile's 70 and 156 of the cluster's 779 in a run. Further runs of that check
 alone, with other seeds, on the release 1.1 and 1.2 layouts brought the
-checked windows to 92.9% of the tile and to 86.4% of the cluster, 673 of
+checked windows to 92.9% of the tile and to 87.5% of the cluster, 682 of
 779 (Release 1.2 run record, section 6). None found a marker on the
 release layouts. The windows of the cluster that lie wholly inside a tile
-are drawn in few runs (255 of 340); the tile's own layout is checked at
+are drawn in few runs (262 of 340); the tile's own layout is checked at
 its level.
 
 The route-table SRAMs have a typical-only timing model, so every path and

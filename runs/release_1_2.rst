@@ -134,8 +134,8 @@ Sign-off's drc check runs the deck on a sample of the die's 10 um windows,
 36 of the tile's 70 and 156 of the cluster's 779 a run. The release run's
 own draw gave the same windows as release 1.1's. Runs of the check alone
 with other seeds, each with its own --out, were kept going on the shipped
-layout whenever cores were free, three threads a run and up to four at a
-time, at 35 to 40 minutes a run. They read the development build, whose
+layout whenever cores were free, three threads a run (six for the last
+two) and up to five at a time, at 35 to 40 minutes a run. They read the development build, whose
 final DEFs equal the release run's and whose GDS files hold the same
 geometry as the release run's at both levels (KLayout's layout comparison
 found no difference; the files' checksums differ). Every run passed with
@@ -145,11 +145,11 @@ runs/drc_windows_cluster.txt gives each run's windows and the union.
 
 - Tile: 65 of 70 windows (92.9%) over the release 1.1 runs, on the same
   tile layout (final DEF c90841b5...).
-- Cluster: the two release draws and seeds 1 to 23, 26 to 33 and 36 cover 673 of 779
-  windows (86.4%), short of the 90% aim, which stays open. Each of the
-  later runs added about 4 to 12 windows. Counted by
-  flow/drc_block_windows.py from the final DEF's tile placements, 255 of
-  the 340 windows that lie wholly inside a tile were drawn, and 418 of the
+- Cluster: the two release draws and seeds 1 to 23, 26 to 33, 36, 37, 40
+  and 41 (37 runs) cover 682 of 779 windows (87.5%), short of the 90%
+  aim, which stays open. Each of the last six runs added 1 to 6 windows. Counted by
+  flow/drc_block_windows.py from the final DEF's tile placements, 262 of
+  the 340 windows that lie wholly inside a tile were drawn, and 420 of the
   other 439. The release 1.1 record gave 130 of 320 for the windows inside
   a tile, a count that could not be reproduced here.
 

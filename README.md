@@ -59,7 +59,7 @@ figures are those of its last stage.
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 10 runs, cluster 673 of 779 (86.4%) over 34 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 10 runs, cluster 682 of 779 (87.5%) over 37 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
 | Hand-off slack against sign-off | within 3 ps | tile 36 items within 1.1 ps, cluster 60 items within 2.4 ps | `make handoff` |
 
 Power and IR drop are taken over the workload's measured window, in which
@@ -70,9 +70,9 @@ Three kinds of figure rest on a sample or an estimate:
 - DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
   of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
   with other seeds covered 92.9% of the tile. On the cluster the draw
-  favours the spine, and 34 runs on the release layout covered
-  673 of 779 windows (86.4%), short of 90%: of the 340 windows wholly inside a
-  tile 255 were drawn (Release 1.2 run record, section 6). This item
+  favours the spine, and 37 runs on the release layout covered
+  682 of 779 windows (87.5%), short of 90%: of the 340 windows wholly inside a
+  tile 262 were drawn (Release 1.2 run record, section 6). This item
   is open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
   so timing paths through it, power and IR drop that involve it are
