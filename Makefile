@@ -5,6 +5,9 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# Spare cell step of both levels' global placement
+SPARE_FLOW := flow/spares/group.txt flow/spares/plan.py flow/spares/insert.tcl
+
 include tools/tools.mk
 include flow/asap7.mk
 include flow/tile/config.mk
@@ -43,7 +46,7 @@ signoff:
 	status=0; \
 	signoff run signoff/floe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/floe_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k tile-equiv-final tile-shift cluster-shift sim-xcheck cluster-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
+	$(MAKE) -k tile-equiv-final tile-shift cluster-shift sim-xcheck cluster-targets cluster-final-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -103,16 +106,16 @@ $(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/synth.v flow/tile/floorplan.tcl flo
                                flow/tile/pins.py flow/tile/pdn.tcl $(TILE_SCAN) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/floorplan.tcl,1_floorplan)
 
-$(TILE_BUILD)/2_gplace.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/gplace.tcl $(TILE_SCAN) $(TILE_SETUP)
+$(TILE_BUILD)/2_gplace.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/gplace.tcl $(TILE_SCAN) $(SPARE_FLOW) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/gplace.tcl,2_gplace)
 
-$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_gplace.odb flow/tile/place.tcl $(TILE_SETUP)
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_gplace.odb flow/tile/place.tcl $(SPARE_FLOW) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/place.tcl,3_place)
 
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl $(TILE_SETUP)
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl $(SPARE_FLOW) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/cts.tcl,4_cts)
 
-$(TILE_BUILD)/5_grt.odb: $(TILE_BUILD)/4_cts.odb flow/tile/grt.tcl $(TILE_SETUP)
+$(TILE_BUILD)/5_grt.odb: $(TILE_BUILD)/4_cts.odb flow/tile/grt.tcl $(SPARE_FLOW) $(TILE_SETUP)
 	$(call tile_stage,flow/tile/grt.tcl,5_grt)
 
 $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_grt.odb flow/tile/route.tcl $(TILE_SETUP)
@@ -136,12 +139,27 @@ route-markers:
 	python3 flow/route_markers.py $(TILE_BUILD)/logs/6_eco.log
 	python3 flow/route_markers.py build/floe_cluster/logs/6_eco.log
 
-# The routed tile against the floorplan and scan targets, utilization included
-tile-targets:
+# Spare cells of a placed or final database, for the targets check and the
+# hand-off. $(call spare_report,DB,OUT,ACCESS,LOG): with ACCESS 1 the
+# router's pin access analysis counts each spare pin's access points.
+spare_report = SPARE_DB=$(1) SPARE_OUT=$(2) SPARE_ACCESS=$(3) $(call pnr,flow/spares/report.tcl,$(4))
+
+$(TILE_BUILD)/spares_3_place.txt: $(TILE_BUILD)/3_place.odb flow/spares/report.tcl
+	$(call spare_report,$<,$@,0,$(TILE_BUILD)/logs/spares_3_place.log)
+
+$(TILE_BUILD)/spares_final.txt: $(TILE_BUILD)/final.def flow/spares/report.tcl
+	$(call spare_report,$(TILE_BUILD)/final.odb,$@,1,$(TILE_BUILD)/logs/spares_final.log)
+
+SPARE_CHECK = --spare-group flow/spares/group.txt
+
+# The routed tile against the floorplan, scan and spare targets, utilization
+# included
+tile-targets: $(TILE_BUILD)/spares_final.txt
 	python3 flow/check_targets.py --level tile --final --def $(TILE_BUILD)/final.def \
 	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --routing flow/tile/grt.tcl \
 	    --sizes $(TILE_BUILD)/floorplan_sizes.tcl \
-	    --scan-pins $(TILE_BUILD)/scan_pins.txt --scan-chains $(TILE_BUILD)/scan_chains.txt
+	    --scan-pins $(TILE_BUILD)/scan_pins.txt --scan-chains $(TILE_BUILD)/scan_chains.txt \
+	    $(SPARE_CHECK) --spares $(TILE_BUILD)/spares_final.txt --spare-plan $(TILE_BUILD)/spares_plan.txt
 
 tile-check: $(TILE_BUILD)/3_place.odb
 	$(TILE_ENV) CHECK_STAGE=3_place $(call pnr,flow/tile/check.tcl,$(TILE_BUILD)/logs/check_3_place.log)

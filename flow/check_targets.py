@@ -23,6 +23,13 @@ CLOCK_OFFSET_MAX = 2.0          # clk pin from the spine's centre line
 TILE_ORIENT = {"N": "R0", "FS": "MX"}
 CHAIN_TILE_ORDER = [0, 1, 2, 3, 7, 6, 5, 4]
 TOP_LAYER = {"tile": "M6", "cluster": "M7"}
+
+# Spare cell plan (specification, floorplan section)
+SPARE_REACH = 20.0              # any standard cell to the centre of a complete group
+SPARE_SHARE = (0.01, 0.02)      # of the level's standard-cell area, the tiles' within the cluster's
+SPARE_SPINE_SHARE_MAX = 0.03    # the cluster's own groups over the cluster's own cells
+SPARE_GROUPS_MIN = {"tile": 24, "cluster": 60}
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 PIN_LAYERS = {"tile": {"M3", "M5"}, "cluster": {"M4", "M5", "M6", "M7"}}
 
 faults = []
@@ -150,7 +157,7 @@ def check_common(level, design, sizes, routing_script):
 def standard_cell_area(design, sizes):
     area = 0.0
     for name, (master, _, _, _) in design["components"].items():
-        if master in ("floe_tile", "fakeram_256x64") or master.startswith("FILLER") or master.startswith("DECAP"):
+        if master in ("floe_tile", "fakeram_256x64") or master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         area += width * height
@@ -322,6 +329,190 @@ def check_scan(level, design, lengths, members):
             check(not top or "first_stage" not in top[-1], f"chain {chain} ends its segment on a synchronizer")
 
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def read_spare_group(path):
+    kinds = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        kind, cell, count, role = words
+        kinds[kind] = (cell, int(count), role)
+    if not kinds:
+        raise ValueError(f"{path} lists no spare cells")
+    return kinds
+
+
+def read_spare_report(path):
+    report = {"inst": {}, "pins": {}, "nets": {}, "access": None}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "#":
+            if "access points" in line:
+                report["access"] = line.rstrip().endswith("access points counted")
+            continue
+        if words[0] == "inst" and len(words) == 9:
+            name, cell, x, y, width, height, status, touch = words[1:]
+            report["inst"][name] = (cell, float(x), float(y), float(width), float(height), status, touch == "1")
+        elif words[0] == "pin" and len(words) == 7:
+            inst, pin, direction, net, source, points = words[1:]
+            report["pins"].setdefault(inst, {})[pin] = (direction, net, source, points)
+        elif words[0] == "net" and len(words) == 3:
+            report["nets"][words[1]] = words[2] == "1"
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+    if report["access"] is None:
+        raise ValueError(f"{path} has no header")
+    return report
+
+
+def spare_used(report, name):
+    """A spare whose output drives anything but its group's tie net is in use"""
+    tie_net = f"spare_g{SPARE_NAME.match(name).group(1)}_lo"
+    return any(direction == "OUTPUT" and net not in ("-", tie_net)
+               for direction, net, _, _ in report["pins"].get(name, {}).values())
+
+
+def level_areas(design, sizes):
+    """Standard-cell area, spare area and spare groups' members of a DEF"""
+    logic, spare = 0.0, 0.0
+    for name, (master, _, _, _) in design["components"].items():
+        if master in ("floe_tile", "fakeram_256x64") or master.startswith(PHYSICAL_ONLY):
+            continue
+        width, height = sizes[master]
+        if SPARE_NAME.match(name):
+            spare += width * height
+        else:
+            logic += width * height
+    return logic, spare
+
+
+def check_spares(level, design, sizes, kinds, report, plan_path, members, final, tile_design):
+    spares = {name: comp for name, comp in design["components"].items() if name.startswith("spare_")}
+    if not check(spares, "no spare cells"):
+        return
+    groups = {}
+    for name, (master, x, y, _) in spares.items():
+        match = SPARE_NAME.match(name)
+        if not check(match is not None, f"spare {name} is not named spare_gNN_KIND_N"):
+            continue
+        check(name in report["inst"], f"spare {name} is missing from the spare report")
+        group, kind = int(match.group(1)), match.group(2)
+        groups.setdefault(group, []).append((name, kind, master, x, y))
+
+    # Groups and their completeness
+    complete = {}
+    for group, cells in sorted(groups.items()):
+        missing = []
+        for kind, (cell, count, _) in kinds.items():
+            have = [c for c in cells if c[1] == kind and c[2] == cell and not spare_used(report, c[0])]
+            if len(have) < count:
+                missing.append(f"{count - len(have)} {kind}")
+        extra = [c[0] for c in cells if c[1] not in kinds or kinds[c[1]][0] != c[2]]
+        check(not extra, f"group {group} holds cells outside the plan: {extra[:3]}")
+        if check(not missing, f"group {group} lacks {', '.join(missing)}"):
+            centres = []
+            for name, _, master, x, y in cells:
+                width, height = sizes[master]
+                centres.append((x + width / 2, y + height / 2))
+            complete[group] = (sum(c[0] for c in centres) / len(centres), sum(c[1] for c in centres) / len(centres))
+    planned = None
+    for line in open(plan_path):
+        match = re.match(r"#.*: (\d+) groups, (\d+) more", line)
+        if match:
+            planned = int(match.group(1)) + int(match.group(2))
+    check(planned is not None, f"{plan_path} gives no group count")
+    figures.append(f"{len(complete)} complete spare groups of {len(groups)}, {planned} planned at global "
+                   f"placement, {len(groups) - (planned or 0)} added later")
+    check(planned is not None and len(groups) >= planned,
+          f"{len(groups)} spare groups, the plan at global placement gives {planned}")
+    check(len(complete) >= SPARE_GROUPS_MIN[level],
+          f"{len(complete)} complete spare groups, at least {SPARE_GROUPS_MIN[level]}")
+
+    # Reach: every standard cell to the centre of a complete group
+    worst = (0.0, None)
+    if complete:
+        centres = list(complete.values())
+        for name, (master, x, y, _) in design["components"].items():
+            if (x is None or name in spares or master in ("floe_tile", "fakeram_256x64")
+                    or master.startswith(PHYSICAL_ONLY)):
+                continue
+            width, height = sizes[master]
+            cx, cy = x + width / 2, y + height / 2
+            distance = min((cx - gx) ** 2 + (cy - gy) ** 2 for gx, gy in centres) ** 0.5
+            if distance > worst[0]:
+                worst = (distance, name)
+    figures.append(f"farthest cell from a complete spare group {worst[0]:.1f} um ({worst[1]})")
+    check(complete and worst[0] <= SPARE_REACH,
+          f"{worst[1]} lies {worst[0]:.1f} um from a complete spare group, at most {SPARE_REACH}")
+
+    # Share of the standard-cell area
+    logic, spare = level_areas(design, sizes)
+    own = spare / (logic + spare)
+    if level == "tile":
+        figures.append(f"spares {spare:.1f} um2, {100 * own:.2f}% of {logic + spare:.1f} um2 of standard cells")
+        check(SPARE_SHARE[0] <= own <= SPARE_SHARE[1],
+              f"spares {100 * own:.2f}% of the standard-cell area, plan {100 * SPARE_SHARE[0]:.0f} to "
+              f"{100 * SPARE_SHARE[1]:.0f}%")
+    else:
+        tile_logic, tile_spare = level_areas(tile_design, sizes)
+        tiles = sum(1 for master, _, _, _ in design["components"].values() if master == "floe_tile")
+        whole = (spare + tiles * tile_spare) / (logic + spare + tiles * (tile_logic + tile_spare))
+        figures.append(f"spine spares {spare:.1f} um2, {100 * own:.2f}% of the spine's "
+                       f"{logic + spare:.1f} um2; with the {tiles} tiles' {100 * whole:.2f}%")
+        check(SPARE_SHARE[0] <= whole <= SPARE_SHARE[1],
+              f"spares {100 * whole:.2f}% of the cluster's standard-cell area with the tiles', plan "
+              f"{100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%")
+        check(own <= SPARE_SPINE_SHARE_MAX,
+              f"spine spares {100 * own:.2f}% of the spine's cells, at most {100 * SPARE_SPINE_SHARE_MAX:.0f}%")
+
+    # Ties, clock pins, dont_touch, placement and router access
+    roles = {kind: role for kind, (_, _, role) in kinds.items()}
+    if final:
+        check(report["access"], "the spare report of the final layout counts no access points")
+    faults_before = len(faults)
+    for name in sorted(spares):
+        match = SPARE_NAME.match(name)
+        if not match or name not in report["inst"]:
+            continue
+        group, kind = match.group(1), match.group(2)
+        role = roles.get(kind)
+        _, _, _, _, _, status, touch = report["inst"][name]
+        tie_net = f"spare_g{group}_lo"
+        check(status in ("FIRM", "FIXED", "LOCKED"), f"{name} is {status}, not fixed")
+        check(touch == (role != "clocked"), f"{name} dont_touch is {touch}")
+        if spare_used(report, name):
+            continue
+        for pin, (direction, net, source, points) in report["pins"].get(name, {}).items():
+            if final:
+                check(points not in ("-", "0"), f"{name}/{pin} has no router access point")
+            if direction != "INPUT":
+                if role == "tie" and kind == "tielo":
+                    check(net == tie_net, f"{name}/{pin} drives {net}, not {tie_net}")
+                continue
+            if role == "clocked" and pin == "CLK":
+                check(source == "clk", f"{name}/CLK is clocked from {source}, not clk")
+            else:
+                check(net == tie_net, f"{name}/{pin} is on {net}, not tied by {tie_net}")
+        if len(faults) - faults_before > 20:
+            faults.append("more spare faults left out")
+            break
+    for group in groups:
+        net = f"spare_g{group:02d}_lo"
+        check(report["nets"].get(net) is True, f"tie net {net} is {'not dont_touch' if net in report['nets'] else 'missing'}")
+
+    # Scan chains
+    chained = [n for names in members.values() for n in names if n.split("/")[-1].startswith("spare_")]
+    check(not chained, f"{len(chained)} spares in the scan chains, such as {chained[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("tile", "cluster"), required=True)
@@ -332,6 +523,10 @@ def main():
     parser.add_argument("--final", action="store_true", help="the DEF is the routed layout")
     parser.add_argument("--scan-pins", required=True)
     parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--spare-group", required=True, help="flow/spares/group.txt")
+    parser.add_argument("--spares", required=True, help="spare report of the same database")
+    parser.add_argument("--spare-plan", required=True, help="the level's spare plan from global placement")
+    parser.add_argument("--tile-def", help="the tile's DEF, for the cluster's spare share")
     args = parser.parse_args()
 
     try:
@@ -344,6 +539,9 @@ def main():
         else:
             check_cluster(design, sizes)
         check_scan(args.level, design, lengths, members)
+        tile_design = read_def(args.tile_def) if args.level == "cluster" else None
+        check_spares(args.level, design, sizes, read_spare_group(args.spare_group), read_spare_report(args.spares),
+                     args.spare_plan, members, args.final, tile_design)
     except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
         faults.append(f"check could not run: {error!r}")
 

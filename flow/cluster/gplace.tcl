@@ -25,4 +25,10 @@ global_placement -timing_driven -routability_driven -density 0.55 \
 # ------------------------------------------------------------------------------
 run_hook flow/scan/stitch.tcl
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# After the chains, so that no spare flop joins one
+source flow/spares/insert.tcl
+
 save_stage 2_gplace

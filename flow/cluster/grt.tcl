@@ -37,6 +37,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 {*}[tool_options repair_timing]
 repair_timing -hold -hold_margin 10
 detailed_placement
+
+# Spares for cells that this stage put beyond the reach of every group
+set spare_stage 5_grt
+source flow/spares/insert.tcl
+
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_grt_congestion_final.rpt
 

@@ -32,6 +32,11 @@ repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN) {*}[tool_options repa
 repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
 
 detailed_placement
+
+# Spares for cells that this stage put beyond the reach of every group
+set spare_stage 4_cts
+source flow/spares/insert.tcl
+
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -21,4 +21,10 @@ global_placement -timing_driven -routability_driven -density $env(FLOW_PLACE_DEN
 # ------------------------------------------------------------------------------
 run_hook flow/scan/stitch.tcl
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# After the chains, so that no spare flop joins one
+source flow/spares/insert.tcl
+
 save_stage 2_gplace

@@ -26,6 +26,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $env(FLOW_ROUTED_MARGIN) {*}[tool_options repair_timing]
 repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
 detailed_placement
+
+# Spares for cells that this stage put beyond the reach of every group
+set spare_stage 5_grt
+source flow/spares/insert.tcl
+
 global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_final.rpt
 
 estimate_parasitics -global_routing

@@ -11,6 +11,11 @@ repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN) {*}[tool_options repa
 
 detailed_placement
 optimize_mirroring
+
+# Spares for cells that this stage put beyond the reach of every group
+set spare_stage 3_place
+source flow/spares/insert.tcl
+
 check_placement -verbose
 
 estimate_parasitics -placement
