@@ -9,7 +9,7 @@ CLUSTER_SIGN    := signoff/$(CLUSTER).toml
 CLUSTER_TILE    := build/floe_tile
 
 .PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-cts \
-        cluster-grt cluster-route cluster-eco cluster-fill cluster-final cluster-views cluster-early cluster-image cluster-targets cluster-ci \
+        cluster-grt cluster-route cluster-eco cluster-fill cluster-final cluster-views cluster-early cluster-image cluster-targets cluster-final-targets cluster-ci \
         cluster-bumps
 
 cluster-synth:     $(CLUSTER_BUILD)/synth.v
@@ -77,10 +77,20 @@ CLUSTER_LIBS_FF := $(LIBS_FF) $(CLUSTER_TILE_FF) $(CLUSTER_SRAM_LIB)
 
 # Spine registers' mean clock arrival over the tiles' at the clock tree
 # stage. Cluster run 6 timed flat put the tiles 6 to 14 ps later against the
-# spine than the placement estimate did. With the tile's tree of release 1.1
-# and the open extractor's parasitics, flat timing put the spine 17 ps later
-# than the estimate instead (cluster run 13).
-CLUSTER_SPINE_LATENCY_OFFSET := -5
+# spine than the placement estimate did; with the tile's tree of release 1.1
+# and the open extractor's parasitics, the spine 17 ps later instead
+# (cluster run 13). On the release 1.3 trial build, with spares, flat timing
+# put each column's spine registers 14 to 25 ps earlier against its tiles
+# than the estimate, column 3 37 ps before its tiles, and its reset stage and
+# crossbar registers set 51 to 53 ps of tile-to-spine skew. The spine is now
+# aimed 20 ps after the tiles in the estimate.
+CLUSTER_SPINE_LATENCY_OFFSET := 20
+
+# Spare cell groups (specification, floorplan): a grid over the spine, the
+# edge strips and the channels, each square with cells holding a group, and
+# a group of its own for any cell beyond the reach of the grid's groups
+CLUSTER_SPARE_PITCH := 33 33
+CLUSTER_SPARE_REACH := 18
 
 CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLUSTER_SDC)/flow.sdc \
                LIBS_SS="$(CLUSTER_LIBS_SS)" LIBS_FF="$(CLUSTER_LIBS_FF)" \
@@ -90,6 +100,7 @@ CLUSTER_ENV := FLOW_DESIGN=$(CLUSTER) FLOW_BUILD=$(CLUSTER_BUILD) FLOW_SDC=$(CLU
                SCAN_SEGMENT_START=u_lockup_c%d_s8.u_latch \
                SCAN_PARTITION_CHAINS=$(CLUSTER_TILE)/scan_chains.txt \
                FLOW_KEEP_PORT_BUFFERS=1 TILE_LIB_SS=$(CLUSTER_TILE_SS) FLOW_SPINE_LATENCY_OFFSET=$(CLUSTER_SPINE_LATENCY_OFFSET) \
+               FLOW_SPARE_PITCH="$(CLUSTER_SPARE_PITCH)" FLOW_SPARE_REACH=$(CLUSTER_SPARE_REACH) \
                TOOL_HOOKS=$(CURDIR)/tools/pnr_cluster_hooks.tcl
 
 CLUSTER_SETUP := flow/common.tcl flow/cluster/wire_rc.tcl flow/asap7.mk tools/tools.mk tools/pnr_hooks.tcl \
@@ -125,7 +136,7 @@ $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v flow/cluster/floorpla
 	$(call cluster_stage,flow/cluster/floorplan.tcl,1_floorplan)
 
 $(CLUSTER_BUILD)/2_gplace.odb: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/gplace.tcl \
-                               $(wildcard flow/scan/*.tcl) $(CLUSTER_TILE)/scan_chains.txt $(CLUSTER_SETUP)
+                               $(wildcard flow/scan/*.tcl) $(SPARE_FLOW) $(CLUSTER_TILE)/scan_chains.txt $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/gplace.tcl,2_gplace)
 
 # No chain may end on the first flop that a reset pin reaches. Through the
@@ -134,14 +145,14 @@ $(CLUSTER_BUILD)/2_gplace.odb: $(CLUSTER_BUILD)/1_floorplan.odb flow/cluster/gpl
 # failed.
 $(CLUSTER_BUILD)/2_gplace.odb: private CLUSTER_ENV += SCAN_SYNC_FIRST="*first_stage* *retime_a_q*"
 
-$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.tcl $(CLUSTER_SETUP)
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/2_gplace.odb flow/cluster/place.tcl $(SPARE_FLOW) $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/place.tcl,3_place)
 
 $(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_trunk.tcl \
-                            flow/cluster/tile_insertion.py $(CLUSTER_TILE_SS) $(CLUSTER_SETUP)
+                            flow/cluster/tile_insertion.py $(CLUSTER_TILE_SS) $(SPARE_FLOW) $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/cts.tcl,4_cts)
 
-$(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(CLUSTER_SETUP)
+$(CLUSTER_BUILD)/5_grt.odb: $(CLUSTER_BUILD)/4_cts.odb flow/cluster/grt.tcl $(SPARE_FLOW) $(CLUSTER_SETUP)
 	$(call cluster_stage,flow/cluster/grt.tcl,5_grt)
 
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/5_grt.odb flow/cluster/route.tcl $(CLUSTER_SETUP)
@@ -232,13 +243,32 @@ cluster-check: $(CLUSTER_BUILD)/3_place.odb
 # ------------------------------------------------------------------------------
 CHECK_LEFS := $(foreach lef,$(CELL_LEFS) $(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF),--lef $(lef))
 
-cluster-targets: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_TILE)/3_place.odb
+$(CLUSTER_BUILD)/spares_3_place.txt: $(CLUSTER_BUILD)/3_place.odb flow/spares/report.tcl
+	$(call spare_report,$<,$@,0,$(CLUSTER_BUILD)/logs/spares_3_place.log)
+
+$(CLUSTER_BUILD)/spares_final.txt: $(CLUSTER_BUILD)/final.def flow/spares/report.tcl
+	$(call spare_report,$(CLUSTER_BUILD)/final.odb,$@,1,$(CLUSTER_BUILD)/logs/spares_final.log)
+
+# Placed layouts of both levels, as CI builds them
+cluster-targets: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_TILE)/3_place.odb \
+                 $(CLUSTER_BUILD)/spares_3_place.txt $(CLUSTER_TILE)/spares_3_place.txt
 	python3 flow/check_targets.py --level tile --def $(CLUSTER_TILE)/3_place.def $(CHECK_LEFS) \
 	    --routing flow/tile/grt.tcl --sizes $(CLUSTER_TILE)/floorplan_sizes.tcl \
-	    --scan-pins $(CLUSTER_TILE)/scan_pins.txt --scan-chains $(CLUSTER_TILE)/scan_chains.txt
+	    --scan-pins $(CLUSTER_TILE)/scan_pins.txt --scan-chains $(CLUSTER_TILE)/scan_chains.txt \
+	    $(SPARE_CHECK) --spares $(CLUSTER_TILE)/spares_3_place.txt --spare-plan $(CLUSTER_TILE)/spares_plan.txt
 	python3 flow/check_targets.py --level cluster --def $(CLUSTER_BUILD)/3_place.def $(CHECK_LEFS) \
 	    --routing flow/cluster/grt.tcl \
-	    --scan-pins $(CLUSTER_BUILD)/scan_pins.txt --scan-chains $(CLUSTER_BUILD)/scan_chains.txt
+	    --scan-pins $(CLUSTER_BUILD)/scan_pins.txt --scan-chains $(CLUSTER_BUILD)/scan_chains.txt \
+	    $(SPARE_CHECK) --spares $(CLUSTER_BUILD)/spares_3_place.txt --spare-plan $(CLUSTER_BUILD)/spares_plan.txt \
+	    --tile-def $(CLUSTER_TILE)/3_place.def
+
+# The routed cluster, with the routed tile for the spare share
+cluster-final-targets: $(CLUSTER_BUILD)/spares_final.txt
+	python3 flow/check_targets.py --level cluster --final --def $(CLUSTER_BUILD)/final.def $(CHECK_LEFS) \
+	    --routing flow/cluster/grt.tcl \
+	    --scan-pins $(CLUSTER_BUILD)/scan_pins.txt --scan-chains $(CLUSTER_BUILD)/scan_chains.txt \
+	    $(SPARE_CHECK) --spares $(CLUSTER_BUILD)/spares_final.txt --spare-plan $(CLUSTER_BUILD)/spares_plan.txt \
+	    --tile-def $(CLUSTER_TILE)/final.def
 
 # ------------------------------------------------------------------------------
 # Layout picture

@@ -287,30 +287,32 @@ proc tile_column_arrivals {} {
 
 # One buffer added about 38 ps here at SS, more than the gap of some
 # columns, so each added buffer takes the size that leaves the smallest gap.
+# Buffers go in below the column's root buffer, not ahead of it: ahead of
+# it, a smaller buffer's input took load off the tap, and the column's tiles
+# came 18 ps earlier than the gap had counted on (release 1.3 trial build).
 proc insert_column_delay {column name} {
-    set leaf  [$::block findInst clk_registers_$column]
-    set input [$leaf findITerm A]
-    set feed  [$input getNet]
+    set root   [$::block findInst clk_registers_$column]
+    set output [$root findITerm Y]
+    set tree   [$output getNet]
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setLocation {*}[$root getLocation]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block ${name}_net]
-    $output setSigType CLOCK
-    $input disconnect
+    set feed [odb::dbNet_create $::block ${name}_net]
+    $feed setSigType CLOCK
+    $output disconnect
+    $output connect $feed
     [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $output
-    $input connect $output
+    [$buffer findITerm Y] connect $tree
     return $buffer
 }
 
 proc remove_column_delay {column buffer} {
-    set input  [[$::block findInst clk_registers_$column] findITerm A]
+    set output [[$::block findInst clk_registers_$column] findITerm Y]
     set feed   [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    $input disconnect
+    set tree   [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    $input connect $feed
+    odb::dbNet_destroy $feed
+    $output connect $tree
 }
 
 estimate_parasitics -placement
@@ -536,6 +538,101 @@ for {set index 0} {$index < 40} {incr index} {
 }
 
 # ------------------------------------------------------------------------------
+# Reset stage flops against their tile
+# ------------------------------------------------------------------------------
+# The reset pipeline's last stage launches each tile's rst_n, which the
+# tile's registers capture a whole tile tree below its clock pin. On a spine
+# leaf, the stage flop of tile 4 was clocked 33 ps before the tile's mean
+# register arrival, and set the worst tile-to-spine skew, 49.6 ps at SS
+# (release 1.2, make clock-skew). Each stage flop takes a clock buffer of its
+# own, and more in series while the gap stays over 5 ps, each sized so that
+# the flop's SS arrival comes nearest its tile's mean register arrival plus
+# the spine's offset.
+proc reset_stage_flop {tile} {
+    set net [[$tile findITerm rst_n] getNet]
+    for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return $driver
+        }
+        if {[$driver findITerm A] eq "NULL" || [llength [$driver getITerms]] > 4} {
+            error "cts: [$tile getName]/rst_n comes from [$driver getName], not a register through buffers"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "cts: no register drives [$tile getName]/rst_n"
+}
+
+proc tile_arrival {tile} {
+    set pin [get_pins [$tile getName]/clk]
+    set insertion [exec python3 flow/cluster/tile_insertion.py $::env(TILE_LIB_SS) [get_property $pin slew_max_rise]]
+    return [expr {[get_property $pin arrival_max_rise] + $insertion}]
+}
+
+estimate_parasitics -placement
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "floe_tile"} {
+        continue
+    }
+    set flop   [reset_stage_flop $tile]
+    set target [expr {[tile_arrival $tile] + $offset}]
+    set clock  [$flop findITerm CLK]
+    set pin    [get_pins [$flop getName]/CLK]
+    for {set round 0} {$round < 4} {incr round} {
+        set gap [expr {$target - [get_property $pin arrival_max_rise]}]
+        if {$gap < 5.0} {
+            break
+        }
+        set name   clkbuf_reset_[$tile getName]_$round
+        set feed   [$clock getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+        $buffer setLocation {*}[$flop getLocation]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $clock disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $clock connect $output
+        set best_gap  $gap
+        set best_size ""
+        foreach size $delay_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set trial [expr {$target - [get_property $pin arrival_max_rise]}]
+            if {abs($trial) < abs($best_gap)} {
+                set best_gap  $trial
+                set best_size $size
+            }
+        }
+        if {$best_size eq ""} {
+            $clock disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            $clock connect $feed
+            estimate_parasitics -placement
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_size]
+        estimate_parasitics -placement
+        puts [format "cts: %s reset stage %s gets %s, %.1f ps from the tile's mean" \
+                  [$tile getName] [$flop getName] $best_size $best_gap]
+    }
+    puts [format "cts: %s reset stage %s clocked %.1f ps before the tile's mean" [$tile getName] [$flop getName] \
+              [expr {$target - [get_property $pin arrival_max_rise]}]]
+}
+set_dont_touch [get_cells -quiet clkbuf_reset_*]
+set_dont_touch [get_nets -quiet clkbuf_reset_*_net]
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # 10 ps of hold margin covers the difference between the tile's view and
@@ -546,6 +643,11 @@ repair_timing -setup -setup_margin 10 {*}[tool_options repair_timing]
 repair_timing -hold -hold_margin 10
 
 detailed_placement
+
+# Spares for cells that this stage put beyond the reach of every group
+set spare_stage 4_cts
+source flow/spares/insert.tcl
+
 check_placement -verbose
 
 estimate_parasitics -placement

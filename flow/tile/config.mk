@@ -26,6 +26,11 @@ TILE_SPINE_PIN_MARGIN := 23.0
 TILE_PLACE_DENSITY := 0.62
 TILE_SLVT_MAX_PCT  := 32
 
+# Spare cell groups (specification, floorplan): a 6 x 4 grid over the core,
+# and a group of its own for any cell beyond the reach of the grid's groups
+TILE_SPARE_PITCH   := 15 15
+TILE_SPARE_REACH   := 17
+
 # Repair margins, in ps
 TILE_SETUP_MARGIN  := 10
 
@@ -43,11 +48,18 @@ TILE_HOLD_MARGIN   := 15
 # three of them.
 TILE_HOLD_CELLS    := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-TILE_FLOW_SETTINGS := FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
+# The largest scan flops stay out of repair. With the spares in, the repair
+# before the tree left 156 crossbar output flops at SDFHx4 SLVT, where
+# release 1.2 had 11, and each drew 3.5 uW against 1.9 uW at SDFHx1 SLVT:
+# the tile rose from 6.39 to 6.72 mW at full load.
+TILE_DONT_USE      := $(PNR_DONT_USE) SDFHx3* SDFHx4*
+
+TILE_FLOW_SETTINGS := PNR_DONT_USE="$(TILE_DONT_USE)" FLOW_UTILIZATION=$(TILE_UTILIZATION) FLOW_ASPECT=$(TILE_ASPECT) \
                       FLOW_CORE_MARGIN=$(TILE_CORE_MARGIN) \
                       FLOW_AREA_GROWTH=$(TILE_AREA_GROWTH) FLOW_SPINE_PIN_MARGIN=$(TILE_SPINE_PIN_MARGIN) \
                       FLOW_M6_BANDS=$(TILE_M6_BANDS) \
                       FLOW_M6_SHARE=$(TILE_M6_SHARE) FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY) \
                       FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
                       FLOW_ROUTED_MARGIN=$(TILE_ROUTED_MARGIN) FLOW_SLVT_MAX_PCT=$(TILE_SLVT_MAX_PCT) \
-                      FLOW_HOLD_CELLS="$(TILE_HOLD_CELLS)"
+                      FLOW_HOLD_CELLS="$(TILE_HOLD_CELLS)" \
+                      FLOW_SPARE_PITCH="$(TILE_SPARE_PITCH)" FLOW_SPARE_REACH=$(TILE_SPARE_REACH)
