@@ -16,13 +16,13 @@ HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_TILE)/, \
     $(TILE).gds $(TILE).lef $(TILE).v $(TILE).spef \
     $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_TILE_SDC),sdc/$(mode).sdc) \
-    $(TILE)_scan_chains.txt $(TILE)_test_pins.txt)
+    $(TILE)_scan_chains.txt $(TILE)_test_pins.txt $(TILE)_spares.txt)
 
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, \
     $(CLUSTER).gds $(CLUSTER).lef $(CLUSTER).v $(CLUSTER).spef \
     $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_TOP_SDC),sdc/$(mode).sdc) \
-    $(CLUSTER)_scan_chains.txt $(CLUSTER)_test_pins.txt)
+    $(CLUSTER)_scan_chains.txt $(CLUSTER)_test_pins.txt $(CLUSTER)_spares.txt)
 
 .PHONY: handoff handoff-files handoff-sdc handoff-slack
 
@@ -129,6 +129,10 @@ $(HANDOFF_TILE)/$(TILE)_scan_chains.txt $(HANDOFF_TILE)/$(TILE)_test_pins.txt &:
 	    --test-pins "$(HANDOFF_TILE_PINS)" \
 	    --output $(HANDOFF_TILE)/$(TILE)_scan_chains.txt --pins $(HANDOFF_TILE)/$(TILE)_test_pins.txt
 
+$(HANDOFF_TILE)/$(TILE)_spares.txt: $(TILE_BUILD)/spares_final.txt flow/handoff/spare_list.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/spare_list.py --report $< --level $(TILE) --output $@
+
 $(foreach mode,$(HANDOFF_TILE_SDC),$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_slack_rule,$(HANDOFF_TILE),$(TILE),$(mode),$(corner),$(LIBS_$(corner))))))
 
@@ -154,6 +158,10 @@ $(HANDOFF_TOP)/sdc/%.sdc: $(CLUSTER_SDC)/%.sdc $(CLUSTER_SDC)/cluster.sdc $(CLUS
 
 # The tile chains are traced in the tile's own netlist and placed through
 # each instance, so both levels' final files are read.
+$(HANDOFF_TOP)/$(CLUSTER)_spares.txt: $(CLUSTER_BUILD)/spares_final.txt flow/handoff/spare_list.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/spare_list.py --report $< --level $(CLUSTER) --output $@
+
 $(HANDOFF_TOP)/$(CLUSTER)_scan_chains.txt $(HANDOFF_TOP)/$(CLUSTER)_test_pins.txt &: \
         $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/scan_chains.txt \
         $(TILE_BUILD)/final.v $(TILE_BUILD)/final.def flow/handoff/chain_order.py

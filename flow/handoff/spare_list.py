@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# spare_list.py : the hand-off's spare cell list, from a spare report
+# ==============================================================================
+"""Writes one line a spare cell: instance, cell, group, kind, lower-left corner
+and size in um, and what each input is on (the group's tie net, or clk)."""
+
+import argparse
+import re
+import sys
+
+NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    cells, pins = {}, {}
+    for number, line in enumerate(open(args.report), 1):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if words[0] == "inst" and len(words) == 9:
+            cells[words[1]] = words[2:]
+        elif words[0] == "pin" and len(words) == 7:
+            pins.setdefault(words[1], []).append(words[2:])
+        elif words[0] != "net":
+            sys.exit(f"spare_list: {args.report}:{number}: cannot read '{line.strip()}'")
+    if not cells:
+        sys.exit(f"spare_list: {args.report} lists no spare cells")
+
+    groups = set()
+    with open(args.output, "w") as out:
+        out.write(f"# Spare cells of {args.level}, from {args.report} (flow/handoff/spare_list.py)\n")
+        out.write("# Inputs not on clk are tied low by the group's TIELO (net spare_gNN_lo);\n")
+        out.write("# outputs are open. Coordinates are the cell's lower-left corner in the\n")
+        out.write("# level's own frame, in um.\n")
+        out.write(f"# {'instance':<22} {'cell':<22} {'group':>5} {'kind':<6} {'x':>9} {'y':>9} "
+                  f"{'width':>6} {'height':>6}  inputs\n")
+        for name in sorted(cells):
+            match = NAME.match(name)
+            if not match:
+                sys.exit(f"spare_list: {name} is not named spare_gNN_KIND_N")
+            cell, x, y, width, height, _, _ = cells[name]
+            groups.add(match.group(1))
+            inputs = " ".join(f"{pin}={net}" for pin, direction, net, _, _ in pins.get(name, [])
+                              if direction == "INPUT")
+            out.write(f"{name:<24} {cell:<22} {int(match.group(1)):>5} {match.group(2):<6} "
+                      f"{float(x):>9.3f} {float(y):>9.3f} {float(width):>6.3f} {float(height):>6.3f}  "
+                      f"{inputs or '-'}\n")
+        out.write(f"# {len(cells)} spare cells in {len(groups)} groups\n")
+    print(f"spare_list: {args.level}: {len(cells)} cells in {len(groups)} groups -> {args.output}")
+
+
+if __name__ == "__main__":
+    main()
