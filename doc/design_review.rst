@@ -33,8 +33,9 @@ from the IR drop of cluster run 10 at full load, and R29 from a seeded run
 of sign-off's drc check on the release layout. Findings R30 to R32 come from
 sign-off's power report of release 1.0. Each changes clocking or gating, and
 its row gives the cases worked through against it. Findings R33 and R34
-come from the clocks and drc results of the release 1.1 attempt, and R35
-from the mutants that survived release 1.1.
+come from the clocks and drc results of the release 1.1 attempt, R35
+from the mutants that survived release 1.1, and R36 and R37 from the spare
+cells of release 1.3 and its first build.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -472,6 +473,38 @@ The findings are listed in the following table.
        RTL and netlists, so no fault was found. Tile mutant 4 still survives
        for the reason given in the production test document, section 9.1.
      - testbench run stalls, also on the synthesized and final netlists
+   * - R36
+     - Release 1.2 shipped both layouts without a spare cell. Any change of
+       function after tape-out, however small, would have needed new base
+       layers for every mask of the block.
+     - medium
+     - Spare groups of twelve cells (inverters, a buffer, NAND2, NOR2,
+       AOI22, OAI22, XOR2, XNOR2, a scan flop, TIELO and TIEHI) stand within
+       20 um of every standard cell at both levels, inputs tied, gates
+       dont_touch, flops clocked and out of the chains (specification,
+       section 8.5): 24 groups in the tile, 75 at the cluster, 1.43 % of
+       the cluster's standard-cell area with the tiles'. The floorplan and
+       scan targets script fails a layout without spares, with a group
+       short of a kind, a spare untied or not dont_touch, a spare flop in a
+       chain, or a spare pin without a router access point.
+     - make tile-targets, cluster-targets, cluster-final-targets (run by CI
+       and make signoff); sign-off structure, equiv, crossings, gatesim and
+       power at both levels with the spares in
+   * - R37
+     - On the first build with spares, flat timing put the cluster's spine
+       14 to 25 ps earlier against the tiles than the clock tree stage's
+       estimate, column by column, and the reset stage flops of tiles 3 and
+       7 and the crossbar's output registers 37 to 43 ps before their
+       tiles' mean: 51 to 53 ps of tile-to-spine skew against the budget of
+       50. Release 1.2 had 49.6 ps at u_tile4/rst_n. A column delay buffer
+       put ahead of the column's root took load off the tap and moved the
+       column's tiles 18 ps earlier than its gap had counted on.
+     - medium
+     - The column delay goes below the root buffer, the spine aims 20 ps
+       after the tiles in the estimate, and each reset stage flop is
+       balanced against its own tile: 34.2 ps at SS on the release 1.3
+       layout.
+     - make clock-skew, sign-off clocks and slack at the cluster
 
 3. Spine change trials
 ======================

@@ -468,6 +468,8 @@ sdc/<mode>.sdc                    stand-alone constraints of each mode (tile fun
 <level>_test_pins.txt             chain summary and test pin map from the final DEF   handoff-files
 <level>_slack.txt                 worst slack of each mode and corner from these      handoff-slack
                                   files, against sign-off's (section 8.3)
+<level>_spares.txt                spare cells: instance, cell, group, kind, place     handoff-files
+                                  and the net of each input (section 8.4)
 ================================  ==================================================  =========================
 
 Two limits of these files should be known before use.
@@ -613,6 +615,79 @@ trunk with the port's register, which moves the common-path credit. Files
 written for each corner alone were tried and differed by 4.3 ps, so each
 mode keeps one file. The first release 1.1 build agreed within 0.9 ps and
 2 ps was allowed then; the release layout needs 3 ps.
+
+8.4 Spare cells and metal-only changes
+--------------------------------------
+
+Both levels carry spare cells for changes of metal and vias alone. They
+stand in groups of twelve: two INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1,
+OAI22x1, XOR2x1, XNOR2x1, SDFHx1, TIELOx1 and TIEHIx1, all RVT
+(specification, section 8.5). The figures of the release 1.3 layouts are in
+the next table.
+
+=================================  ====================  ======================
+Item                               floe_tile             floe_cluster (spine)
+=================================  ====================  ======================
+Groups                             24                    75
+Spare cells                        288                   900
+Area                               34.3 um2              107.2 um2
+Share of the level's cells         1.24 %                2.40 % of the spine's;
+                                                         1.43 % with the tiles'
+Grid                               6 x 4 of 14.90 x      13 x 6 of 30.71 x
+                                   14.99 um              30.46 um, and 20 groups
+                                                         for cells out of reach
+Farthest standard cell from a      11.0 um               17.9 um
+group's centre
+=================================  ====================  ======================
+
+Each tile instance holds its own 24 groups, so the cluster has 192 groups in
+its tiles besides the spine's 75. Names are spare_gNN_KIND_I, for instance
+spare_g07_nand2_0; in the cluster's netlist a tile's spares are
+u_tileN/spare_gNN_KIND_I. Every input but a flop's clock is on the group's
+tie net spare_gNN_lo, driven by its TIELO; the TIEHI output is open and is
+the group's spare constant 1. All outputs are open. The flop's D, SE and SI
+are tied low and its CLK is on clk: on the tree's own sinks for groups placed
+before the tree, on the leaf of the nearest register otherwise. Gates, ties
+and tie nets are dont_touch; flops are not, and no repair touches them as
+they start and end no path. The spares are FIXED in placement.
+<level>_spares.txt lists every spare with its place, lower-left corner in
+the level's own frame, and the net of each input.
+
+On the final layout the router's pin access analysis finds at least one
+access point on every spare pin, outputs included (each open pin gets a
+probe net in that session only); make tile-targets and
+cluster-final-targets fail otherwise. The spares' own power at full load is
+29 uW in a tile and 91 uW at the spine, nearly all of it the flops' clock
+pins.
+
+A metal-only change on the release databases (build/floe_tile/final.odb and
+build/floe_cluster/final.odb, rebuilt by make from the release commit; their
+DEF checksums are in the release record) takes these steps:
+
+1. Write the change in the RTL, synthesize it, and map the new logic by hand
+   onto spares of the groups nearest the logic it joins, using the spare
+   list. A group within 20 um of every cell is complete by construction, so
+   a change of a few gates needs one group; a wider one takes the next
+   groups.
+2. In a router session on the final database, disconnect each chosen spare
+   input from spare_gNN_lo and connect it to its functional net; reconnect
+   the pins of the changed logic. Create, move and resize no instance: the
+   spares are placed and the base layers stay as they are. A spare flop
+   used as a state bit needs only D and QN wired; it stays outside the scan
+   chains, which the change's test notes must list.
+3. Route incrementally: global_route -start_incremental, destroy the wires
+   of every net whose pins changed (odb::dbWire_destroy), global_route
+   -end_incremental, then detailed_route. Write the database and DEF, and
+   the GDS by the flow's merge.
+4. Extract, prove the changed netlist against the changed RTL, and run the
+   level's sign-off, then the cluster's if a tile changed. Compare the
+   layers below M1 (active, gate, their cuts and implants) of the old and
+   new GDS by a layout XOR: they must be equal for the change to be
+   metal-only.
+
+A used spare no longer counts in its group. The targets script then reports
+the group as short of that kind and fails, until the plan's figures are
+moved for the change.
 
 9. Open items
 =============

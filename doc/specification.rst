@@ -749,6 +749,111 @@ that remain are the spine's M6 (781), the reserved M6 bands over the two tiles
 (636) and M4 in the 8 um beside the macros (167), about 1,580 before power
 straps in the plan outline and about 1,600 at RTL freeze.
 
+8.5 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers, so that a fault found
+after tape-out can be mended by a change of metal and vias alone. The spares
+stand in groups, and each group can make any of the changes in the
+following table by itself.
+
+=====================================  ======================================================
+Change                                 Spares that build it
+=====================================  ======================================================
+Inverted term in a decode or enable    INVx1 on the term
+Added term in a decode or enable       NAND2x1 or NOR2x1 with an INVx1; AOI22x1 or OAI22x1
+                                       for an AND-OR or OR-AND of two pairs
+Control gated or held                  NAND2x1 or NOR2x1 with an INVx1 to gate it; the
+                                       group's TIELO or TIEHI output to hold it
+Changed constant (a reset value, an    the input moved to the group's TIELO or TIEHI
+IDCODE field)
+One more state bit                     SDFHx1, with AOI22x1 and INVx1 as its load-enable
+                                       mux
+Compare or parity term                 XOR2x1, XNOR2x1
+Long wire of the change                BUFx2
+=====================================  ======================================================
+
+A group is the twelve cells of the next table, 98 sites or 1.429 um2.
+Sizes follow the logic around them: x1 gates, BUFx2 and SDFHx1 are the
+most common sizes in both levels' netlists (at the tile 1,055 INVx1,
+635 BUFx2 and 4,157 SDFHx1 of 4,194 scan flops). The cells are RVT, as
+are the flops that synthesis maps. Fractional drives stay barred, as for
+all cells.
+
+=========  ======================  =====  ================================================
+Kind       Cell                    Count  Inputs
+=========  ======================  =====  ================================================
+inv        INVx1_ASAP7_75t_R       2      tied low
+buf        BUFx2_ASAP7_75t_R       1      tied low
+nand2      NAND2x1_ASAP7_75t_R     1      tied low
+nor2       NOR2x1_ASAP7_75t_R      1      tied low
+aoi22      AOI22x1_ASAP7_75t_R     1      tied low
+oai22      OAI22x1_ASAP7_75t_R     1      tied low
+xor2       XOR2x1_ASAP7_75t_R      1      tied low
+xnor2      XNOR2x1_ASAP7_75t_R     1      tied low
+sdff       SDFHx1_ASAP7_75t_R      1      D, SE and SI tied low; CLK on clk
+tielo      TIELOx1_ASAP7_75t_R     1      drives the group's tie net
+tiehi      TIEHIx1_ASAP7_75t_R     1      none, output open: a spare constant 1
+=========  ======================  =====  ================================================
+
+Every input of a group but the flop's clock is on one tie net, driven by
+the group's TIELO (36 pins). Outputs are open. Cells are named
+spare_gNN_KIND_I (group NN, the I-th cell of its kind) and the tie net
+spare_gNN_lo. Gates, ties and tie nets are dont_touch, so that no repair
+sizes, moves, buffers or uses them. Spare flops are not dont_touch, since the
+tree builder stops on a clock sink that is, and no repair touches them
+either, as they start and end no path.
+
+The spare flops are clocked from clk. A flop with its clock pin tied is an
+unclocked register to the timer, which sign-off's constrained check counts
+against the design, and a clocked spare needs only its D and Q wired to
+become a state bit. Groups placed before the clock tree join the clock
+port's net and become sinks of the tree; groups added after it take the
+leaf net of the nearest register that clk reaches through buffers alone.
+Their cost is the flops' internal power, 29 uW in a tile and 91 uW at the
+spine, with the tie cells' leakage. SE and SI stay on the tie net, so a
+spare flop brought into use is outside the scan chains.
+
+Groups are placed by the layout flow after global placement, on a grid
+over each level's standard-cell area. Each grid square that holds cells
+gets a group at the mean place of its cells, and every cell then still
+farther than a reach from every group gets a group of its own, at the
+middle of the most such cells that one group can reach. The cells of a
+group take the free sites nearest its place, found by query of the rows
+and the fixed cells on them, and are fixed there. The placement, clock
+tree and global-route stages add groups in the same way for cells that
+their repairs put out of reach, on sites that no placed cell holds. Every
+placed standard cell must lie within 20 um of the centre of a complete
+group; the flow places against a reach of 17 um at the tile and 18 um at
+the cluster, which leaves room for what the routed repair moves.
+
+* The tile's core is 89.424 x 59.940 um. A grid of 6 x 4 squares of
+  14.90 x 14.99 um puts a group within 10.6 um (half a square's diagonal)
+  of any place, and a cell is never out of reach. The 24 groups are
+  34.3 um2, 1.2 % of the tile's 2,770 to 2,790 um2 of routed cells. The
+  outline is kept, and the routed utilization rises from 51.8 % at
+  release 1.2 to 52.2 %, within 2 % of the 52 % target.
+* At the cluster the standard cells lie in the spine, in the 5 um edge
+  strips over the tile rows (port buffers), in the 7 um channels between
+  tiles and in the west and east margins. A strip 5 um high and 370 um long
+  needs a group about every 36 um, and a channel 62 um long one at its
+  middle besides those of the strip and the spine. A grid of 13 x 6 squares
+  of 30.7 x 30.5 um gives one group to each square with cells, 55 on the
+  release layout, and cells beyond 18 um get 14 more; the later stages added
+  6. The 75 groups are 107.2 um2, 2.4 % of the spine's own 4,470 um2 of
+  cells.
+
+The plan holds the spares to 1 % to 2 % of each level's standard-cell area,
+the cluster's counted with the tiles that it holds: 1.43 % on the release
+layout. The reach over the cluster's thin strips and channels, rather than
+its area, sets the count of its own groups, so their share of the spine's
+own cells is only bounded at 3 %. The floorplan and scan targets script
+holds each level's placed and final layout to this plan: the groups and their
+completeness, the largest distance from a standard cell to a complete
+group, the share, the tie net and clock of every input, the dont_touch
+state, the flops' absence from the chains, and on the final layout a router
+access point on every spare pin.
+
 9. Clocks and modes
 ===================
 

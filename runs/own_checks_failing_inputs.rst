@@ -259,3 +259,45 @@ line::
 
     drc-block-windows: FAIL: build/floe_cluster/final.def: no placed instance of floe_tileX
     drc-block-windows: FAIL: /tmp/u9bad.txt: 0 'not checked:' lines, expected one
+
+Release 1.3 spare cell checks
+-----------------------------
+
+The spare cell part of flow/check_targets.py was run on four bad inputs
+and failed (status 1) on each:
+
+* the release 1.2 tile placement (3_place.def of fc2241d, with a spare
+  report of its database and a plan of 24 groups)::
+
+    FAIL no spare cells
+
+* the release 1.3 tile's final DEF with the line of spare_g05_xor2_0
+  deleted::
+
+    FAIL group 5 lacks 1 xor2
+    FAIL 23 complete spare groups, at least 24
+
+* the release 1.3 tile's final spare report with spare_g03_nand2_0 marked
+  not dont_touch, spare_g03_nor2_0/A moved to the net _123_ and
+  spare_g04_buf_0/Y given no access point, and a scan chain file with
+  spare_g07_sdff_0 appended::
+
+    FAIL spare_g03_nand2_0 dont_touch is False
+    FAIL spare_g03_nor2_0/A is on _123_, not tied by spare_g03_lo
+    FAIL spare_g04_buf_0/Y has no router access point
+    FAIL 1 spares in the scan chains, such as ['spare_g07_sdff_0']
+
+On the unaltered release 1.3 layouts the same script passes at both levels,
+placed and final.
+
+Release 1.3 crosstalk estimate
+------------------------------
+
+make crosstalk-estimate stopped with status 2 on a missing cluster SPEF
+and on the release 1.2 cluster SPEF with every coupling capacitor removed,
+writing no summary::
+
+    Error: crosstalk.tcl, 5 flat: /var/cache/floe-rel14-build/floe_cluster/missing.spef is missing
+    Error: crosstalk.tcl, 344 crosstalk: read_spef -coupling_reduction_factor has no effect on _03983_ (/var/cache/floe-aux/xtalk/bad/no_coupling.spef): total 23.9011, 23.9011 and 23.9011 fF at factors 0, 1 and 2
+
+Its check that a report holds a path was not seen to fail on a bad input.
