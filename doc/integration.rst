@@ -367,14 +367,68 @@ net25660   53         275.4   M4 44 %, M6 26 %, M5 16 %,    58.73     67.0 %
                               M2 10 %
 =========  =========  ======  ============================  ========  ========
 
-These are routed lengths and extracted capacitances only. No noise,
-glitch or crosstalk delay figure has been computed for the cluster. Where
-a top net runs over a tile, in its M6 bands or on M7, the cluster's SPEF
-holds no coupling to the tile's own wires, because the tile is an
-abstract there. The chip team is advised to run its own noise and
-crosstalk delay analysis of the cluster with the tile's layout in place,
-starting with the crossbar input paths and the route-table write data
-nets above.
+These are routed lengths and extracted capacitances of the release 1.1
+layout. Where a top net runs over a tile, in its M6 bands or on M7, the
+cluster's SPEF holds no coupling to the tile's own wires, because the tile
+is an abstract there.
+
+Crosstalk delay estimate (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make crosstalk-estimate (flow/timing/crosstalk.tcl) bounds the delay that
+coupling could add or take away. It times the final cluster twice, once
+with the tiles as their timing views, as the cluster's own timing reads
+them, and once flat with the tiles' netlists and SPEF, one corner a
+session and all four modes. For setup it reads the SPEF at SS with every
+coupling capacitance counted twice to ground, as if every neighbour
+switched against the net at once; for hold at FF with coupling left out,
+as if every neighbour switched with it. No timing window is applied, so
+both are upper bounds on the effect, and these figures are estimates, not
+sign-off results. The next table gives the release 1.3 layout (commit and
+run named in the Release 1.3 run record, section 4); the slack at the
+normal reading (coupling x1) is given beside each.
+
+========================  ======================  ======================  =====================
+View, check               func, capture, mbist    shift                   x1 (same modes)
+========================  ======================  ======================  =====================
+Tile views, setup SS x2   -201.4 ps, 917 ends     +207.7 ps               +26.3 ps
+Flat, setup SS x2         -214.0 ps, 697 ends     +207.7 ps               +26.8 ps
+Tile views, hold FF x0    met                     -11.7 ps, 34 ends       +10.4 ps
+Flat, hold FF x0          -1.9 ps, 10 ends        -12.5 ps, 44 ends       +7.7 ps
+========================  ======================  ======================  =====================
+
+On the release 1.2 layout the same script gave -190.2 and -210.7 ps of
+setup and -23.2 and -23.6 ps of hold in shift; setup there still held with
+25 % more coupling on every net (+0.3 ps) and lost 54.3 ps with 50 % more,
+and hold held with half the coupling.
+
+The setup paths that fail at x2 are the long spine nets of section 5.4:
+crossbar inputs from the tiles to the crossbar's output registers (worst
+u_tile4/xb_out_flit[51] to u_crossbar.out_flit_q[51], -201.4 ps, with
+nets _13941_, net36380 and net31340 at 64 to 69 % coupling), the
+allocator's credit levels to the tiles (u_allocator.credit_q[80] to
+u_tile3/cr_level[81], -144.5 ps), and the route tables' write data from
+u_registers.tbl_id to the SRAMs' wd_in (-133.1 ps, net25159, 52 fF at
+65 % coupling). Each such path has 60 to 150 ps of slack at x1, so it
+fails only if most of its nets see their neighbours switch against them in
+the same cycle. The hold paths that fail at x0 are short: the tiles'
+tx_credit inputs in func (1.9 ps) and the register block's read data to
+the APB bridge in shift (12.5 ps), where the lost coupling is that of the
+clock trunk, whose eight nets carry no spacing rule, rather than of the
+data nets, which carry under 3 fF of coupling.
+
+These paths are a known weakness of the release. The router's cures buffer
+a net against coupling. Curing the nets of the setup paths, about 1,000 to
+1,300 long spine nets found from the release 1.2 layout, would add an
+estimated 1.4 to 4.8 mW of repeaters against the 0.3 mW left under the
+90 mW goal at release 1.3 (89.7 mW), so it does not fit the power goal. A
+double-spacing rule on the same nets would take capacitance away and cost
+no power, but needs about 100 to 116 mm of wire at double pitch through the spine,
+where the SRAM cut is already the busiest; it was not tried. The clock
+trunk's hold loss would be cured by the tree's own double-spacing rule on
+its eight nets at no power cost; it was not tried either. The chip team is
+advised to run its own noise and crosstalk delay analysis of the cluster
+with the tile's layout in place, starting with the paths above.
 
 6. Resets
 =========
