@@ -301,3 +301,13 @@ writing no summary::
     Error: crosstalk.tcl, 344 crosstalk: read_spef -coupling_reduction_factor has no effect on _03983_ (/var/cache/floe-aux/xtalk/bad/no_coupling.spef): total 23.9011, 23.9011 and 23.9011 fF at factors 0, 1 and 2
 
 Its check that a report holds a path was not seen to fail on a bad input.
+
+Release 1.3 chain order with spares
+-----------------------------------
+
+flow/handoff/chain_order.py, which writes the hand-off's chain order, now
+leaves spare flops off the chains but requires their SE on a TIELO. On the
+release 1.3 tile netlist with spare_g00_sdff_0's SE moved to scan_en it
+stopped with status 1::
+
+    chain-order: floe_tile: SE of spare flop spare_g00_sdff_0 is not tied low

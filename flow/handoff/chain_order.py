@@ -12,6 +12,8 @@ FLOP = re.compile(r"^SDF[HL]")
 LATCH = re.compile(r"^D[HL]L")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE = re.compile(r"^spare_g\d+_")
+TIE_LOW = re.compile(r"^TIELO")
 
 
 class ChainError(Exception):
@@ -384,15 +386,25 @@ def level_chains(level, count, in_port, out_port, enable_port, blocks):
     owners = {}
     chains = [trace(level, chain, in_port, out_port, blocks, owners) for chain in range(count)]
 
-    # every scan flop and latch on a chain, every scan enable from its port
+    # every scan flop and latch on a chain, every scan enable from its port;
+    # spare flops stay off the chains with SE tied low
     missing = [name for name, cell in level.module.instances.items()
-               if (FLOP.match(cell) or LATCH.match(cell)) and name not in owners]
+               if (FLOP.match(cell) or LATCH.match(cell)) and name not in owners and not SPARE.match(name)]
     if missing:
         raise ChainError(f"{level.module.name}: {len(missing)} scan flops or latches on no chain, "
                          f"first {sorted(missing)[0]}")
+    spares = 0
     for name, cell in level.module.instances.items():
-        if FLOP.match(cell):
+        if FLOP.match(cell) and SPARE.match(name):
+            if name in owners:
+                raise ChainError(f"{level.module.name}: spare flop {name} is on a chain")
+            driver, _ = level.driver(level.net(name, "SE"), f"SE of {name}")
+            if driver is None or not TIE_LOW.match(level.module.instances[driver]):
+                raise ChainError(f"{level.module.name}: SE of spare flop {name} is not tied low")
+            spares += 1
+        elif FLOP.match(cell):
             scan_enable(level, name, enable_port)
+    print(f"chain-order: {level.module.name}: {spares} spare flops off the chains, SE tied low")
     for name, cell in level.module.instances.items():
         if cell in blocks:
             skipped = [chain for chain in range(count) if f"{name}/{chain}" not in owners]
