@@ -18,12 +18,13 @@ and the chip team receives both levels so that the tile can be checked or
 reused on its own.
 
 The tile is signed off, and the cluster's sign-off is OPEN on the one item of
-section 9. Figures in these notes come from the release 1.1 run (commit
-9fe12d2, record in runs/release_1_1.rst) unless another run is named.
-Release 1.2 (commit fc2241d, record in runs/release_1_2.rst) adds a
-testbench run and changes neither design nor layout: its final DEFs equal
-release 1.1's byte for byte, and its release run gave the same figures.
-Release 1.1 has a smaller tile (91.584 x 62.100 um) and cluster
+section 9. The current release is 1.3 (commit 72db08d, record in
+runs/release_1_3.rst), whose layouts carry spare cells (section 8.4) and
+were rebuilt from the locked RTL. Figures marked "release 1.3 run" come
+from it; others come from the release 1.1 run (commit 9fe12d2, record in
+runs/release_1_1.rst), whose outline, pins, bumps, straps and constraints
+release 1.3 keeps, or from the run named. Release 1.2 (commit fc2241d)
+added a testbench run and kept release 1.1's layouts. Release 1.1 has a smaller tile (91.584 x 62.100 um) and cluster
 (400.356 x 184.410 um) than release 1.0, so its outline, pins, bumps and
 straps differ from release 1.0's.
 Figures that rest on the route-table SRAM's typical-only model are marked as
@@ -128,17 +129,17 @@ jtag_tck    25 MHz                              25 MHz
 The timing models give the delay from each clock pin to the registers as
 clock tree paths. The next table lists the rising-edge values for a 20 ps
 transition at the pin, from the cluster's and the tile's models of the
-release 1.1 run. The cluster's clk figures include the tile's own tree. The cluster's
+release 1.3 run. The cluster's clk figures include the tile's own tree. The cluster's
 models hold the SRAM's typical-only model at every corner, so its SS and FF
 figures are estimates.
 
 ==================  ==================  ==================  ==================
 Clock               SS, min to max ps   TT, min to max ps   FF, min to max ps
 ==================  ==================  ==================  ==================
-cluster clk         419.3 to 505.2      310.1 to 369.3      245.7 to 290.4
-cluster apb_pclk    485.1 to 501.7      340.4 to 351.8      257.1 to 265.7
-cluster jtag_tck    122.9 to 136.7      91.9 to 102.8       72.6 to 82.1
-tile clk            189.9 to 237.2      132.7 to 165.5      99.6 to 125.1
+cluster clk         443.1 to 511.7      330.0 to 374.0      260.6 to 295.7
+cluster apb_pclk    519.6 to 536.8      364.7 to 376.0      275.5 to 283.7
+cluster jtag_tck    105.9 to 112.8      78.1 to 83.2        61.2 to 65.7
+tile clk            202.6 to 247.0      142.3 to 172.2      105.8 to 129.9
 ==================  ==================  ==================  ==================
 
 apb_pclk's root is buffered so that its mean arrival matches clk's at the
@@ -225,18 +226,18 @@ and each SRAM counted at 3 mW.
 ================================  ================  ===========================
 Item                              Figure            Run
 ================================  ================  ===========================
-Power at peak load, TT            89.49 mW          release 1.1 run
-Tile power at peak load, TT       6.39 mW           release 1.1 run
-Tile drop, VDD and VSS            0.16 %, 0.16 %    release 1.1 run
-Top drop, VDD and VSS             1.53 %, 1.17 %    release 1.1 run
-Cluster drop at peak load         1.69 %            sum of the two (VDD)
-Cluster drop at 1.25 times        2.11 % of 3 %     scaled, static drop
+Power at peak load, TT            89.72 mW          release 1.3 run
+Tile power at peak load, TT       6.41 mW           release 1.3 run
+Tile drop, VDD and VSS            0.17 %, 0.15 %    release 1.3 run
+Top drop, VDD and VSS             1.20 %, 1.22 %    release 1.3 run
+Cluster drop at peak load         1.37 %            sum of the two (either rail)
+Cluster drop at 1.25 times        1.71 % of 3 %     scaled, static drop
 ================================  ================  ===========================
 
 Peak load is the workload's measured window, in which every port sends a
 flit each cycle. The drop between the chip's supply and the bump pads must
-therefore stay within 0.89 % at 1.25 times the cluster's peak load, where the
-chip holds the same 3 % at the cells. At 89.5 mW and 0.7 V each of the 16
+therefore stay within 1.29 % at 1.25 times the cluster's peak load, where the
+chip holds the same 3 % at the cells. At 89.7 mW and 0.7 V each of the 16
 VDD bumps carries about 8.0 mA (10.0 mA at 1.25 times). The SRAM power is the
 3 mW each that the limits state, so these figures are estimates.
 
@@ -644,22 +645,23 @@ handoff sdc/ and slack/ of both levels              written again from these
 The next table gives the worst difference from sign-off over each level's
 items, in ps. The release 1.0 figures are those of its release run (commit
 c32db9a), the release 1.1 figures those of the release 1.1 run (commit
-9fe12d2), each against sign-off's report of the same run.
+9fe12d2), and the release 1.3 figures those of the release 1.3 run (commit
+72db08d), each against sign-off's report of the same run.
 
-=======  =========  ================  ===============  =================================
-Level    Modes      Release 1.0       Release 1.1      Worst item in release 1.1
-=======  =========  ================  ===============  =================================
-tile     func       4.4               1.1              output hold, TT
-tile     capture    4.4               1.1              output hold, TT
-tile     shift      11.3              1.1              output hold, TT
-cluster  func       9.4               2.4              output setup, SS
-cluster  capture    9.4               2.4              output setup, SS
-cluster  shift      1.8               1.7              output setup, FF
-cluster  mbist      9.4               2.4              output setup, SS
-=======  =========  ================  ===============  =================================
+=======  =========  ===========  ===========  ===========  ===================================
+Level    Modes      Release 1.0  Release 1.1  Release 1.3  Worst item in release 1.3
+=======  =========  ===========  ===========  ===========  ===================================
+tile     func       4.4          1.1          0.9          output setup, SS
+tile     capture    4.4          1.1          0.9          output setup, SS
+tile     shift      11.3         1.1          0.9          output setup, SS
+cluster  func       9.4          2.4          1.3          hold and output hold, FF
+cluster  capture    9.4          2.4          1.3          hold and output hold, FF
+cluster  shift      1.8          1.7          1.3          hold and output hold, FF
+cluster  mbist      9.4          2.4          1.3          hold and output hold, FF
+=======  =========  ===========  ===========  ===========  ===================================
 
-Setup, hold and recovery agree within 0.6 ps at the tile and 0.4 ps at the
-cluster. The output checks keep up to 2.4 ps, because each port delay
+At release 1.1, setup, hold and recovery agreed within 0.6 ps at the tile
+and 0.4 ps at the cluster, and the output checks kept up to 2.4 ps, because each port delay
 counts from a reference register near the mean clock arrival, and a plain
 timer session picks another register than sign-off does (at SS in func,
 u_registers.g_port[0].g_group[2].value[24] for the hand-off file and
@@ -747,7 +749,7 @@ moved for the change.
 =============
 
 The tile is signed off. The cluster's sign-off is OPEN on the one item below,
-which stands in signoff/pending with its figure (release 1.1 run). Two
+which stands in signoff/pending with its figure (release 1.3 run). Three
 further limits of the release's checks are listed after it.
 
 ====================================  =============================================================
@@ -761,12 +763,13 @@ Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 
 
 Sign-off's drc check runs the deck on a sample of 10 um windows: 36 of the
 tile's 70 and 156 of the cluster's 779 in a run. Further runs of that check
-alone, with other seeds, on the release 1.1 and 1.2 layouts brought the
-checked windows to 92.9% of the tile and to 87.5% of the cluster, 682 of
-779 (Release 1.2 run record, section 6). None found a marker on the
-release layouts. The windows of the cluster that lie wholly inside a tile
-are drawn in few runs (262 of 340); the tile's own layout is checked at
-its level.
+alone, with other seeds, on the release 1.3 layouts brought the checked
+windows to 92.9% of the tile (65 of 70) and 52.6% of the cluster (410 of 779), short of the 90% aim at the cluster (Release 1.3 run record, section 6). None found a
+marker. The tile's own layout is checked at its level.
+
+The crosstalk delay estimate of section 5.4 misses setup and hold on the
+paths listed there; it is an estimate and no limit of the specification
+applies to it.
 
 The route-table SRAMs have a typical-only timing model, so every path and
 power figure that touches them is an estimate.

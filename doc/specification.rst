@@ -1054,12 +1054,13 @@ which every port sends a flit each cycle. At the cluster each tile counts
 with its own run's figure, and each SRAM with its Liberty model and the
 3 mW that the requirements count. The following table gives the measured
 power by group and level (flow/power_table.py on sign-off's per-instance
-reports) beside the estimate, for release 1.0 (commit c32db9a) and for
-release 1.1 (commit 6a7a576), each from its release run.
+reports) beside the estimate, for release 1.0 (commit c32db9a), release 1.1
+(commit 6a7a576) and release 1.3 (commit 72db08d, spare cells counted in
+the groups they belong to), each from its release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 12 12
+   :widths: 30 10 10 10 10 10 10 10
 
    * - Group
      - Estimate
@@ -1067,38 +1068,52 @@ release 1.1 (commit 6a7a576), each from its release run.
      - 1.0 cluster
      - 1.1 tile
      - 1.1 cluster
+     - 1.3 tile
+     - 1.3 cluster
    * - Clock network (tree buffers, clock gates)
      - 7
      - 0.79
      - 9.05
      - 0.66
      - 7.66
+     - 0.69
+     - 8.17
    * - Registers and lockup latches
      - in the datapaths
      - 3.05
      - 30.38
      - 2.18
      - 22.41
+     - 2.19
+     - 22.88
    * - Datapath and control logic
      - 40 + 12
      - 2.12
      - 20.25
      - 2.31
      - 23.37
+     - 2.28
+     - 23.13
    * - Repeaters, port and hold buffers
      - 10 (crossbar wires)
      - 1.62
      - 27.69
      - 1.22
      - 18.43
+     - 1.23
+     - 18.05
    * - SRAMs, Liberty model
      - none
      - 0
      - 10.90
      - 0
      - 4.86
+     - 0
+     - 4.80
    * - SRAMs, 3 mW each
      - 12
+     - 0
+     - 12.00
      - 0
      - 12.00
      - 0
@@ -1109,16 +1124,21 @@ release 1.1 (commit 6a7a576), each from its release run.
      - 0.82
      - 0.02
      - 0.76
+     - 0.02
+     - 0.69
    * - Total (mW)
      - 81
      - 7.59
      - 111.09
      - 6.39
      - 89.49
+     - 6.41
+     - 89.72
 
 The budget for one tile is its 5 mW of datapath and its share of the
-clock network, about 6 mW. It measured 7.59 mW at release 1.0 and 6.39 mW at
-release 1.1. The cluster measured 89.49 mW at release 1.1, against the 90 mW
+clock network, about 6 mW. It measured 7.59 mW at release 1.0, 6.39 mW at
+release 1.1 and 6.41 mW at release 1.3. The cluster measured 89.49 mW at
+release 1.1 and 89.72 mW at release 1.3, with its spares, against the 90 mW
 plan, which is now a goal of the cluster's sign-off.
 
 Three departures from the plan were largest at release 1.0:

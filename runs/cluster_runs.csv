@@ -59,3 +59,16 @@ cluster_r11,tile_r10,6_eco_func,27.6,0.0,12.7,,0,40430,54381.6,73.2
 cluster_r11,tile_r10,6_eco_shift,602.4 (shift),0.0,12.7,,0,40642,54399.9,73.2
 cluster_r11,tile_r10,6_eco,15.6,0.0,12.7,,0,40662,54401.2,73.3
 cluster_r11,tile_r10,final,15.2,0.0,12.7,,0,40662,54401.2,73.3
+cluster_r14,tile_r13,4_cts,4.6,0.0,10.0,,,31284,52400.3,71.6
+cluster_r14,tile_r13,5_grt,-7.7,-11.2,9.8,,,34444,52704.6,72.0
+cluster_r14,tile_r13,final,21.2,0.0,9.0,,0,35131,52760.6,72.3
+cluster_r15,tile_r13,4_cts,14.2,0.0,10.1,,,31150,52384.1,71.6
+cluster_r15,tile_r13,5_grt,18.5,0.0,10.0,,,35067,52727.7,72.0
+cluster_r16,tile_r13,4_cts,7.3,0.0,9.9,,,31233,52390.9,71.6
+cluster_r16,tile_r13,5_grt,-15.4,-15.4,10.0,,,34862,52717.3,72.0
+cluster_r17,tile_r14,3_place,72.3,0.0,11.7,,,30632,52268.4,71.4
+cluster_r17,tile_r14,4_cts,8.4,0.0,10.1,,,31102,52383.0,71.6
+cluster_r17,tile_r14,5_grt,-5.7,-9.0,10.1,,,35304,52748.9,72.1
+cluster_r17,tile_r14,6_eco,19.7,0.0,19.9,,0,35682,52777.6,72.1
+cluster_r17,tile_r14,final,26.5,0.0,12.5,,0,35682,52777.6,72.3
+cluster_r17,tile_r14,signoff,26.5,,12.5,,0,35670,52777.6,72.6

@@ -43,3 +43,13 @@ tile_r12,6,5_grt,19.1,0.0,15.0,0,,15697,2724.8,51.5
 tile_r12,6,6_route,27.4,0.0,-5.6,0,0,15697,2724.8,51.5
 tile_r12,6,final,17.8,0.0,12.6,0,0,15697,2724.8,51.5
 tile_r12,6,signoff,30.9,,11.7,,0,15697,2724.8,52.0
+tile_r13,6,3_place,50.6,0.0,-11.1,,,12088,2474.1,46.2
+tile_r13,6,4_cts,21.3,0.0,10.1,,,15232,2711.4,50.6
+tile_r13,6,5_grt,17.5,0.0,15.0,0,,16567,2784.5,51.9
+tile_r13,6,final,32.5,0.0,9.6,0,0,16567,2784.5,51.9
+tile_r14,6,3_place,47.3,0.0,-11.2,,,12044,2454.3,45.8
+tile_r14,6,4_cts,23.9,0.0,9.5,,,15161,2697.1,50.3
+tile_r14,6,5_grt,19.9,0.0,15.0,0,,16576,2774.6,51.8
+tile_r14,6,6_eco,20.6,0.0,13.3,0,0,16576,2774.6,51.8
+tile_r14,6,final,48.5,0.0,11.3,0,0,16576,2774.6,51.8
+tile_r14,6,signoff,46.7,,12.8,,0,16576,2774.6,52.2

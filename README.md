@@ -8,34 +8,35 @@ crossbar, an APB register block, an IEEE 1149.1 TAP and March C- memory BIST.
 Each port carries one 136-bit flit a cycle in each direction on four
 credit-based virtual channels.
 
-![Routed cluster of releases 1.1 and 1.2, 400.4 x 184.4 um](runs/cluster_routed.png)
+![Routed cluster of release 1.3, 400.4 x 184.4 um](runs/cluster_routed.png)
 
-Release 1.2 is commit fc2241d, the current release: the tile is signed off
+Release 1.3 is commit 72db08d, the current release: the tile is signed off
 (SIGNOFF PASS), and the cluster's sign-off is OPEN, with 29 checks passing,
-its full-load power at 89.49 mW against the 90 mW goal of the specification
+its full-load power at 89.72 mW against the 90 mW goal of the specification
 (section 10), and one goal open, the permutation workload, which delivers
 7,993 flits in 1,000 cycles against the required 8,000 (design review,
-finding R21). Release 1.2 adds a testbench run that stalls packets
-part-way at every link; it found no fault, so the design and layouts are
-those of release 1.1 (commit 9fe12d2). Release 1.0 (commit c32db9a) had
-the same sign-off state at 111.1 mW.
+finding R21). Release 1.3 rebuilds both layouts from the locked RTL with
+spare cells in their base layers, so that a later change of function can be
+made in metal alone (specification, section 8.5), and brings the
+tile-to-spine skew back to 34.2 ps. Releases 1.2 (commit fc2241d), 1.1
+(9fe12d2) and 1.0 (c32db9a) had the same sign-off state, at 89.49, 89.49 and
+111.1 mW.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in the release 1.2 run, a clean clone of commit fc2241d built and signed off
-with `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make
-handoff THREADS=4` (record in `runs/release_1_2.rst`). Every figure equals
-that of the release 1.1 run on commit 9fe12d2 (`runs/release_1_1.rst`), as
-the layouts do, except where the row says otherwise. Sign-off figures are
-those of the installed `signoff` command, whose recorded figures are in
-`runs/signoff.csv`; own scripts are the make targets named; the flow's
-figures are those of its last stage.
+in the release 1.3 run on commit 72db08d, with `make signoff
+SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make handoff THREADS=4` in a
+clean clone whose layouts were built from scratch at commit 8485a64, which
+differs only in a hand-off script (record in `runs/release_1_3.rst`, with
+every figure against release 1.2). Sign-off figures are those of the installed `signoff`
+command, whose recorded figures are in `runs/signoff.csv`; own scripts are
+the make targets named; the flow's figures are those of its last stage.
 
 | Target (requirements) | Limit | Measured | Check |
 |---|---|---|---|
-| Clock, every mode at SS and FF | 1.0 GHz | sign-off, worst of all modes and corners: tile setup +40.7 ps, hold +13.4 ps; cluster setup +39.6 ps, hold +14.4 ps (84 items met); the flow's final stage at the cluster: setup +39.6 ps, hold +16.5 ps | sign-off slack; flow |
-| Flat timing across the hierarchy, every mode | setup 10 ps, hold 0 | setup +36.0 ps (SS), hold +13.9 ps (FF) | `make flat-timing` |
+| Clock, every mode at SS and FF | 1.0 GHz | sign-off, worst of all modes and corners: tile setup +46.7 ps, hold +12.8 ps; cluster setup +26.5 ps, hold +12.5 ps (84 items met) | sign-off slack |
+| Flat timing across the hierarchy, every mode | setup 10 ps, hold 0 | setup +26.8 ps (SS), hold +7.7 ps (FF) | `make flat-timing` |
 | Permutation workload | 8,000 flits / 1,000 cycles | **7,993** (miss, listed) | sign-off goal, testbench run workload |
 | Strided destination IDs 1, 4, 16; one bank | 8,000 | 8,000 each | testbench run stride |
 | Header latency | at most 10 cycles | 10 | sign-off goal, testbench run latency |
@@ -45,22 +46,24 @@ figures are those of its last stage.
 | Packets stalled part-way at every ingress and egress | every credit back, model checks on each flit | pass on the RTL and on both levels' synthesized and final netlists; every output VC stalled at least 3 times right after a head and 7 right before a tail | testbench run stalls; sign-off bench and gatesim |
 | Netlist equal to the RTL | proved | both levels in sign-off; at the tile 313 of 4,170 registers' next states (CRC state) on random cycles there, proved register by register on the final netlist | sign-off rtl and equiv; `make tile-equiv-final` |
 | Coverage, lines and branches | 90% | cluster 99.5% and 99.3%, tile 100% and 100% | sign-off coverage |
-| Tile size | about 22,000 cells | 10,443 synthesized, 16,500 routed (VC_DEPTH 6, the largest allowed) | sign-off size |
-| Top size | about 17,000 cells | 22,843 synthesized, 34,359 standard cells placed and routed | sign-off size |
-| Skew within a tile | 80 ps | 25.8 ps (SS) | `make clock-skew` |
-| Skew tile to spine (boundary budget) | 50 ps | 49.6 ps (SS, at u_tile4/rst_n), 25.7 ps (FF) | `make clock-skew` |
-| Skew over the cluster | 100 ps | 58.7 ps (SS) | `make clock-skew` |
-| Port register skew, clock slew | 50 ps, 60 ps at TT | pass at both levels; worst clock slew 38.7 ps at the cluster, 25.0 ps at the tile | sign-off clocks |
-| SLVT share | at most 32% of cells | tile 7.25%, cluster with tiles 8.90% | `make slvt-share` |
-| Tile utilization | 52% | 51.8% of the core | `make tile-targets` |
-| Static IR drop, each rail, full load | tile 0.4%, top 2.0% | tile 0.16% and 0.16%, cluster 1.53% and 1.17% | sign-off ir |
-| Power at full load (TT) | cluster 90 mW (plan, sign-off goal since release 1.1) | tile 6.39 mW, cluster 89.49 mW (release 1.0: 7.59 and 111.1 mW) | sign-off power, workload window |
+| Tile size | about 22,000 cells | 10,443 synthesized, 16,576 routed with 288 spares (VC_DEPTH 6, the largest allowed) | sign-off size |
+| Top size | about 17,000 cells | 22,944 synthesized, 35,670 standard cells placed and routed with 900 spares | sign-off size |
+| Skew within a tile | 80 ps | 25.1 ps (SS) | `make clock-skew` |
+| Skew tile to spine (boundary budget) | 50 ps | 34.2 ps (SS, at u_tile3/xb_out_flit[83]); at a reset pin 27.2 ps (u_tile3/rst_n); 24.0 ps (FF) | `make clock-skew` |
+| Skew over the cluster | 100 ps | 39.8 ps (SS) | `make clock-skew` |
+| Port register skew, clock slew | 50 ps, 60 ps at TT | pass at both levels; worst clock slew 38.3 ps at the cluster, 30.3 ps at the tile | sign-off clocks |
+| SLVT share | at most 32% of cells | tile 5.58%, cluster with tiles 6.45% | `make slvt-share` |
+| Tile utilization | 52% | 52.2% of the core, spares counted | `make tile-targets` |
+| Spare cells for metal-only changes | every standard cell within 20 um of a complete group, 1% to 2% of the cells | tile 24 groups, 11.0 um, 1.24%; cluster 75 groups, 17.9 um, 1.43% with the tiles' (2.40% of the spine's own); ties, dont_touch, chains and router access pass | `make tile-targets cluster-targets cluster-final-targets` |
+| Crosstalk delay (estimate, no limit) | none | setup at SS with coupling x2: -214.0 ps flat; hold at FF without coupling: -12.5 ps in shift (listed weakness) | `make crosstalk-estimate` |
+| Static IR drop, each rail, full load | tile 0.4%, top 2.0% | tile 0.17% and 0.15%, cluster 1.20% and 1.22% | sign-off ir |
+| Power at full load (TT) | cluster 90 mW (plan, sign-off goal since release 1.1) | tile 6.41 mW, cluster 89.72 mW, spares counted (release 1.2: 6.39 and 89.49 mW) | sign-off power, workload window |
 | Scan: 8 chains a tile, within 2% | 2% | 521 to 522 flops (0.19%) | `make handoff` chain order |
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 10 runs, cluster 682 of 779 (87.5%) over 37 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
-| Hand-off slack against sign-off | within 3 ps | tile 36 items within 1.1 ps, cluster 60 items within 2.4 ps | `make handoff` |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 9 runs, cluster 410 of 779 (52.6%) over 8 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
+| Hand-off slack against sign-off | within 3 ps | tile 36 items within 0.9 ps, cluster 60 items within 1.3 ps | `make handoff` |
 
 Power and IR drop are taken over the workload's measured window, in which
 every port sends a flit each cycle.
@@ -69,11 +72,9 @@ Three kinds of figure rest on a sample or an estimate:
 
 - DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
   of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
-  with other seeds covered 92.9% of the tile. On the cluster the draw
-  favours the spine, and 37 runs on the release layout covered
-  682 of 779 windows (87.5%), short of 90%: of the 340 windows wholly inside a
-  tile 262 were drawn (Release 1.2 run record, section 6). This item
-  is open.
+  with other seeds on the release 1.3 layouts covered 92.9% of the tile (65 of 70 windows, 9 runs) and 52.6% of the cluster (410 of 779, 8 runs; 95 of the 340 windows wholly inside a tile were drawn)
+  (Release 1.3 run record, section 6). The aim of 90% at the cluster is
+  open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
   so timing paths through it, power and IR drop that involve it are
   estimates.
@@ -88,48 +89,56 @@ Known weaknesses, each described where named: three mutants survive, and
 no test within the specification can catch them, the stalls run included
 (production test document, section 9.1); the tile's hand-off shift
 constraints hold its clock gates open by a case on SE that conflicts with
-scan_en, because the kit's clock gate model passes no
-rising edge otherwise (integration notes, section 8.2); the tile-to-spine
-skew of 49.6 ps leaves 0.4 ps of the boundary budget; hand-off port checks
-differ from sign-off's by up to 2.4 ps because the two pick different
-reference registers (integration notes, section 8.3); no check judges
-crosstalk, and the cluster's flow turns the router's coupling cures off
-(integration notes, section 5.4).
+scan_en, because the kit's clock gate model passes no rising edge otherwise
+(integration notes, section 8.2); hand-off port checks differ from
+sign-off's because the two pick different reference registers (integration
+notes, section 8.3); the cluster's flow turns the router's coupling cures
+off, and the crosstalk estimate, with every coupling capacitance counted
+twice, misses setup by up to 214 ps on long spine nets, and hold by up to
+12.5 ps in shift with none (integration notes, section 5.4); power stands
+0.28 mW under its goal.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 closes the largest verification gap of release 1.1: no
-testbench run had stalled a packet part-way at an egress (design review,
-R35). The new run stalls (production test document, section 9.3) puts idle
-cycles and interleaved VCs on every link, withholds every egress VC's
-credits for random spells, brings four inputs on four VCs to each output,
-and tracks every credit to the buffer slot it frees. It passes on the
-release 1.1 RTL and on both levels' synthesized and final netlists, so no
-fault was found and no ECO was made. Its record is `runs/release_1_2.rst`.
-From a clean clone of commit fc2241d, `make signoff SIGNOFF_FLAGS="--record
--j 8" THREADS=4` and `make handoff THREADS=4` gave:
+Release 1.3 puts spare cells into both levels' base layers (design review,
+R36), so that the next change of function can be made in metal alone. The
+layout flow places groups of two inverters, a buffer, NAND2, NOR2, AOI22,
+OAI22, XOR2, XNOR2, a scan flop, TIELO and TIEHI after global placement, on
+a regular grid and wherever a cell would be farther than 20 um from a
+complete group, and adds groups for cells that later repairs put out of
+reach (specification, section 8.5). Inputs are tied low, gates are
+dont_touch, flops are clocked and out of the chains. The floorplan and scan
+targets script holds the placed and final layouts to the plan, and the
+integration notes (section 8.4) give the chip team the spares and the steps
+of a metal-only change, with `make handoff` writing each level's spare
+list. The rebuild also moved the cluster's clock balance to flat timing's
+view (R37): the tile-to-spine skew is 34.2 ps, from 49.6 ps. A crosstalk
+delay estimate gives the chip team a bound (integration notes, section
+5.4). Its record is `runs/release_1_3.rst`. From a clean clone, `make
+signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make handoff
+THREADS=4` gave:
 
-- floe_tile: **SIGNOFF PASS** (27 checks pass) at 6.39 mW. The tile is
+- floe_tile: **SIGNOFF PASS** (27 checks pass) at 6.41 mW. The tile is
   signed off.
 - floe_cluster: **SIGNOFF OPEN**, not signed off. 29 checks pass, among them
-  power at 89.49 mW against the 90 mW goal; the workload goal stays open
+  power at 89.72 mW against the 90 mW goal; the workload goal stays open
   (R21).
-- Every own script of `make signoff` passed, and `make handoff` wrote both
-  levels' hand-off files and timed them against sign-off (all 96 items
-  within 2.4 ps).
+- Every own script of `make signoff` passed, the spare targets of both
+  levels placed and routed among them, and `make handoff` wrote both levels' hand-off files with their spare lists and timed them against sign-off (all 96 items within 1.3 ps).
 
-The final DEFs of both levels are byte for byte those of release 1.1, and
-so are all figures that sign-off records. The integration notes gain a
-section on crosstalk (section 5.4) with the longest nets and their coupling
-share from the final SPEF.
+The final DEFs (SHA-256 f739ef7c... for the tile, ae52462d... for the
+cluster) are the base of the next metal-only change; make rebuilds them
+byte for byte from the release commit.
 
 ## Earlier releases
 
-Release 1.1 (commit 9fe12d2) recovered the cluster's full-load power from
-111.1 mW to 89.49 mW and mended the two hand-off weaknesses of release 1.0.
-Its record is `runs/release_1_1.rst`. It builds from a clean clone of
-commit 9fe12d2 beside the locked limits and RTL, with the same commands as
-release 1.2, and its layouts are those of release 1.2.
+Releases 1.2 (commit fc2241d) and 1.1 (commit 9fe12d2) share one layout.
+Release 1.1 recovered the cluster's full-load power from 111.1 mW to
+89.49 mW and mended the two hand-off weaknesses of release 1.0; release 1.2
+added the testbench run stalls, which found no fault (records
+`runs/release_1_1.rst`, `runs/release_1_2.rst`). Either builds from a clean
+clone of its commit beside the locked limits and RTL, with the commands of
+release 1.3.
 
 Release 1.0 builds from its own commit: clone the repository, `git
 checkout c32db9a`, link `build/` to an empty folder and run `make signoff
@@ -169,15 +178,17 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the reference model's tests, the function checks of sign-off
 at both levels (lock, design, testbench, coverage and mutants), the tile
 through placement with equivalence and early sign-off, the cluster's early
-sign-off, the floorplan and scan targets, the four-state check and the
+sign-off, the floorplan, scan and spare targets, the four-state check and the
 tile's chain shift.
 
 `make signoff` builds both levels from a clean checkout to GDS and hand-off
 views, runs the whole sign-off on the tile and then on the cluster, and runs
 the project's own scripts: chain shift simulation at both levels, the
-four-state check, floorplan, utilization and scan targets, router markers
-left after the last ECO stage, flat timing across the hierarchy, clock skew
-and SLVT share. `SIGNOFF_FLAGS=--record` makes sign-off write its figures to
+four-state check, floorplan, utilization, scan and spare cell targets of
+both levels placed and routed, router markers left after the last ECO
+stage, flat timing across the hierarchy, clock skew and SLVT share. `make
+crosstalk-estimate` times the final cluster with coupling doubled for setup
+and left out for hold, as an estimate that judges nothing. `SIGNOFF_FLAGS=--record` makes sign-off write its figures to
 `runs/signoff.csv`; without it, sign-off compares them with that file.
 `make handoff` collects the hand-off views of both levels in
 `build/handoff/`, writes each mode's stand-alone constraints from the final
