@@ -764,7 +764,7 @@ Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 
 Sign-off's drc check runs the deck on a sample of 10 um windows: 36 of the
 tile's 70 and 156 of the cluster's 779 in a run. Further runs of that check
 alone, with other seeds, on the release 1.3 layouts brought the checked
-windows to 92.9% of the tile (65 of 70) and 52.6% of the cluster (410 of 779), short of the 90% aim at the cluster (Release 1.3 run record, section 6). None found a
+windows to 92.9% of the tile (65 of 70) and 73.9% of the cluster (576 of 779), short of the 90% aim at the cluster (Release 1.3 run record, section 6). None found a
 marker. The tile's own layout is checked at its level.
 
 The crosstalk delay estimate of section 5.4 misses setup and hold on the

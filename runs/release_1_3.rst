@@ -196,7 +196,7 @@ own draw is the default seed's and gave the same windows as the whole
 sign-off run of the development build, whose final DEFs equal the release
 run's. Runs of the check alone with other seeds, each with its own --out,
 were kept going on the development build from the time its layouts were
-final, three threads a cluster run and up to four at a time beside the
+final, three threads a cluster run and up to five at a time beside the
 release run, at about 50 minutes a cluster run. flow/drc_windows.py --save
 counted each run's windows into its drc/windows.json, after which the
 run's clips were deleted. runs/drc_windows_tile.txt and
@@ -205,12 +205,13 @@ run passed with no marker.
 
 - Tile: the default draw and seeds 1 to 8 (9 runs) cover 65 of 70 windows
   (92.9%), over the 90% aim.
-- Cluster: the default draw and seeds 1 to 3, 11 to 12, 21 and 31 (8 runs) cover 410 of 779 windows
-  (52.6%), short of the 90% aim, which stays open. Counted by
-  flow/drc_block_windows.py from the final DEF's tile placements, 95 of the
-  340 windows that lie wholly inside a tile were drawn, and 315 of the other
+- Cluster: the default draw and seeds 1 to 5, 11 to 15, 21 to 24, 31 to 34 and 41 to 42 (21 runs) cover 576 of 779 windows
+  (73.9%), short of the 90% aim, which stays open. Counted by
+  flow/drc_block_windows.py from the final DEF's tile placements, 191 of the
+  340 windows that lie wholly inside a tile were drawn, and 385 of the other
   439. The runs of releases 1.1 and 1.2 drew the previous layout and are
-  not counted.
+  not counted, nor are the five runs that were stopped unfinished when
+  this record was written.
 
 7. Rebuilding earlier releases
 ==============================

@@ -62,7 +62,7 @@ the make targets named; the flow's figures are those of its last stage.
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make tile-shift cluster-shift` |
 | No control output unknown after reset | pass | pass | `make sim-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 9 runs, cluster 410 of 779 (52.6%) over 8 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 9 runs, cluster 576 of 779 (73.9%) over 21 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
 | Hand-off slack against sign-off | within 3 ps | tile 36 items within 0.9 ps, cluster 60 items within 1.3 ps | `make handoff` |
 
 Power and IR drop are taken over the workload's measured window, in which
@@ -72,7 +72,7 @@ Three kinds of figure rest on a sample or an estimate:
 
 - DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
   of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
-  with other seeds on the release 1.3 layouts covered 92.9% of the tile (65 of 70 windows, 9 runs) and 52.6% of the cluster (410 of 779, 8 runs; 95 of the 340 windows wholly inside a tile were drawn)
+  with other seeds on the release 1.3 layouts covered 92.9% of the tile (65 of 70 windows, 9 runs) and 73.9% of the cluster (576 of 779, 21 runs; 191 of the 340 windows wholly inside a tile were drawn)
   (Release 1.3 run record, section 6). The aim of 90% at the cluster is
   open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
