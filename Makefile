@@ -229,3 +229,5 @@ tile-image: runs/tile_placed.png runs/tile_routed.png
 # Hand-off folders of both levels
 # ==============================================================================
 include flow/handoff.mk
+include tools/eco.mk
+include flow/eco/eco.mk
