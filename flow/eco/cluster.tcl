@@ -13,13 +13,18 @@ read_def $env(ECO_BASE)/final.def
 # IDCODE version 2
 # ------------------------------------------------------------------------------
 # In Capture-DR the data register loads the IDCODE. Bits 28 and 29 go from
-# 1 and 0 to 0 and 1. _24127_ is the shift-or-capture enable inverted and
-# _02959_ is state bit 2 inverted, so their NOR2 is high in Capture-DR
-# alone. Neither bit's present next state can be high there, so an XOR2
-# adds the term. All four cells are group 30's, the nearest to the TAP.
-eco_connect spare_g30_nor2_0  A  _24127_
-eco_connect spare_g30_nor2_0  B  _02959_
-eco_connect spare_g30_nor2_0  Y  eco_capture_dr
+# 1 and 0 to 0 and 1. _24128_ is the shift-or-capture enable and _02959_
+# state bit 2 inverted, so the NAND2 of the enable and state bit 2 is low in
+# Capture-DR alone. Neither bit's present next state can be high there, so
+# an XOR2 adds the term. All five cells are group 30's, the nearest to the
+# TAP. The enable's inverse (_24127_) has M4 wiring and is not used.
+eco_connect spare_g30_inv_0   A  _02959_
+eco_connect spare_g30_inv_0   Y  eco_state2
+eco_connect spare_g30_nand2_0 A  _24128_
+eco_connect spare_g30_nand2_0 B  eco_state2
+eco_connect spare_g30_nand2_0 Y  eco_capture_dr_n
+eco_connect spare_g30_inv_1   A  eco_capture_dr_n
+eco_connect spare_g30_inv_1   Y  eco_capture_dr
 
 # Bit 28: AO32 _43514_ and inverter _43515_ form the next state, so the
 # capture term goes in between (1 at the inverter's input loads a 0).
@@ -29,8 +34,6 @@ eco_connect spare_g30_xor2_0  Y  eco_idcode28
 eco_connect _43515_           A  eco_idcode28
 
 # Bit 29: AO32 _43518_ drives the register's D, and the term is added there
-eco_connect spare_g30_inv_0   A  eco_capture_dr
-eco_connect spare_g30_inv_0   Y  eco_capture_dr_n
 eco_connect spare_g30_xnor2_0 A  _24198_
 eco_connect spare_g30_xnor2_0 B  eco_capture_dr_n
 eco_connect spare_g30_xnor2_0 Y  eco_idcode29

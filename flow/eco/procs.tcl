@@ -106,10 +106,11 @@ proc eco_wire_layers {net} {
     return [dict keys $layers]
 }
 
-# Every touched net keeps a driver and a load. A net that lost a pin loses its
-# wires and is routed again, so they must lie on the layers that the
-# revision may change. A net that only gained pins keeps its wires, and the
-# router adds a branch to them. New nets are routed whole. The lists of nets and spares go beside the
+# Every touched net keeps a driver and a load, and its wires must lie on the
+# layers that the revision may change. A net that lost a pin loses its wires
+# and is routed again. A net that only gained pins keeps its wires and the
+# router adds a branch, but it reroutes any part above its top layer, so
+# such a net is refused too. New nets are routed whole. The lists of nets and spares go beside the
 # patched DEF.
 proc eco_write {out_dir top_layer} {
     set block [ord::get_db_block]
@@ -134,11 +135,9 @@ proc eco_write {out_dir top_layer} {
         if {$drivers != 1 || $loads < 1} {
             error "eco: net $name has $drivers drivers and $loads loads"
         }
-        if {$name in $::eco_lost} {
-            foreach layer [eco_wire_layers $net] {
-                if {$layer ni $allowed} {
-                    error "eco: net $name has wiring on $layer, above $top_layer"
-                }
+        foreach layer [eco_wire_layers $net] {
+            if {$layer ni $allowed} {
+                error "eco: net $name has wiring on $layer, above $top_layer"
             }
         }
         if {[$net getWire] ne "NULL" && $name in $::eco_lost} {

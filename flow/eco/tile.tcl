@@ -22,14 +22,16 @@ eco_connect _12720_          A3 eco_tx_crc24
 # ------------------------------------------------------------------------------
 # One count per packet
 # ------------------------------------------------------------------------------
-# ev_crc_error's AND3 takes the check's failure from inverter _16861_, whose
-# input _08953_ is the failure inverted. _08954_ is the buffer's poison bit
-# (arrived poison or failure) and _03769_ the arrived poison bit inverted, so
-# their XOR2 is low exactly for a failure with no poison on arrival. Group
-# 17's XOR2 is the nearest to the three nets.
-eco_connect spare_g17_xor2_0 A  _08954_
-eco_connect spare_g17_xor2_0 B  _03769_
-eco_connect spare_g17_xor2_0 Y  eco_rx_count
-eco_connect _16861_          A  eco_rx_count
+# ev_crc_error's AND3 _16862_ takes the check's failure on A, the reset on B
+# and rx_valid_q on C (_04924_). The failure arrives last, so the poison bit
+# gates C: a NAND2 of rx_valid_q and the arrived poison bit inverted
+# (_03769_, at rx_flit_q[132]), then an inverter, give a valid flit with no
+# poison. Group 02 is the nearest to the AND3.
+eco_connect spare_g02_nand2_0 A  _04924_
+eco_connect spare_g02_nand2_0 B  _03769_
+eco_connect spare_g02_nand2_0 Y  eco_rx_poisoned_n
+eco_connect spare_g02_inv_0   A  eco_rx_poisoned_n
+eco_connect spare_g02_inv_0   Y  eco_rx_valid_clean
+eco_connect _16862_           C  eco_rx_valid_clean
 
 eco_write $out $env(ECO_TOP_LAYER)
