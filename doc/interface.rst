@@ -325,7 +325,8 @@ outputs are combinational.
      - out
      - 1
      - registered
-     - one pulse for each tail that fails its CRC check
+     - one pulse for each tail that fails its CRC check, from release 1.4
+       only for a tail whose poison bit was clear on arrival (section 9)
    * - ev_hop_drop
      - out
      - 1
@@ -443,7 +444,8 @@ partner's initial credits like any others.
 ev_crc_error, ev_hop_drop and ev_route_miss are registered one-cycle pulses.
 The register block samples them at the next edge and adds them to the counters
 of the tile's port at the edge after. ev_route_miss adds the number of its
-bits that are set.
+bits that are set. From release 1.4 a tail that arrives with its poison bit
+set gives no ev_crc_error pulse, whether its check fails or not (section 9).
 
 4. Registers
 ============
@@ -588,23 +590,24 @@ in the following table.
 ==========  ==============  ====  =======================  =============================
 Code        Instruction     Bits  Capture-DR               Update-DR
 ==========  ==============  ====  =======================  =============================
-4'h1        IDCODE          32    0x1F10E001               none
+4'h1        IDCODE          32    IDCODE (below)           none
 4'h2        SCAN_MODE       1     test_mode                loads test_mode
 4'h8        MBIST_CTRL      1     mbist_run                loads mbist_run (1 start, 0 abort)
 4'h9        MBIST_STATUS    6     BIST status              none
 4'hF, rest  BYPASS          1     0                        none
 ==========  ==============  ====  =======================  =============================
 
-IDCODE is the default after reset. Its fields are given in the following table.
+IDCODE is the default after reset. Its fields are given in the following
+table. Release 1.3 reads 0x1F10E001 and release 1.4 reads 0x2F10E001.
 
-========  ========  ====================
-Bits      Value     Field
-========  ========  ====================
-31:28     0x1       version
-27:12     0xF10E    part number
-11:1      0x000     manufacturer
-0         1         fixed
-========  ========  ====================
+========  ===========================  ====================
+Bits      Value                        Field
+========  ===========================  ====================
+31:28     0x1 (0x2 from release 1.4)   version
+27:12     0xF10E                       part number
+11:1      0x000                        manufacturer
+0         1                            fixed
+========  ===========================  ====================
 
 MBIST_STATUS captures the bits in the following table. Its fields are
 synchronized into jtag_tck and are stable when captured, because the fail bits
@@ -629,7 +632,8 @@ BIST is run from the TAP in these steps.
 
 1. Reset the TAP with jtag_trst_n low, or with five jtag_tck cycles with
    jtag_tms high. IDCODE is selected.
-2. Optionally shift DR and check 0x1F10E001.
+2. Optionally shift DR and check IDCODE (0x2F10E001 from release 1.4,
+   0x1F10E001 before).
 3. Load the instruction MBIST_CTRL (4'h8), shift a 1 into its data register and
    pass Update-DR. mbist_run is then high.
 4. Wait in Run-Test/Idle for at least 80 jtag_tck cycles. BIST takes at most
@@ -852,3 +856,70 @@ waits for the clear. An APB access in the first cycle after apb_presetn rises
 waits until the APB side leaves reset and the acknowledge is low, and is then
 carried out. A TAP instruction scan that starts at the first jtag_tck edge after
 jtag_trst_n rises is carried out normally.
+
+9. Release 1.4
+==============
+
+Release 1.4 changes three functions of release 1.3 and nothing else. It is
+made in metal alone on the release 1.3 layouts, with the spare cells of the
+specification, section 8.5. The RTL in ``rtl/`` stays that of release 1.3.
+The change is kept in ``eco/`` as patches (``rtl.patch`` for the RTL,
+``bench.patch`` for the reference model, the case generator and the
+testbench), which ``make eco-source`` applies to a copy of the sources in
+``build/eco/``, where the cases are then generated from the patched model. The
+changes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Function
+     - Release 1.3
+     - Release 1.4
+   * - CRC field of a poisoned tail at tx_flit
+     - the regenerated CRC
+     - the regenerated CRC XOR 0x01000000
+   * - ev_crc_error and the CRC error counter
+     - every tail that fails its check
+     - a tail that fails its check and arrived with its poison bit clear
+   * - IDCODE
+     - 0x1F10E001
+     - 0x2F10E001
+
+9.1 Stomped CRC
+---------------
+
+The poison bit (bit 132) is not covered by the CRC. From release 1.4 the
+egress writes the CRC field (bits 31:0) of a tail of kind 2 or 3 whose poison
+bit is set as the regenerated CRC XOR CRC_STOMP, 0x0100_0000, which inverts
+bit 24 alone. A tail with its poison bit clear leaves as in release 1.3. The
+running value of a stomped packet at the next ingress is 0xDC6D9AB7 after the
+tail (CRC_STOMP times x^32 mod G) instead of zero, so the packet fails there
+even when a link error has cleared its poison bit.
+
+9.2 CRC error count
+-------------------
+
+The ingress poisons every tail that fails its check, as in release 1.3. From
+release 1.4 ev_crc_error pulses, and the CRC error counter of the port counts,
+only for a tail that fails its check and arrived with its poison bit clear.
+A packet is therefore counted once, at the first port at which it fails,
+however many Floe ports it passes afterwards. The outcomes at one ingress and
+the following egress are given in the next table.
+
+======================  =======  ===============  ====================  ====================  =================
+Poison bit on arrival   Check    Poison bit sent  ev_crc_error, 1.3     ev_crc_error, 1.4     CRC field, 1.4
+======================  =======  ===============  ====================  ====================  =================
+0                       passes   0                none                  none                  regenerated
+0                       fails    1                one pulse             one pulse             stomped
+1                       passes   1                none                  none                  stomped
+1                       fails    1                one pulse             none                  stomped
+======================  =======  ===============  ====================  ====================  =================
+
+9.3 IDCODE
+----------
+
+The version field of IDCODE (bits 31:28) is 0x2 from release 1.4, so IDCODE
+reads 0x2F10E001 straight after a TAP reset and through the IDCODE
+instruction, and step 2 of the BIST procedure (section 6.2) checks that value.
+Every other TAP instruction and register is unchanged.
