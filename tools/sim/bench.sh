@@ -17,7 +17,8 @@ cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc
 threads=${SIM_THREADS:-2}
 mkdir -p "$out_dir"
 
-if ! python3 "$root/tools/sim/files.py" ${SIM_RTL:+--rtl "$SIM_RTL"} > "$out_dir/files.f"; then
+if ! python3 "$root/tools/sim/files.py" ${SIM_RTL:+--rtl "$SIM_RTL"} ${SIM_DESIGN:+--design "$SIM_DESIGN"} \
+    > "$out_dir/files.f"; then
   echo "SIM BENCH FAIL: file list" >&2
   exit 1
 fi
