@@ -39,7 +39,8 @@ ci:
 # cluster is made after the tile in a make of its own, so that it reads the
 # tile's routed views, and its sign-off needs the tile's run. SIGNOFF_FLAGS
 # passes options to both sign-off runs (--record writes their figures to
-# runs/signoff.csv instead of comparing with it).
+# runs/signoff.csv instead of comparing with it). The release 1.4 revision of
+# both levels is then built and signed off in the same way.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) cluster-final
@@ -47,6 +48,7 @@ signoff:
 	signoff run signoff/floe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/floe_cluster.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k tile-equiv-final tile-shift cluster-shift sim-xcheck cluster-targets cluster-final-targets tile-targets route-markers flat-timing clock-skew slvt-share || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ==============================================================================

@@ -40,6 +40,14 @@ step model_tests python3 -m pytest -q model
 signoff_step cluster_function signoff/floe_cluster.toml --only lock,design,bench,coverage,mutants
 signoff_step tile_function signoff/floe_tile.toml --only lock,design,bench,coverage,mutants
 
+# Release 1.4: patched copy with its cases, its model tests, and the
+# testbench on the patched RTL. Both levels share the testbench, so it runs
+# once.
+step eco_source make eco-source
+step eco_model_tests python3 -m pytest -q build/eco/model
+signoff_step eco_function signoff/floe_tile_eco.toml --only design,bench
+signoff_step eco_cluster_design signoff/floe_cluster_eco.toml --only design
+
 # Tile through placement, equivalence and early sign-off
 step tile_place make tile-place
 step tile_equiv make tile-equiv

@@ -380,6 +380,43 @@ def spare_used(report, name):
                for direction, net, _, _ in report["pins"].get(name, {}).values())
 
 
+def read_eco_spares(path):
+    """Spares that a recorded metal-only change used, the first word of each row"""
+    names = []
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.append(words[0])
+    return names
+
+
+def check_eco_spares(report, spares, roles, recorded):
+    """Each recorded spare is wired into logic, and each spare in use is recorded"""
+    used = {name for name in spares if SPARE_NAME.match(name) and spare_used(report, name)}
+    for name in recorded:
+        match = SPARE_NAME.match(name)
+        if not check(name in spares and match is not None, f"the change records {name}, which is no spare here"):
+            continue
+        tie_net = f"spare_g{match.group(1)}_lo"
+        role = roles.get(match.group(2))
+        if match.group(2) == "tielo":
+            figures.append(f"{name} is recorded; its output is {tie_net}, whose other loads the report leaves out")
+            continue
+        inputs = {pin: net for pin, (direction, net, _, _) in report["pins"].get(name, {}).items()
+                  if direction == "INPUT" and not (role == "clocked" and pin == "CLK")}
+        wired = [pin for pin, net in inputs.items() if net not in ("-", tie_net)]
+        check(name in used, f"the change records {name}, but its output drives no logic")
+        check(wired or role == "tie", f"the change records {name}, but every input is still on {tie_net}")
+        tied = sorted(set(inputs) - set(wired))
+        if name in used and wired and tied:
+            figures.append(f"{name} keeps {', '.join(tied)} on {tie_net}")
+    unrecorded = sorted(used - set(recorded))
+    check(not unrecorded, f"{len(unrecorded)} spares drive logic but the change does not record them, "
+                          f"such as {unrecorded[:3]}")
+    check(len(set(recorded)) == len(recorded), "the change records a spare twice")
+    return used
+
+
 def level_areas(design, sizes):
     """Standard-cell area, spare area and spare groups' members of a DEF"""
     logic, spare = 0.0, 0.0
@@ -394,10 +431,12 @@ def level_areas(design, sizes):
     return logic, spare
 
 
-def check_spares(level, design, sizes, kinds, report, plan_path, members, final, tile_design):
+def check_spares(level, design, sizes, kinds, report, plan_path, members, final, tile_design, recorded=None):
     spares = {name: comp for name, comp in design["components"].items() if name.startswith("spare_")}
     if not check(spares, "no spare cells"):
         return
+    roles = {kind: role for kind, (_, _, role) in kinds.items()}
+    used = check_eco_spares(report, spares, roles, recorded) if recorded is not None else set()
     groups = {}
     for name, (master, x, y, _) in spares.items():
         match = SPARE_NAME.match(name)
@@ -407,17 +446,21 @@ def check_spares(level, design, sizes, kinds, report, plan_path, members, final,
         group, kind = int(match.group(1)), match.group(2)
         groups.setdefault(group, []).append((name, kind, master, x, y))
 
-    # Groups and their completeness
+    # Groups and their completeness. A spare that the recorded change used
+    # leaves its group short without a fault, but the group no longer counts
+    # as complete.
     complete = {}
     for group, cells in sorted(groups.items()):
         missing = []
         for kind, (cell, count, _) in kinds.items():
-            have = [c for c in cells if c[1] == kind and c[2] == cell and not spare_used(report, c[0])]
+            placed = [c for c in cells if c[1] == kind and c[2] == cell]
+            have = placed if recorded is not None else [c for c in placed if not spare_used(report, c[0])]
             if len(have) < count:
                 missing.append(f"{count - len(have)} {kind}")
         extra = [c[0] for c in cells if c[1] not in kinds or kinds[c[1]][0] != c[2]]
         check(not extra, f"group {group} holds cells outside the plan: {extra[:3]}")
-        if check(not missing, f"group {group} lacks {', '.join(missing)}"):
+        if check(not missing, f"group {group} lacks {', '.join(missing)}") and \
+                not any(c[0] in used for c in cells):
             centres = []
             for name, _, master, x, y in cells:
                 width, height = sizes[master]
@@ -433,8 +476,18 @@ def check_spares(level, design, sizes, kinds, report, plan_path, members, final,
                    f"placement, {len(groups) - (planned or 0)} added later")
     check(planned is not None and len(groups) >= planned,
           f"{len(groups)} spare groups, the plan at global placement gives {planned}")
-    check(len(complete) >= SPARE_GROUPS_MIN[level],
-          f"{len(complete)} complete spare groups, at least {SPARE_GROUPS_MIN[level]}")
+    if recorded is None:
+        check(len(complete) >= SPARE_GROUPS_MIN[level],
+              f"{len(complete)} complete spare groups, at least {SPARE_GROUPS_MIN[level]}")
+    else:
+        kinds_used = {}
+        for name in used:
+            kind = SPARE_NAME.match(name).group(2)
+            kinds_used[kind] = kinds_used.get(kind, 0) + 1
+        figures.append(f"after the change: {len(used)} spares used"
+                       + (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds_used.items()))})"
+                          if used else "")
+                       + f", {len(spares) - len(used)} left; {len(complete)} complete groups left of {len(groups)}")
 
     # Reach: every standard cell to the centre of a complete group
     worst = (0.0, None)
@@ -449,9 +502,13 @@ def check_spares(level, design, sizes, kinds, report, plan_path, members, final,
             distance = min((cx - gx) ** 2 + (cy - gy) ** 2 for gx, gy in centres) ** 0.5
             if distance > worst[0]:
                 worst = (distance, name)
-    figures.append(f"farthest cell from a complete spare group {worst[0]:.1f} um ({worst[1]})")
-    check(complete and worst[0] <= SPARE_REACH,
-          f"{worst[1]} lies {worst[0]:.1f} um from a complete spare group, at most {SPARE_REACH}")
+    figures.append(f"farthest cell from a complete spare group {worst[0]:.1f} um ({worst[1]})"
+                   + (" after the change" if recorded is not None else ""))
+    if recorded is None:
+        check(complete and worst[0] <= SPARE_REACH,
+              f"{worst[1]} lies {worst[0]:.1f} um from a complete spare group, at most {SPARE_REACH}")
+    else:
+        check(complete, "no complete spare group is left")
 
     # Share of the standard-cell area
     logic, spare = level_areas(design, sizes)
@@ -527,6 +584,7 @@ def main():
     parser.add_argument("--spares", required=True, help="spare report of the same database")
     parser.add_argument("--spare-plan", required=True, help="the level's spare plan from global placement")
     parser.add_argument("--tile-def", help="the tile's DEF, for the cluster's spare share")
+    parser.add_argument("--eco-spares", help="spares that a recorded metal-only change used, one a row")
     args = parser.parse_args()
 
     try:
@@ -540,8 +598,9 @@ def main():
             check_cluster(design, sizes)
         check_scan(args.level, design, lengths, members)
         tile_design = read_def(args.tile_def) if args.level == "cluster" else None
+        recorded = read_eco_spares(args.eco_spares) if args.eco_spares else None
         check_spares(args.level, design, sizes, read_spare_group(args.spare_group), read_spare_report(args.spares),
-                     args.spare_plan, members, args.final, tile_design)
+                     args.spare_plan, members, args.final, tile_design, recorded)
     except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
         faults.append(f"check could not run: {error!r}")
 

@@ -32,6 +32,7 @@ handoff:
 	$(MAKE) tile-final
 	$(MAKE) cluster-final
 	$(MAKE) handoff-files handoff-slack
+	$(MAKE) eco-handoff
 
 handoff-files: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 

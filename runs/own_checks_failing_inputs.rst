@@ -311,3 +311,52 @@ release 1.3 tile netlist with spare_g00_sdff_0's SE moved to scan_en it
 stopped with status 1::
 
     chain-order: floe_tile: SE of spare flop spare_g00_sdff_0 is not tied low
+
+Release 1.4 metal revision checks
+---------------------------------
+
+These checks were developed on a stand-in for the revision: copies of the
+release 1.3 final databases in which one spare BUFx2 of each level
+(spare_g10_buf_0 in the tile, spare_g30_buf_0 at the spine) was put in
+front of one sink of a nearby net, and the three nets touched were routed
+again on M2 and M3, with their GDS and SPEF made as the flow makes them.
+
+make eco-xor compares each level's GDS with release 1.3's, layer by layer,
+and fails when a layer other than M1 to M3 and V1 and V2 changed without a
+row in flow/eco/xor_allowed.txt. On the stand-in it passed at both levels
+(M2, M3, V1 and V2 changed, in window 2,2 of the tile and in 13 windows of
+the cluster). A copy of the stand-in tile's GDS with one M5 strap of the
+top cell moved 0.144 um east failed::
+
+    M5                50/0     114    12.1725  (89.262,1.327)-(89.526,60.773)     CHANGED, FROZEN
+    Frozen masks changed: M5
+    gds_xor floe_tile: FAIL, 5 masks changed, 1 frozen layers changed
+
+With a row for M5 in a copy of the allowed list the same input passed, the
+layer marked "changed, allowed". A missing GDS failed with "gds_xor: FAIL,
+... is missing".
+
+flow/check_targets.py reads the revision's list of used spares with
+--eco-spares (make eco-tile-targets, eco-cluster-targets). On the stand-in
+it passed at both levels, with the tile's group 10 and the spine's group
+30 no longer complete. Against the stand-in tile it failed (status 1) on
+three bad lists:
+
+* one that also names spare_g11_nand2_0, which is still tied::
+
+    FAIL the change records spare_g11_nand2_0, but its output drives no logic
+    FAIL the change records spare_g11_nand2_0, but every input is still on spare_g11_lo
+
+* an empty one, while spare_g10_buf_0 drives logic::
+
+    FAIL 1 spares drive logic but the change does not record them, such as ['spare_g10_buf_0']
+
+* one that names spare_g99_buf_0::
+
+    FAIL the change records spare_g99_buf_0, which is no spare here
+
+flow/handoff/spare_list.py stopped with status 1 on that last list too
+(--used). make eco-bist, run with ECO_BIST_MAX_CYCLES=2600, failed on the
+mbist run's 2,656 cycles::
+
+    eco-bist: the longest memory BIST took 2656 cycles, at most 2600

@@ -83,9 +83,9 @@ ECO_FLOW      := flow/eco/stage.sh flow/eco/base.txt flow/eco/check_base.py flow
 TILE_ECO_ENV  := FLOW_DESIGN=$(TILE) FLOW_BUILD=$(TILE_ECO) FLOW_SDC=$(TILE_SDC)/flow.sdc \
                  $(TILE_FLOW_SETTINGS)
 
-.PHONY: tile-eco tile-eco-final tile-eco-equiv
+.PHONY: tile-eco-layout tile-eco-final tile-eco-equiv
 
-tile-eco:       $(TILE_ECO)/final.def
+tile-eco-layout: $(TILE_ECO)/final.def
 tile-eco-final: $(TILE_ECO)/final.gds $(TILE_ECO)/final.spef \
                 $(foreach corner,$(TILE_CORNERS),$(TILE_ECO)/views/$(TILE)_$(corner).lib)
 
@@ -147,9 +147,9 @@ CLUSTER_ECO_TILE_LEF := $(TILE_ECO)/views/$(TILE).lef
 CLUSTER_ECO_ENV := $(subst FLOW_BUILD=$(CLUSTER_BUILD),FLOW_BUILD=$(CLUSTER_ECO),\
                    $(subst $(CLUSTER_TILE_DIR)/,$(TILE_ECO)/views/,$(CLUSTER_ENV)))
 
-.PHONY: cluster-eco cluster-eco-final
+.PHONY: cluster-eco-layout cluster-eco-final
 
-cluster-eco:       $(CLUSTER_ECO)/final.def
+cluster-eco-layout: $(CLUSTER_ECO)/final.def
 cluster-eco-final: $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO)/final.spef \
                    $(foreach corner,ss tt ff,$(CLUSTER_ECO)/views/$(CLUSTER)_$(corner).lib)
 
@@ -181,3 +181,6 @@ $(CLUSTER_ECO)/final.gds: $(CLUSTER_ECO)/final.def flow/cluster/gds.py $(TILE_EC
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEF) $(CLUSTER_ECO_TILE_LEF)" \
 	    -rd gds="$(CELL_GDS) $(TILE_ECO)/final.gds" -rd empty=fakeram_256x64 \
 	    -rd out_gds=$@ -r flow/cluster/gds.py
+
+include flow/eco/checks.mk
+include flow/eco/handoff.mk

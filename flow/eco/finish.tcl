@@ -65,5 +65,21 @@ if {$faults > 0} {
     error "eco: $faults shapes outside the plan"
 }
 
+# ------------------------------------------------------------------------------
+# Spare marks
+# ------------------------------------------------------------------------------
+# DEF carries no dont_touch, so the marks of the spare plan go back on: every
+# spare gate and tie, used or not, and the tie nets. Spare flops stay free.
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_g*_lo [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 write_db $out/final.odb
 write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $out/final.v

@@ -17,7 +17,16 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", help="spares that a metal-only change wired into logic, one a row")
     args = parser.parse_args()
+
+    used = None
+    if args.used:
+        used = set()
+        for line in open(args.used):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                used.add(words[0])
 
     cells, pins = {}, {}
     for number, line in enumerate(open(args.report), 1):
@@ -32,6 +41,8 @@ def main():
             sys.exit(f"spare_list: {args.report}:{number}: cannot read '{line.strip()}'")
     if not cells:
         sys.exit(f"spare_list: {args.report} lists no spare cells")
+    if used is not None and used - set(cells):
+        sys.exit(f"spare_list: {args.used} names {sorted(used - set(cells))[0]}, which is no spare in {args.report}")
 
     groups = set()
     with open(args.output, "w") as out:
@@ -39,6 +50,9 @@ def main():
         out.write("# Inputs not on clk are tied low by the group's TIELO (net spare_gNN_lo);\n")
         out.write("# outputs are open. Coordinates are the cell's lower-left corner in the\n")
         out.write("# level's own frame, in um.\n")
+        if used is not None:
+            out.write(f"# Cells marked used were wired into logic by the metal-only change ({args.used}),\n")
+            out.write("# and their pins list the nets they are on now.\n")
         out.write(f"# {'instance':<22} {'cell':<22} {'group':>5} {'kind':<6} {'x':>9} {'y':>9} "
                   f"{'width':>6} {'height':>6}  inputs\n")
         for name in sorted(cells):
@@ -49,10 +63,15 @@ def main():
             groups.add(match.group(1))
             inputs = " ".join(f"{pin}={net}" for pin, direction, net, _, _ in pins.get(name, [])
                               if direction == "INPUT")
+            if used is not None and name in used:
+                outputs = " ".join(f"{pin}={net}" for pin, direction, net, _, _ in pins.get(name, [])
+                                   if direction == "OUTPUT")
+                inputs = f"{inputs} {outputs}  used"
             out.write(f"{name:<24} {cell:<22} {int(match.group(1)):>5} {match.group(2):<6} "
                       f"{float(x):>9.3f} {float(y):>9.3f} {float(width):>6.3f} {float(height):>6.3f}  "
                       f"{inputs or '-'}\n")
-        out.write(f"# {len(cells)} spare cells in {len(groups)} groups\n")
+        out.write(f"# {len(cells)} spare cells in {len(groups)} groups"
+                  + (f", {len(used)} used" if used is not None else "") + "\n")
     print(f"spare_list: {args.level}: {len(cells)} cells in {len(groups)} groups -> {args.output}")
 
 
