@@ -35,7 +35,9 @@ sign-off's power report of release 1.0. Each changes clocking or gating, and
 its row gives the cases worked through against it. Findings R33 and R34
 come from the clocks and drc results of the release 1.1 attempt, R35
 from the mutants that survived release 1.1, and R36 and R37 from the spare
-cells of release 1.3 and its first build.
+cells of release 1.3 and its first build. Finding R38 is the fault that the
+change of function of release 1.4 mends, and R39 to R41 come from the
+development build of its metal revision.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
 bound of the requirements, medium when it costs rate or margin, and low
@@ -505,6 +507,58 @@ The findings are listed in the following table.
        balanced against its own tile: 34.2 ps at SS on the release 1.3
        layout.
      - make clock-skew, sign-off clocks and slack at the cluster
+   * - R38
+     - Bit 132 (poison) lies outside the CRC, and the egress regenerates the
+       CRC of a poisoned tail over the data alone, so a poisoned packet
+       leaves with a good CRC. A link error on bit 132 between two ports
+       clears the poison, and the next receiver accepts the corrupted
+       packet as good.
+     - high
+     - Release 1.4 stomps the CRC field of a poisoned tail (XOR 0x0100_0000),
+       so the packet fails at every later check, and ev_crc_error counts
+       only a failing tail whose bit 132 was clear on arrival, so a packet
+       is counted once (specification, section 3.5). The change is made in
+       metal on the release 1.3 layouts, and IDCODE reads 0x2F10E001 to
+       mark it.
+     - directed cases in testbench runs errors (stomp and count) and tap
+       (IDCODE) on the patched sources, sign-off of both revised levels,
+       make tile-eco-equiv
+   * - R39
+     - The first tile revision gated the poison bit into the CRC failure
+       input of ev_crc_error's AND3, through an XOR2 of group 17 placed
+       after the check's failure. The failure arrives last, so ev_crc_error
+       lost 81 ps and missed setup at SS by 34 ps.
+     - high
+     - The poison bit gates the AND3's valid input, which arrives early,
+       through a NAND2 and an inverter of group 02. The revised tile has
+       +47.6 ps of setup and +12.8 ps of hold on the development build.
+     - sign-off slack of the revised tile, make tile-eco-equiv
+   * - R40
+     - Told to route on M2 and M3 alone, the router also rerouted the M4
+       parts of a net that only gained a branch (tile _04141_, cluster
+       _24127_), so sign-off's frozen check found V3 and M4 changed, and
+       the change would have needed more masks than planned. The first
+       net taken for the tile's poison bit (_06285_) had an M4 segment too.
+     - medium
+     - The patch script refuses every touched net with wiring above M3,
+       and the revision takes its inputs from other nets, such as the
+       spine's Capture-DR decode from _24128_ and state bit 2 through a
+       NAND2 and two inverters in place of a NOR2 on _24127_.
+     - sign-off frozen at both revised levels (on the development build
+       the tile showed no change on V3 to M6, with 9 nets rerouted), the
+       layout XOR of the two releases' GDS
+   * - R41
+     - The cluster keeps reading release 1.3's tile abstract, so the
+       revised tile's abstract must equal it. An abstract written from a
+       database read from DEF differs from the flow's own in its power
+       pins, so a comparison with release 1.3's abstract fails on an
+       unchanged tile and cannot show a real difference.
+     - low
+     - Both the base and the revised final DEF are read into databases and
+       taken through the base's final step, and the two abstracts must be
+       equal byte for byte.
+     - abstract check of make tile-eco-final (equal on the development
+       build)
 
 3. Spine change trials
 ======================

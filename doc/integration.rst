@@ -716,34 +716,144 @@ cluster-final-targets fail otherwise. The spares' own power at full load is
 29 uW in a tile and 91 uW at the spine, nearly all of it the flops' clock
 pins.
 
-A metal-only change on the release databases (build/floe_tile/final.odb and
-build/floe_cluster/final.odb, rebuilt by make from the release commit; their
-DEF checksums are in the release record) takes these steps:
+A metal-only change starts from the release 1.3 final layouts, which make
+rebuilds byte for byte from the release commit, and leaves the RTL in rtl/
+and every script that builds those layouts as they are. The change of
+function is kept as a patch to the RTL in eco/, and make eco-source applies
+it to a copy of the sources in build/eco/. Each level then takes the steps
+below in a build folder of its own beside the base's (build/floe_tile_eco
+and build/floe_cluster_eco). make tile-eco-final runs steps 1 to 6 for the
+tile, and make cluster-eco-final runs them for the cluster after the tile's.
 
-1. Write the change in the RTL, synthesize it, and map the new logic by hand
-   onto spares of the groups nearest the logic it joins, using the spare
-   list. A group within 20 um of every cell is complete by construction, so
-   a change of a few gates needs one group; a wider one takes the next
-   groups.
-2. In a router session on the final database, disconnect each chosen spare
-   input from spare_gNN_lo and connect it to its functional net; reconnect
-   the pins of the changed logic. Create, move and resize no instance: the
-   spares are placed and the base layers stay as they are. A spare flop
-   used as a state bit needs only D and QN wired; it stays outside the scan
-   chains, which the change's test notes must list.
-3. Route incrementally: global_route -start_incremental, destroy the wires
-   of every net whose pins changed (odb::dbWire_destroy), global_route
-   -end_incremental, then detailed_route. Write the database and DEF, and
-   the GDS by the flow's merge.
-4. Extract, prove the changed netlist against the changed RTL, and run the
-   level's sign-off, then the cluster's if a tile changed. Compare the
-   layers below M1 (active, gate, their cuts and implants) of the old and
-   new GDS by a layout XOR: they must be equal for the change to be
-   metal-only.
+1. The SHA-256 of the base's final DEF is compared with release 1.3's,
+   which flow/eco/base.txt holds, and the stage stops on any other DEF. It
+   was seen to stop on a copy with one comment line added.
+2. The patched RTL is synthesized with the flow's synthesis script, and the
+   equivalence checker compares that netlist with release 1.3's synthesized
+   netlist register by register. The registers whose next state differs,
+   and the cells on their differing cones, are written to changed.txt. They
+   must be the registers that the change is meant to alter and no others.
+   For release 1.4 they are u_egress.tx_flit[24] and u_ingress.ev_crc_error
+   in the tile, and u_tap.dr_shift[28] and [29] in the spine. A comparison
+   that ends equal or leaves a point undecided stops the stage.
+3. The new logic is mapped by hand onto spares of the groups nearest the
+   logic that it joins, from the spare list, with the cones in changed.txt
+   as a guide. A spare flop used as a state bit needs only D and QN wired,
+   and it stays outside the scan chains. A patch script on the final
+   database then moves pins from net to net by name. A spare is taken only
+   while every input is on its group's tie net and its output drives
+   nothing. No instance is created, moved or resized. Every touched net must
+   keep one driver and at least one load, and a touched net with any wiring
+   above M3 is refused, because the router reroutes the upper parts of a net
+   that it only extends (design review, R40). A net that lost a pin loses
+   its wires. The script writes the patched DEF, the touched nets, each
+   marked rerouted, branched or new (eco_nets.txt), and the used spares with
+   their nets (eco_spares.txt).
+4. A routing session reads the patched DEF and turns every other signal net
+   into a special net whose wires are special wires of the same shapes, so
+   that the router treats them as fixed metal. The touched nets are routed
+   on M2 and M3. A net that lost a pin and every new net are routed whole,
+   and a net that only gained a pin keeps its wires and gets a branch.
+5. The touched nets' wiring from that session is spliced into the text of
+   the base DEF, with every other line as it was and the new nets at the
+   end of the nets section. A session reads the result, checks that every
+   rerouted and new net lies on M1 to M3 and their cuts, and writes the
+   database and the netlist. The GDS (the flow's merge), the SPEF (the
+   flow's extraction) and the timing views follow.
+6. The tile's abstract must equal release 1.3's, because the cluster keeps
+   reading release 1.3's tile LEF. Both final DEFs are read into databases
+   and taken through the base's final step, and the two abstracts must be
+   equal byte for byte. An abstract written from a database read from DEF
+   differs from the flow's own in its power pins, so each side is compared
+   with one written the same way (design review, R41).
+7. The final tile netlist is proved equal to the patched RTL, register by
+   register (make tile-eco-equiv). Each revised level has a sign-off
+   configuration of its own with the locked limits and a frozen table,
+   whose check starts from release 1.3's final DEF. It allows no change to
+   the base layers, placement, ports, pins, pin order, outline or clock
+   tree, nor to any layer from V3 up, and no cell may be added, removed,
+   moved or resized.
 
-A used spare no longer counts in its group. The targets script then reports
-the group as short of that kind and fails, until the plan's figures are
-moved for the change.
+The change may therefore alter the M1, V1, M2, V2 and M3 masks alone, and
+every other mask of release 1.3 is used again. The masks that a change did
+alter are those in which the layer-by-layer XOR of the two releases' GDS
+finds a difference (make eco-xor). For release 1.4 they are given in the
+Release 1.4 run record.
+
+The release 1.4 change used the spares in the next table. The nets are
+those of the release 1.3 final netlists, and nets named eco_* are new.
+
+=======  ==================  =======  ====================================================
+Level    Spare               Cell     Pins after the change
+=======  ==================  =======  ====================================================
+tile     spare_g07_xnor2_0   XNOR2x1  A _06154_ (CRC leg of tx_flit[24]), B _00269_ (poison
+                                      bit inverted), Y eco_tx_crc24 to A2 and A3 of AO32
+                                      _12720_
+tile     spare_g02_nand2_0   NAND2x1  A _04924_ (rx_valid_q), B _03769_ (arrived poison bit
+                                      inverted), Y eco_rx_poisoned_n
+tile     spare_g02_inv_0     INVx1    A eco_rx_poisoned_n, Y eco_rx_valid_clean to C of
+                                      ev_crc_error's AND3 _16862_
+cluster  spare_g30_inv_0     INVx1    A _02959_ (TAP state bit 2 inverted), Y eco_state2
+cluster  spare_g30_nand2_0   NAND2x1  A _24128_ (shift-or-capture enable), B eco_state2,
+                                      Y eco_capture_dr_n, low in Capture-DR alone
+cluster  spare_g30_inv_1     INVx1    A eco_capture_dr_n, Y eco_capture_dr
+cluster  spare_g30_xor2_0    XOR2x1   A _24194_, B eco_capture_dr, Y eco_idcode28 to
+                                      inverter _43515_ before u_tap.dr_shift[28]
+cluster  spare_g30_xnor2_0   XNOR2x1  A _24198_, B eco_capture_dr_n, Y eco_idcode29 to D of
+                                      u_tap.dr_shift[29]
+=======  ==================  =======  ====================================================
+
+The nets that the change wired again are listed in the next table.
+
+=======  =========  ================================================================
+Level    Wiring     Nets
+=======  =========  ================================================================
+tile     new        eco_tx_crc24, eco_rx_poisoned_n, eco_rx_valid_clean
+tile     rerouted   _04924_, _06154_, spare_g02_lo, spare_g07_lo
+tile     branched   _00269_, _03769_
+cluster  new        eco_state2, eco_capture_dr_n, eco_capture_dr, eco_idcode28,
+                    eco_idcode29
+cluster  rerouted   _24194_, _24198_, spare_g30_lo
+cluster  branched   _02959_, _24128_
+=======  =========  ================================================================
+
+A used spare takes its group out of the complete groups. Given the change's
+list of used spares, the targets script checks the spares against the
+plan as the specification, section 8.5, gives for a level after a change.
+After release 1.4 each tile instance keeps 285 unused spares and 22 of its
+24 groups complete, and the spine keeps 895 unused spares and 74 of its 75
+groups complete. The largest distance from a standard cell to a complete
+group after the change is given in the Release 1.4 run record.
+
+8.5 Release 1.4
+---------------
+
+Release 1.4 changes three functions of release 1.3 in metal alone, on the
+spares of section 8.4. A poisoned tail leaves the tile with its CRC field
+XOR 0x01000000, ev_crc_error pulses only for a failing tail whose poison
+bit was clear on arrival, and IDCODE reads 0x2F10E001 (interface
+specification, section 9). The tile's change is made in the one tile
+layout, so every tile instance of the cluster carries it. The spine's
+change alters the IDCODE capture of the TAP alone. Placement, the clock
+tree, the pins and the outline are those of release 1.3, and so are the
+scan chains, since no spare flop was used.
+
+make eco-handoff writes the hand-off files of release 1.4 to
+build/handoff/floe_tile_eco and build/handoff/floe_cluster_eco, beside
+release 1.3's folders. The files carry the names and uses of section 8.1.
+The tile's abstract is release 1.3's, checked equal as in step 6 of
+section 8.4. Every other file, the cluster's abstract included, is written
+from the revised layouts, and the cluster's GDS holds the revised tile.
+Each spare list marks the spares that the change used, with the nets on
+their pins.
+
+On the development build the revised tile's layout passed sign-off's frozen
+check, with 9 nets rerouted and no change to the base layers, the placement
+or V3 to M6, and its timing passed at +47.6 ps of setup and +12.8 ps of
+hold, against +46.7 and +12.8 ps at release 1.3. Both levels were routed
+with no violation left by the router, and the final tile netlist was proved
+equal to the patched RTL, register by register. The figures of the release
+run are given in the Release 1.4 run record.
 
 9. Open items
 =============
@@ -760,6 +870,9 @@ Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 
                                       bank the last waits up to six cycles for its lookup
                                       (design review, R21)
 ====================================  =============================================================
+
+The item stands for release 1.4 as well, whose patched RTL gives the same
+7,993 flits (Release 1.4 test record, section 2).
 
 Sign-off's drc check runs the deck on a sample of 10 um windows: 36 of the
 tile's 70 and 156 of the cluster's 779 in a run. Further runs of that check

@@ -181,10 +181,12 @@ Both the ingress and the egress keep one running value for each VC, set to
 
 * The ingress updates the value with all 128 data bits of every flit. When the
   value is not zero after a tail, the tail is forwarded with bit 132 set and
-  ev_crc_error pulses.
+  ev_crc_error pulses. From release 1.4 it pulses only when bit 132 was clear
+  on arrival (section 3.5).
 * The egress updates the value with every flit as it is transmitted, after the
   hop decrement. At a tail it updates with bits 127:32 only (a 96-bit update)
-  and writes the result into bits 31:0.
+  and writes the result into bits 31:0. From release 1.4 a tail with bit 132
+  set gets the result XOR 0x01000000 (section 3.5).
 
 Note that the 128-bit update over a tail whose field is zeroed gives the CRC
 multiplied by x^32 mod G, not the CRC, and must not be written into the field.
@@ -233,6 +235,44 @@ B         3      0x0A     DEADBEEF CAFEF00D 01234567 BC062683  0x00000000
 
 With the wrong 128-bit update over a zeroed field, the egress would write
 0xA831E3CD for packet A and 0x9BED26E5 for packet B.
+
+From release 1.4, when the tail of either packet arrives with bit 132 set, the
+egress writes 0x7774E2B3 into packet A and 0xBD062683 into packet B, and the
+next ingress ends both at 0xDC6D9AB7.
+
+3.5 Release 1.4
+---------------
+
+Release 1.4 is a change of function made in metal alone on the release 1.3
+layouts, with the spare cells of section 8.5. It changes the three rules in
+the following table and nothing else. The release 1.3 RTL stays as it is, and
+the change is kept as a patch that is applied to a copy of it, as the
+interface specification, section 9, describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Release 1.4
+   * - Stomped CRC
+     - The egress writes the CRC field of a tail (kind 2 or 3) whose bit 132 is
+       set as the regenerated CRC XOR CRC_STOMP, 0x0100_0000 (bit 24 alone).
+       Tails with bit 132 clear are unchanged.
+   * - One count a packet
+     - ev_crc_error pulses, and the port's CRC error counter counts, only for
+       a tail that fails its check and arrived with bit 132 clear. The failed
+       tail is still forwarded with bit 132 set.
+   * - IDCODE
+     - The version field is 0x2, so IDCODE is 0x2F10E001, and the BIST
+       procedure reads that value back.
+
+Bit 132 is not covered by the CRC, so without the stomp a poisoned packet
+would arrive at the next port with a good CRC, and a link error that cleared
+its poison bit would pass it as good. With the stomp the running value at the
+next ingress is CRC_STOMP times x^32 mod G, 0xDC6D9AB7, after the tail. The
+packet fails there, keeps bit 132 and is not counted again, so a packet is
+counted once, at the first port at which it fails.
 
 4. Link protocol
 ================
@@ -853,6 +893,24 @@ completeness, the largest distance from a standard cell to a complete
 group, the share, the tie net and clock of every input, the dont_touch
 state, the flops' absence from the chains, and on the final layout a router
 access point on every spare pin.
+
+A change of metal uses spares, and a group with a used cell no longer
+counts as complete. After each recorded change, every standard cell should
+still lie within 20 um of a complete group. Where the groups that a change
+used leave cells farther away, the change's run record lists those cells
+with their distance. Release 1.4 used three spares of tile groups 02 and 07
+and five of spine group 30 (integration notes, section 8.4).
+
+After a change the targets script reads the change's list of used spares.
+It fails when a listed cell is not a spare of the level, drives no logic or
+still has every input on its tie net, when a spare drives logic but is not
+listed, when a spare is listed twice, and when no complete group is left.
+The unused spares are held to the plan as before, and the share does not
+change, because a used spare stays where it was placed. The count of
+complete groups and the largest distance from a standard cell to a complete
+group are reported after a change, and the script does not fail on them,
+since every change takes groups out. It also reports the spares used, by
+kind, and the spares left.
 
 9. Clocks and modes
 ===================

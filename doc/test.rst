@@ -305,7 +305,7 @@ code that the table does not name selects BYPASS.
 ==========  ==============  =========  ==========================  ================================
 Code        Instruction     DR bits    Captured                    Loaded at Update-DR
 ==========  ==============  =========  ==========================  ================================
-4'h1        IDCODE          32         0x1F10E001                  nothing
+4'h1        IDCODE          32         0x2F10E001 (1.3: 1F10E001)  nothing
 4'h2        SCAN_MODE       1          test_mode                   test_mode
 4'h8        MBIST_CTRL      1          mbist_run                   mbist_run, 1 starts, 0 aborts
 4'h9        MBIST_STATUS    6          BIST status                 nothing
@@ -347,7 +347,7 @@ Step  Action                                      jtag_tdi, bit 0 first      jta
 1     jtag_trst_n low for at least 40 ns with     none                       0                           1
       jtag_tms high, release, then one cycle
       with jtag_tms low
-2     data scan of 32 bits (IDCODE)               any                        0x1F10E001                  37
+2     data scan of 32 bits (IDCODE)               any                        0x2F10E001 (1.3: 1F10E001)  37
 3     instruction scan MBIST_CTRL                 0, 0, 0, 1                 1, 0, 0, 0                  10
 4     data scan of 1 bit, start                   1                          0                           6
 5     Run-Test/Idle, jtag_tms low                 none                       0                           80
