@@ -9,23 +9,25 @@ diff --git a/rtl/floe_egress.sv b/rtl/floe_egress.sv
  
    always_comb begin
      data = flit[DATA_W-1:0];
-@@ -84,6 +85,10 @@ module floe_egress
+@@ -84,6 +85,12 @@ module floe_egress
    assign crc_next  = crc32_update128(crc_state[vc], data);
    assign crc_field = crc32_update96(crc_state[vc], data[DATA_W-1:CRC_W]);
  
 +  // The poison bit lies outside the CRC, so a poisoned tail leaves with its
 +  // CRC stomped. A link error on the poison bit then still fails the check.
-+  assign crc_stomp = flit[POISON_BIT] ? CRC_STOMP : '0;
++  // The stomp follows the CRC select, which keeps the CRC trees apart from it
++  // as in release 1.3.
++  assign crc_stomp = tail && flit[POISON_BIT] ? CRC_STOMP : '0;
 +
    // Each VC's state is clocked only when a flit of that VC leaves, and in
    // reset, which is synchronous.
    for (genvar v = 0; v < VC_N; v++) begin : g_crc
-@@ -120,7 +125,7 @@ module floe_egress
+@@ -120,7 +127,7 @@ module floe_egress
    end
  
    always_ff @(posedge clk) begin
 -    tx_flit <= {flit[FLIT_W-1:DATA_W], data[DATA_W-1:CRC_W], tail ? crc_field : data[CRC_W-1:0]};
-+    tx_flit <= {flit[FLIT_W-1:DATA_W], data[DATA_W-1:CRC_W], tail ? crc_field ^ crc_stomp : data[CRC_W-1:0]};
++    tx_flit <= {flit[FLIT_W-1:DATA_W], data[DATA_W-1:CRC_W], (tail ? crc_field : data[CRC_W-1:0]) ^ crc_stomp};
    end
  
    // ---------------------------------------------------------------------------

@@ -14,7 +14,7 @@ TILE_ECO_VARS    = -D eco=$(TILE_ECO)
 CLUSTER_ECO_VARS = -D eco=$(CLUSTER_ECO) -D tile_eco=$(TILE_ECO)
 
 .PHONY: eco-signoff eco-tile-shift eco-cluster-shift eco-xcheck eco-bist eco-tile-targets \
-        eco-cluster-targets eco-flat-timing eco-clock-skew eco-slvt-share eco-xor
+        eco-cluster-targets eco-flat-timing eco-clock-skew eco-slvt-share eco-crosstalk eco-xor
 
 # ------------------------------------------------------------------------------
 # Sign-off of both revised levels and the own checks
@@ -106,6 +106,10 @@ eco-clock-skew:
 
 eco-slvt-share:
 	$(MAKE) slvt-share $(ECO_FLAT)
+
+# The crosstalk estimate of the revised cluster, beside release 1.3's
+eco-crosstalk:
+	$(MAKE) crosstalk-estimate $(ECO_FLAT)
 
 # ------------------------------------------------------------------------------
 # Layout XOR against release 1.3
