@@ -36,7 +36,7 @@ its row gives the cases worked through against it. Findings R33 and R34
 come from the clocks and drc results of the release 1.1 attempt, R35
 from the mutants that survived release 1.1, and R36 and R37 from the spare
 cells of release 1.3 and its first build. Finding R38 is the fault that the
-change of function of release 1.4 mends, and R39 to R41 come from the
+change of function of release 1.4 mends, and R39 to R42 come from the
 development build of its metal revision.
 
 A finding is high when it loses or corrupts data, blocks traffic or misses a
@@ -520,9 +520,9 @@ The findings are listed in the following table.
        is counted once (specification, section 3.5). The change is made in
        metal on the release 1.3 layouts, and IDCODE reads 0x2F10E001 to
        mark it.
-     - directed cases in testbench runs errors (stomp and count) and tap
-       (IDCODE) on the patched sources, sign-off of both revised levels,
-       make tile-eco-equiv
+     - directed cases in testbench runs errors (stomp and count), tap and
+       mbist (IDCODE) on the patched sources, sign-off of both revised
+       levels, make tile-eco-equiv
    * - R39
      - The first tile revision gated the poison bit into the CRC failure
        input of ev_crc_error's AND3, through an XOR2 of group 17 placed
@@ -559,6 +559,18 @@ The findings are listed in the following table.
        equal byte for byte.
      - abstract check of make tile-eco-final (equal on the development
        build)
+   * - R42
+     - The first RTL patch put the stomp inside the CRC select (tail ?
+       crc_field ^ stomp : data). Synthesis of it then built the egress
+       CRC trees in another form than release 1.3's netlist, which the
+       revision keeps, and sign-off's equiv left 151 egress CRC registers
+       undecided, also at four times its patience, though the equivalence
+       checker proved every register.
+     - medium
+     - The patch applies the stomp after the select ((tail ? crc_field :
+       data) ^ stomp), the same function. Synthesis then keeps the CRC
+       trees, and sign-off's equiv proves every register in 16 s.
+     - sign-off equiv of the revised tile
 
 3. Spine change trials
 ======================

@@ -18,10 +18,13 @@ and the chip team receives both levels so that the tile can be checked or
 reused on its own.
 
 The tile is signed off, and the cluster's sign-off is OPEN on the one item of
-section 9. The current release is 1.3 (commit 72db08d, record in
-runs/release_1_3.rst), whose layouts carry spare cells (section 8.4) and
-were rebuilt from the locked RTL. Figures marked "release 1.3 run" come
-from it; others come from the release 1.1 run (commit 9fe12d2, record in
+section 9. The current release is 1.4 (commit 72f0d7d, record in
+runs/release_1_4.rst), a metal revision of release 1.3's layouts that
+changes three functions (section 8.5). Its figures equal release 1.3's
+within the run record's table except where section 8.5 says otherwise.
+Release 1.3 (commit 72db08d, record in runs/release_1_3.rst) has the
+layouts with spare cells (section 8.4), rebuilt from the locked RTL.
+Figures marked "release 1.3 run" come from it; others come from the release 1.1 run (commit 9fe12d2, record in
 runs/release_1_1.rst), whose outline, pins, bumps, straps and constraints
 release 1.3 keeps, or from the run named. Release 1.2 (commit fc2241d)
 added a testbench run and kept release 1.1's layouts. Release 1.1 has a smaller tile (91.584 x 62.100 um) and cluster
