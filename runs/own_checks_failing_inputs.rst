@@ -360,3 +360,35 @@ flow/handoff/spare_list.py stopped with status 1 on that last list too
 mbist run's 2,656 cycles::
 
     eco-bist: the longest memory BIST took 2656 cycles, at most 2600
+
+The revision stage's own guards were each seen to stop on a bad input, on
+the development build:
+
+* flow/eco/check_base.py, run by flow/eco/stage.sh before anything else,
+  on a copy of the tile's release 1.3 final DEF with one comment line
+  added (the stage exited 1 and wrote nothing)::
+
+    base: .../final.def has SHA-256 a1087bdf..., not release 1.3's f739ef7c...; the revision is not made
+
+* flow/eco/changed.py on the report of a comparison that ended equal
+  (the release 1.3 tile's own equivalence)::
+
+    changed: the comparison ended EQUIVALENT, so it names no changed register
+
+* flow/eco/procs.tcl, asked to put a spare's input on _06285_, whose
+  wiring has an M4 segment, and to take spare_g07_xnor2_0 on the revised
+  tile, which the change had already used::
+
+    Error: eco: net _06285_ has wiring on M4, above M3
+    Error: eco: spare spare_g07_xnor2_0 pin B is not tied
+
+* flow/eco/splice.py on a routed DEF from which the new net eco_tx_crc24
+  was removed::
+
+    splice: touched net eco_tx_crc24 is missing from .../routed.def
+
+* flow/eco/finish.tcl on the revised tile's DEF with _06285_ listed as
+  rerouted (its wiring reaches M4)::
+
+    eco: net _06285_ has a shape on M4
+    Error: eco: 5 shapes outside the plan

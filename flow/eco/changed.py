@@ -16,16 +16,21 @@ def main():
     try:
         report = json.load(open(args.report))
         verdict = report["verdict"]
-        diagnosis = report["diagnosis"]
-        failing = diagnosis["failing"]
-        suspects = diagnosis["suspects"]
-        undecided = diagnosis["undecided"]
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"changed: {args.report} can't be read: {error}")
 
     # A comparison that ends equal, or with open points, finds no change
-    if verdict != "NOT-EQUIVALENT" or not failing:
-        sys.exit(f"changed: the comparison ended {verdict} with {len(failing)} differing points")
+    if verdict != "NOT-EQUIVALENT":
+        sys.exit(f"changed: the comparison ended {verdict}, so it names no changed register")
+    try:
+        diagnosis = report["diagnosis"]
+        failing = diagnosis["failing"]
+        suspects = diagnosis["suspects"]
+        undecided = diagnosis["undecided"]
+    except KeyError as error:
+        sys.exit(f"changed: {args.report} has no {error} in its diagnosis")
+    if not failing:
+        sys.exit("changed: the comparison differs but names no register")
     if undecided:
         sys.exit(f"changed: {undecided} points were left undecided")
 
