@@ -434,6 +434,11 @@ its eight nets at no power cost; it was not tried either. The chip team is
 advised to run its own noise and crosstalk delay analysis of the cluster
 with the tile's layout in place, starting with the paths above.
 
+The revised cluster of release 1.4 gives the same figures, but for func hold
+flat without coupling, +1.4 ps against -1.9 ps, and hold flat at x1, +7.2
+against +7.7 ps, because the reference register of the port delays moved
+(Release 1.4 run record, section 6).
+
 6. Resets
 =========
 

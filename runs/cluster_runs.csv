@@ -72,3 +72,5 @@ cluster_r17,tile_r14,5_grt,-5.7,-9.0,10.1,,,35304,52748.9,72.1
 cluster_r17,tile_r14,6_eco,19.7,0.0,19.9,,0,35682,52777.6,72.1
 cluster_r17,tile_r14,final,26.5,0.0,12.5,,0,35682,52777.6,72.3
 cluster_r17,tile_r14,signoff,26.5,,12.5,,0,35670,52777.6,72.6
+cluster_r18,tile_r15,eco_metal,,,,,0,35682,52777.6,72.3
+cluster_r18,tile_r15,signoff,26.5,,12.5,,0,35670,52777.6,72.6

@@ -51,7 +51,12 @@ The revised levels' final DEFs are::
     build/floe_tile_eco/final.def     SHA-256 0c067805d4ce53a19748a52fa083199379b4ce5e9988704bdef3475dd2200764
     build/floe_cluster_eco/final.def  SHA-256 202bd9eb23727c0333386d18ff5417d14792d12299e8b61caecacbed29388418
 
-The development build gave the same four files. Each level's revision stage
+The development build gave the same four files. In runs/tile_runs.csv and
+runs/cluster_runs.csv the revision is run tile_r15 on tile_r14 and
+cluster_r18 on cluster_r17 (stage eco_metal: the revision's routing, with
+no router violation left). Commits after 72f0d7d change the documents, the
+DRC window counts and the changed-register reader's handling of an equal
+comparison, which gives the same changed.txt here. Each level's revision stage
 compares its base DEF with the checksum above before it starts
 (flow/eco/base.txt), and stopped on a copy of the tile's with one comment
 line added (own checks on bad inputs, release 1.4 section).
@@ -156,11 +161,36 @@ the 90 mW goal.
 =====================
 
 make eco-crosstalk ran the estimate of the integration notes, section 5.4,
-on the revised cluster after the release run (setup at SS with every
-coupling capacitance counted twice, hold at FF with none, with tile views
-and flat).
+on the revised cluster in the release clone after the release run (99 s).
+It counts every coupling capacitance twice for setup at SS and leaves it
+out for hold at FF, with the tiles as views and flat. The figures are
+estimates and judge nothing.
 
-(see section 9 for the figures)
+=====================================  ===========================  ===========================
+Figure                                 Release 1.3                  Release 1.4
+=====================================  ===========================  ===========================
+Setup x2, func, capture, mbist         -201.4 ps views (917 ends),  -201.4 ps views (917 ends),
+                                       -214.0 ps flat               -214.0 ps flat (705 ends)
+Setup x1 (views / flat)                +26.3 / +26.8 ps             +26.3 / +26.8 ps
+Hold x0, shift (views / flat)          -11.7 / -12.5 ps             -11.7 / -12.5 ps
+Hold x0, func flat                     -1.9 ps (10 ends)            +1.4 ps
+Hold x1 flat                           +7.7 ps                      +7.2 ps
+=====================================  ===========================  ===========================
+
+The one figure that moved by more than 2 ps, func hold flat at x0, is on
+the same path in both releases (tx6_credit[3] to
+u_tile6/u_egress.cr_ret[3]), whose own cells and wires the change does not
+touch and whose delays are equal in both reports. The port's input delay
+counts from the clock arrival of the register nearest the clock's mean
+arrival (at_mean_arrival in the cluster's constraints). That register was
+u_tile2's g_vc[1].g_slot[3].data[68] at release 1.3 and is u_tile7's
+g_vc[2].g_slot[1].data[61] at release 1.4, and their arrivals at FF without
+coupling differ by 3.2 ps (200.3 and 203.5 ps). The tiles' clock wiring is
+unchanged (frozen clock_tree); the revision's new M2 and M3 wires change
+the extracted loads of the tile slightly, which is enough to change which
+register lies nearest the mean. The same change of reference moves the x1
+flat hold by 0.5 ps. This was read from the two reports and not tested
+further.
 
 7. DRC windows
 ==============

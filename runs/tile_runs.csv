@@ -53,3 +53,5 @@ tile_r14,6,5_grt,19.9,0.0,15.0,0,,16576,2774.6,51.8
 tile_r14,6,6_eco,20.6,0.0,13.3,0,0,16576,2774.6,51.8
 tile_r14,6,final,48.5,0.0,11.3,0,0,16576,2774.6,51.8
 tile_r14,6,signoff,46.7,,12.8,,0,16576,2774.6,52.2
+tile_r15,6,eco_metal,,,,,0,16576,2774.6,51.8
+tile_r15,6,signoff,47.6,,12.8,,0,16576,2774.6,52.2
