@@ -785,8 +785,9 @@ tile, and make cluster-eco-final runs them for the cluster after the tile's.
 The change may therefore alter the M1, V1, M2, V2 and M3 masks alone, and
 every other mask of release 1.3 is used again. The masks that a change did
 alter are those in which the layer-by-layer XOR of the two releases' GDS
-finds a difference (make eco-xor). For release 1.4 they are given in the
-Release 1.4 run record.
+finds a difference (make eco-xor). For release 1.4 they are M2, V1, V2 and
+M3 at both levels, and no other layer differs (Release 1.4 run record,
+section 4).
 
 The release 1.4 change used the spares in the next table. The nets are
 those of the release 1.3 final netlists, and nets named eco_* are new.
@@ -831,7 +832,8 @@ plan as the specification, section 8.5, gives for a level after a change.
 After release 1.4 each tile instance keeps 285 unused spares and 22 of its
 24 groups complete, and the spine keeps 895 unused spares and 74 of its 75
 groups complete. The largest distance from a standard cell to a complete
-group after the change is given in the Release 1.4 run record.
+group after the change is 16.0 um in the tile (11.0 um before) and 17.9 um
+at the spine (unchanged), from the targets script on the release run.
 
 8.5 Release 1.4
 ---------------
@@ -855,13 +857,17 @@ from the revised layouts, and the cluster's GDS holds the revised tile.
 Each spare list marks the spares that the change used, with the nets on
 their pins.
 
-On the development build the revised tile's layout passed sign-off's frozen
-check, with 9 nets rerouted and no change to the base layers, the placement
-or V3 to M6, and its timing passed at +47.6 ps of setup and +12.8 ps of
-hold, against +46.7 and +12.8 ps at release 1.3. Both levels were routed
-with no violation left by the router, and the final tile netlist was proved
-equal to the patched RTL, register by register. The figures of the release
-run are given in the Release 1.4 run record.
+In the release run the revised tile was signed off (SIGNOFF PASS, 28
+checks) and the revised cluster's sign-off was OPEN on the workload goal
+alone, as at release 1.3. Sign-off's frozen check found no change to the
+base layers, the placement, the pins, the clock tree or any layer from V3
+up, with 9 nets rerouted in the tile and 10 at the spine. Setup and hold
+are +47.6 and +12.8 ps in the tile (release 1.3: +46.7 and +12.8 ps) and
++26.5 and +12.5 ps in the cluster (unchanged), flat timing +26.8 and +7.2
+ps (+26.8 and +7.7 ps), and full-load power 6.41 and 89.73 mW (6.41 and
+89.72 mW). Both levels were routed with no violation left by the router,
+and the final tile netlist was proved equal to the patched RTL, register
+by register. Every figure is in the Release 1.4 run record.
 
 9. Open items
 =============

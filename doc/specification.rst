@@ -27,6 +27,13 @@ floe_tile      floe_tile     u_tile0 to u_tile7    22,000                   one 
 floe_cluster   floe_cluster  top                   17,000 and four SRAMs    top level
 =============  ============  ====================  =======================  =========================
 
+Release 1.4's change of function is a metal revision of both levels, signed
+off as two levels of their own with the same limits: floe_tile_eco (the
+revised floe_tile, sign-off configuration signoff/floe_tile_eco.toml) and
+floe_cluster_eco (the revised floe_cluster, signoff/floe_cluster_eco.toml).
+Their modules, instances and layouts are those of release 1.3 (section 8.5
+and the integration notes, section 8.4).
+
 Port p of the cluster is served by u_tile p. Tiles 0 to 3 form the north row
 from west to east, and tiles 4 to 7 form the south row from west to east. The
 plan counts about 193,000 placed cells for the cluster.
