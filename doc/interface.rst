@@ -896,6 +896,9 @@ bit 24 alone. A tail with its poison bit clear leaves as in release 1.3. The
 running value of a stomped packet at the next ingress is 0xDC6D9AB7 after the
 tail (CRC_STOMP times x^32 mod G) instead of zero, so the packet fails there
 even when a link error has cleared its poison bit.
+One inverted bit is enough, since CRC-32 detects every single-bit error.
+Bit 24 was chosen because a spare XNOR2 stands next to the gate that selects
+that bit's CRC for the transmit register, so the change is made in metal.
 
 9.2 CRC error count
 -------------------
