@@ -202,9 +202,29 @@ difference must be checked on the release 1.4 layout. The revised layouts
 of the development build are the release run's, byte for byte, so seeded
 runs of the drc check alone on them count for release 1.4, each with its
 own --out and flow/drc_windows.py --save. runs/drc_windows_tile_1_4.txt and
-runs/drc_windows_cluster_1_4.txt are the counts.
+runs/drc_windows_cluster_1_4.txt are the counts, made by
+flow/drc_windows.py with the release 1.3 runs given as --earlier and the
+XOR's windows as --changed. Every run passed.
 
-(see section 9 for the figures)
+==========================================  ======================  ======================
+Figure                                      floe_tile_eco           floe_cluster_eco
+==========================================  ======================  ======================
+Windows within 1 um of a difference         9                       96
+Of them checked on the release 1.4 layout   9 of 9                  68 of 96
+Runs on release 1.4 (whole run's draw and   4                       23
+seeds 101 and up)
+Runs on release 1.3 (counted outside the    9                       21
+changed windows)
+Windows covered                             65 of 70 (92.9 %)       671 of 779 (86.1 %)
+==========================================  ======================  ======================
+
+The tile meets the aim of 90%. The cluster does not: 86.1%, short of 90%,
+after 23 runs on release 1.4 of about 25 minutes each, four at a time
+beside the release run. Its 28 changed windows still unchecked on
+release 1.4 (4,13 4,15 5,13 14,2 14,3 14,14 14,15 14,16 18,4 18,14 19,5 24,3 24,5 24,14 24,15 24,16 25,2 25,3 25,5 25,16 34,13 35,2 35,4 35,5 35,14 35,15 35,16 39,4) all lie inside tile instances (26 wholly, 2
+partly), where sign-off's draw seldom goes; their differences are the
+tile's own, whose 9 windows were checked in the tile's runs. Every
+difference in the spine was checked.
 
 8. Sign-off's proof and the form of the patch
 =============================================
@@ -223,3 +243,10 @@ passed in 16 s (design review, R42).
 ===================
 
 - The revised cluster stays open on the workload goal (R21).
+- DRC windows of the cluster: 86.1%, short of 90%, and 28 of its 96 changed
+  windows, all inside tiles, not yet drawn on release 1.4 (section 7).
+- The crosstalk estimate stays negative in setup with coupling doubled and
+  in shift hold without coupling, as at release 1.3 (integration notes,
+  section 5.4); it judges nothing.
+- make eco-crosstalk is outside make signoff, as make crosstalk-estimate
+  is, and ran after the release run.

@@ -67,7 +67,7 @@ named; the flow's figures are those of its last stage.
 | Scan: 8 cluster chains, shift simulation | pass | pass on the final netlists: chains of 4,603 and 4,604 flops, 37,340 strobes, scan port assertions and lockup latch polarity; tile 4,682 strobes | `make eco-tile-shift eco-cluster-shift` |
 | No control output unknown after reset | pass | pass on the patched RTL | `make eco-xcheck` |
 | Channels between tiles | at most 10 um | 7.8 to 8.2 um | `make cluster-targets` |
-| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing: tile 65 of 70 (92.9%) over 9 runs, cluster 576 of 779 (73.9%) over 21 runs, short of 90% (open) | sign-off routing, drc (with seeds), lvs |
+| Routing rules, DRC and LVS | pass | pass at both levels; DRC on sampled 10 um windows, all runs passing, release 1.3 runs counted outside the windows that the layout XOR changes: tile 65 of 70 (92.9%) over 13 runs, every changed window checked on the release 1.4 layout; cluster 671 of 779 (86.1%) over 44 runs, short of 90% (open), 68 of 96 changed windows checked, the rest inside tiles | sign-off routing, drc (with seeds), lvs; `make eco-xor` |
 | Hand-off slack against sign-off | within 3 ps | tile 36 items within 0.8 ps, cluster 60 items within 1.3 ps | `make handoff` |
 | Change of function in metal alone (release 1.4) | no cell added, removed, moved or resized; masks above M3 and base layers as release 1.3 | 0 cells at both levels; 9 tile and 10 spine nets rerouted, within the plan; M2, V1, V2 and M3 differ, no other layer | sign-off frozen; `make eco-xor` |
 
@@ -77,10 +77,18 @@ every port sends a flit each cycle.
 Three kinds of figure rest on a sample or an estimate:
 
 - DRC: sign-off's drc check runs the deck on a sample of 10 um windows (36
-  of the tile's 70, 156 of the cluster's 779 in a run). Further runs of it
-  with other seeds on the release 1.3 layouts covered 92.9% of the tile (65 of 70 windows, 9 runs) and 73.9% of the cluster (576 of 779, 21 runs; 191 of the 340 windows wholly inside a tile were drawn)
-  (Release 1.3 run record, section 6). The aim of 90% at the cluster is
-  open.
+  of the tile's 70, 156 of the cluster's 779 in a run). A window in which
+  the layout XOR of releases 1.3 and 1.4 shows no difference within 1 um
+  keeps its release 1.3 results, and the release 1.3 runs count there; a
+  window that holds a difference counts only from runs on the release 1.4
+  layout. So counted, runs with other seeds covered 92.9% of the tile
+  (65 of 70 windows, 13 runs, every one of its 9 changed windows
+  checked on release 1.4) and 86.1% of the cluster (671 of 779, 44 runs,
+  23 of them on release 1.4). 68 of 96 of the cluster's changed windows
+  were checked on release 1.4; the 28 others lie inside tile instances,
+  which sign-off's draw seldom picks, and hold the tile's own changes,
+  checked at the tile level (Release 1.4 run record, section 7). The aim of
+  90% at the cluster is open.
 - SRAMs: the route-table SRAM has a typical-only timing model and no layout,
   so timing paths through it, power and IR drop that involve it are
   estimates.
