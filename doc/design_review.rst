@@ -517,7 +517,7 @@ The findings are listed in the following table.
      - Release 1.4 stomps the CRC field of a poisoned tail (XOR 0x0100_0000),
        so the packet fails at every later check, and ev_crc_error counts
        only a failing tail whose bit 132 was clear on arrival, so a packet
-       is counted once (specification, section 3.5). The change is made in
+       is counted at most once (specification, section 3.5). The change is made in
        metal on the release 1.3 layouts, and IDCODE reads 0x2F10E001 to
        mark it.
      - directed cases in testbench runs errors (stomp and count), tap and

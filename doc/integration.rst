@@ -116,7 +116,8 @@ apb_pwdata[0] to [31]                  101.820 to 113.724
 The three clocks are asynchronous to each other in every mode but shift, in
 which the tester drives clk and apb_pclk in phase from one source. The modes
 are func, capture, shift and mbist, set as the specification, section 9.1,
-states.
+states. apb_pclk can be stopped while no APB transfer is in progress and rst_n
+is high.
 
 ==========  ==================================  ============
 Clock       func, capture, mbist                shift
@@ -497,7 +498,7 @@ The chip reaches the cluster's test logic through its west pins: eight scan
 chains of 4,603 or 4,604 flops with scan_en, and the IEEE 1149.1
 TAP, whose SCAN_MODE instruction sets test_mode and whose MBIST instructions
 run March C- on the four SRAMs within 3,000 core cycles. IDCODE is
-0x1F10E001. Every test pin must reach the tester, or a chip-level TAP or scan
+0x2F10E001. Every test pin must reach the tester, or a chip-level TAP or scan
 network, for each of the four clusters. The chain order, the test pin map and
 the procedures are given in the production test document, sections 3 to 6.
 

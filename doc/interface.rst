@@ -540,8 +540,8 @@ The outcomes of a transfer are listed in the following table.
      - Effect
    * - counter or STATUS access, or table access with no clear or BIST,
        clk domain running
-     - after at least two wait states, within 12 apb_pclk cycles of the setup
-       cycle
+     - after at least two wait states, at the latest in the 12th apb_pclk
+       cycle after the setup cycle
      - 0
      - carried out
    * - route-table access while the clear or BIST runs
@@ -549,7 +549,7 @@ The outcomes of a transfer are listed in the following table.
      - 0
      - carried out after it
    * - write to STATUS, unmapped or unaligned address
-     - after zero or more wait states
+     - high in the first cycle of the access phase
      - 1
      - none, read data 0
    * - any access while the clk domain is in reset
@@ -569,10 +569,13 @@ The outcomes of a transfer are listed in the following table.
      - 0
      - carried out
 
-The clk domain is in reset from the assertion of rst_n until the APB side has
-seen the release of the spine's reset, which takes at most four apb_pclk cycles
-after rst_n rises at the pin. An access whose setup cycle falls in that window
-can end either way. An access that ends with PSLVERR never has an effect.
+The clk domain is in reset from the assertion of rst_n, which reaches the
+spine six clk edges after the pin, until the APB side has seen the release of
+the spine's reset, which takes at most four apb_pclk cycles after rst_n rises
+at the pin. The APB side sees the assertion through the core-ready register
+and its two-flop synchronizer, so an access whose setup cycle falls within
+three apb_pclk cycles after rst_n falls, or in the window after release, can
+end either way. An access that ends with PSLVERR never has an effect.
 
 6. TAP
 ======
@@ -706,7 +709,8 @@ stated or stated to be free.
        the route-miss counter adds the number of bits set.
    * - Two VCs of one input requesting
      - The input picks the VC of the oldest packet, counted from the first
-       request of its head. Among heads that first request in one cycle the
+       request of its head (the first cycle with sa_req_valid, whether or
+       not the request counts). Among heads that first request in one cycle the
        lower VC wins, and a new head waits behind the packets in progress. The
        other VC waits.
    * - Several inputs requesting one output
@@ -906,8 +910,8 @@ that bit's CRC for the transmit register, so the change is made in metal.
 The ingress poisons every tail that fails its check, as in release 1.3. From
 release 1.4 ev_crc_error pulses, and the CRC error counter of the port counts,
 only for a tail that fails its check and arrived with its poison bit clear.
-A packet is therefore counted once, at the first port at which it fails,
-however many Floe ports it passes afterwards. The outcomes at one ingress and
+A packet is therefore counted at most once, at the first port at which it
+fails with its poison bit clear, however many Floe ports it passes afterwards. The outcomes at one ingress and
 the following egress are given in the next table.
 
 ======================  =======  ===============  ====================  ====================  =================

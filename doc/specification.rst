@@ -279,7 +279,8 @@ would arrive at the next port with a good CRC, and a link error that cleared
 its poison bit would pass it as good. With the stomp the running value at the
 next ingress is CRC_STOMP times x^32 mod G, 0xDC6D9AB7, after the tail. The
 packet fails there, keeps bit 132 and is not counted again, so a packet is
-counted once, at the first port at which it fails.
+counted at most once, at the first port at which it fails with its poison
+bit clear.
 
 4. Link protocol
 ================
@@ -395,7 +396,8 @@ captured at edge t can be granted at edge t+1.
 The allocator works in two stages in one cycle.
 
 1. Each input picks one of its requesting VCs, oldest packet first. A packet's
-   age counts from the cycle in which its head first requests, and among heads
+   age counts from the cycle in which its head first requests (the first
+   cycle with sa_req_valid, whether or not the request counts), and among heads
    that first request in one cycle the lower VC is older. A head that requests
    for the first time waits behind every packet of that input already in
    progress.

@@ -314,7 +314,7 @@ Code        Instruction     DR bits    Captured                    Loaded at Upd
 
 IDCODE is selected after every TAP reset, so a data scan straight from reset
 reads it. Its bits leave on jtag_tdo in the order 1000 0000 0000 0111 0000
-1000 1111 1000 (bit 0 first), whatever jtag_tdi shifts in.
+1000 1111 0100 (bit 0 first), whatever jtag_tdi shifts in.
 
 MBIST_STATUS captures the bits in the next table. They pass a two-flop
 synchronizer into jtag_tck, and the fail bits are sampled once, one TCK cycle
@@ -377,7 +377,9 @@ reads the status earlier repeats step 7 (11 cycles each) until done is 1.
 
 A low level on jtag_trst_n resets the TAP at once, without TCK. The TAP goes
 to Test-Logic-Reset, IDCODE is selected, test_mode and mbist_run fall and the
-TAP's done and fail bits clear. The fall of mbist_run passes its synchronizer
+TAP's done and fail bits clear. After a finished run, MBIST_STATUS reads the
+run's done and fail bits again within two jtag_tck cycles after the release.
+The fall of mbist_run passes its synchronizer
 into the clk domain and aborts the run. done stays low, the clear then runs
 for 256 clk cycles and leaves every entry at zero, and lookups wait with no
 flit lost. The APB register STATUS keeps the fail bits of the aborted run

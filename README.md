@@ -14,9 +14,9 @@ Release 1.4 is commit 72f0d7d, the current release. It is release 1.3's
 layout with three changes of function made in metal alone, on the spare
 cells that release 1.3 put into both levels: the egress stomps the CRC of a
 poisoned tail (XOR 0x01000000), so that a link error on the poison bit
-cannot make the packet look good; ev_crc_error counts a failing packet once,
-at the first port where it fails; and IDCODE reads 0x2F10E001 (interface
-document, section 9). Only the M2, V1, V2 and M3 masks differ from release
+cannot make the packet look good; ev_crc_error counts a packet at most once,
+at the first port where it fails with its poison bit clear; and IDCODE reads
+0x2F10E001 (interface document, section 9). Only the M2, V1, V2 and M3 masks differ from release
 1.3. The revised tile is signed off (SIGNOFF PASS); the revised cluster's
 sign-off is OPEN, with 30 checks passing, its full-load power at 89.73 mW
 against the 90 mW goal of the specification (section 10), and one goal
@@ -203,11 +203,15 @@ procedures in `doc/test.rst`.
 
 ## RTL freeze and outlines
 
-RTL freeze is declared at commit 8817d03. One change followed it, with its
-reason from a report: commit 39301e3 retimes each reset through two flops
-after the reset synchronizer's test-mode bypass, because sign-off's crossings
-check found the pins reaching registers through the bypass (design review,
-R24). The outlines at RTL freeze, which the locked limits hold, are:
+RTL freeze is declared at commit 8817d03. Three changes followed it, each
+with its reason from a report: commit 39301e3 retimes each reset through two
+flops after the reset synchronizer's test-mode bypass, because sign-off's
+crossings check found the pins reaching registers through the bypass (design
+review, R24); commit 7c9ca8f gates the clocks of the route-table SRAMs and
+the running CRCs and gives each VC's buffer slots the write data only in a
+cycle that writes the VC (R30 to R32, from the power report); commit 98cbc27
+gates the clocks of the 24 error counters (R31, from the power report). The
+outlines at RTL freeze, which the locked limits hold, are:
 
 | Level        | Die                     | Die area     | Core utilization          |
 |--------------|-------------------------|--------------|---------------------------|
