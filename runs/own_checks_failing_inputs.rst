@@ -370,10 +370,19 @@ the development build:
 
     base: .../final.def has SHA-256 a1087bdf..., not release 1.3's f739ef7c...; the revision is not made
 
-* flow/eco/changed.py on the report of a comparison that ended equal
+* tools/changed.py (then flow/eco/changed.py) on the report of a comparison that ended equal
   (the release 1.3 tile's own equivalence)::
 
     changed: the comparison ended EQUIVALENT, so it names no changed register
+
+* tools/changed.py on copies of the cluster's INCONCLUSIVE report with a
+  second reason added, with one point undecided, with one point open and
+  with the verdict UNCHECKABLE-SETUP (each exited 1)::
+
+    changed: the comparison ended INCONCLUSIVE, so it names no changed register
+    changed: 1 points were left undecided
+    changed: the diagnosis leaves 1 points open
+    changed: the comparison ended UNCHECKABLE-SETUP, so it names no changed register
 
 * flow/eco/procs.tcl, asked to put a spare's input on _06285_, whose
   wiring has an M4 segment, and to take spare_g07_xnor2_0 on the revised

@@ -59,15 +59,15 @@ $(CLUSTER_ECO)/synth.v: private SYNTH_DONT_USE := $(CLUSTER_DONT_USE)
 tile-eco-cones:    $(TILE_ECO)/changed.txt
 cluster-eco-cones: $(CLUSTER_ECO)/changed.txt
 
-$(TILE_ECO)/changed.txt: $(TILE_BUILD)/synth.v $(TILE_ECO)/synth.v flow/eco/changed.py tools/equiv_netlists.yml.in
+$(TILE_ECO)/changed.txt: $(TILE_BUILD)/synth.v $(TILE_ECO)/synth.v tools/changed.py tools/equiv_netlists.yml.in
 	$(call cones,$(TILE),$(TILE_BUILD)/synth.v,$(TILE_ECO)/synth.v,$(TILE_ECO)/cones,clk,$(LIBS_SS))
-	python3 flow/eco/changed.py --report $(TILE_ECO)/cones/equiv_report.json > $@.tmp
+	python3 tools/changed.py --report $(TILE_ECO)/cones/equiv_report.json > $@.tmp
 	mv $@.tmp $@
 	cat $@
 
-$(CLUSTER_ECO)/changed.txt: $(CLUSTER_BUILD)/synth.v $(CLUSTER_ECO)/synth.v flow/eco/changed.py tools/equiv_netlists.yml.in
+$(CLUSTER_ECO)/changed.txt: $(CLUSTER_BUILD)/synth.v $(CLUSTER_ECO)/synth.v tools/changed.py tools/equiv_netlists.yml.in
 	$(call cones,$(CLUSTER),$(CLUSTER_BUILD)/synth.v,$(CLUSTER_ECO)/synth.v,$(CLUSTER_ECO)/cones,clk apb_pclk jtag_tck,$(CLUSTER_LIBS_SS))
-	python3 flow/eco/changed.py --report $(CLUSTER_ECO)/cones/equiv_report.json > $@.tmp
+	python3 tools/changed.py --report $(CLUSTER_ECO)/cones/equiv_report.json > $@.tmp
 	mv $@.tmp $@
 	cat $@
 
