@@ -23,7 +23,12 @@ if ! python3 "$root/tools/sim/files.py" ${SIM_RTL:+--rtl "$SIM_RTL"} ${SIM_DESIG
   exit 1
 fi
 
-# Runs from the project's root, because the bench reads tests/cases there
+# Runs from the project's root, because the bench reads tests/cases there.
+# SIM_CASES names another case folder, relative to the root.
+cases=()
+if [ -n "${SIM_CASES:-}" ]; then
+  cases=("+cases=$SIM_CASES")
+fi
 failed=0
 cd "$root"
 # A run is a test name, optionally followed by its own options after commas
@@ -36,7 +41,7 @@ for item in "$@"; do
   log="$out_dir/$name.log"
   status=0
   poppy sim --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
-    -v "$cells" -f "$out_dir/files.f" --top floe_cluster_tb +test="$run" +period_ns=1 "${extra[@]}" \
+    -v "$cells" -f "$out_dir/files.f" --top floe_cluster_tb +test="$run" +period_ns=1 "${cases[@]}" "${extra[@]}" \
     > "$log" 2>&1 || status=$?
   if [ "$status" -eq 0 ] && tail -n 20 "$log" | grep -qx "BENCH PASS"; then
     echo "$item: BENCH PASS"

@@ -2,10 +2,11 @@
 # sim.mk : cluster testbench and unknown-state check in Poppy
 # ==============================================================================
 
-SIM_BENCH  := tools/sim/bench.sh
-SIM_XCHECK := tools/sim/xcheck.sh
-SIM_RUNS   ?= workload latency contention stride errors resets tables tap mbist \
-              bist_fault,+sram_fault=2 stalls resets,--two-state=random:606,--two-state-module,floe_cluster
+SIM_BENCH   := tools/sim/bench.sh
+SIM_XCHECK  := tools/sim/xcheck.sh
+SIM_ILLEGAL := tools/sim/illegal.sh
+SIM_RUNS    ?= workload latency contention stride errors resets tables tap mbist \
+               bist_fault,+sram_fault=2 stalls resets,--two-state=random:606,--two-state-module,floe_cluster
 
 .PHONY: sim-bench sim-xcheck
 
