@@ -14,7 +14,8 @@ TILE_ECO_VARS    = -D eco=$(TILE_ECO)
 CLUSTER_ECO_VARS = -D eco=$(CLUSTER_ECO) -D tile_eco=$(TILE_ECO)
 
 .PHONY: eco-signoff eco-tile-shift eco-cluster-shift eco-xcheck eco-bist eco-tile-targets \
-        eco-cluster-targets eco-flat-timing eco-clock-skew eco-slvt-share eco-crosstalk eco-xor
+        eco-cluster-targets eco-flat-timing eco-clock-skew eco-slvt-share eco-crosstalk eco-xor \
+        eco-overrun eco-workload-seeds
 
 # ------------------------------------------------------------------------------
 # Sign-off of both revised levels and the own checks
@@ -61,6 +62,65 @@ eco-bist: $(ECO_SRC)/source.stamp
 	if [ -z "$$cycles" ]; then echo "eco-bist: FAIL, no BIST cycle count in $(ECO_BIST_DIR)/mbist.log"; exit 1; fi; \
 	echo "eco-bist: the longest memory BIST took $$cycles cycles, at most $(ECO_BIST_MAX_CYCLES)"; \
 	test "$$cycles" -le $(ECO_BIST_MAX_CYCLES)
+
+# ------------------------------------------------------------------------------
+# Patched testbench: credit overrun and other workload draws
+# ------------------------------------------------------------------------------
+# The overrun run sends one flit beyond the credits of a VC. That is illegal
+# input, so it stays out of sign-off's runs, and the bench's own verdict is
+# not read. It passes only when the simulator reports a failed check in
+# floe_vc_buffer after the bench has sent that flit.
+ECO_OVERRUN_DIR := build/sim/eco_overrun
+
+eco-overrun: $(ECO_SRC)/source.stamp
+	rm -rf $(ECO_OVERRUN_DIR)
+	python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_OVERRUN_DIR)/cases overrun
+	SIM_DESIGN=designs/floe_cluster_eco.json SIM_CASES=$(ECO_OVERRUN_DIR)/cases \
+	    $(SIM_ILLEGAL) $(ECO_OVERRUN_DIR) overrun floe_vc_buffer
+
+# Seeds 1 to SEEDS of the permutation workload, each with the link model
+# granting 4, 6 and 15 credits a VC, JOBS seeds at a time on one thread each.
+# The window command fails a run whose figure is below the generator's
+# PERMUTATION_FLOOR, and a missing log or figure fails too. The default of 60
+# seeds took under three minutes on four cores.
+ECO_SEEDS_DIR   := build/sim/eco_workload_seeds
+ECO_SEED_GRANTS := 4 6 15
+SEEDS           ?= 60
+JOBS            ?= 4
+
+eco-workload-seeds: $(ECO_SRC)/source.stamp
+	rm -rf $(ECO_SEEDS_DIR)
+	mkdir -p $(ECO_SEEDS_DIR)/cases
+	seq 1 $(SEEDS) | xargs -P $(JOBS) -n 1 sh -c ' \
+	    python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SEEDS_DIR)/cases \
+	        $(foreach grant,$(ECO_SEED_GRANTS),--permutation $$0 $(grant)) > /dev/null && \
+	    SIM_DESIGN=designs/floe_cluster_eco.json SIM_CASES=$(ECO_SEEDS_DIR)/cases SIM_THREADS=1 \
+	        $(SIM_BENCH) $(ECO_SEEDS_DIR)/$$0 $(foreach grant,$(ECO_SEED_GRANTS),workload_$$0_$(grant)) > /dev/null' || true
+	@floor=$$(python3 -c 'import sys; sys.path.insert(0, "$(ECO_SRC)/model"); import make_cases; \
+	                      print(make_cases.PERMUTATION_FLOOR)'); \
+	if [ -z "$$floor" ]; then echo "eco-workload-seeds: FAIL, no floor from the case generator"; exit 1; fi; \
+	status=0; runs=0; passed=0; low=; high=; \
+	for seed in $$(seq 1 $(SEEDS)); do \
+	  for grant in $(ECO_SEED_GRANTS); do \
+	    log=$(ECO_SEEDS_DIR)/$$seed/workload_$${seed}_$$grant.log; \
+	    figure=$$(sed -n 's/^FIGURE permutation_flits_per_kcycle \([0-9][0-9]*\)$$/\1/p' $$log 2>/dev/null | head -1); \
+	    verdict=FAIL; \
+	    if [ -n "$$figure" ] && [ "$$figure" -ge "$$floor" ] && tail -n 20 $$log | grep -qx "BENCH PASS"; then \
+	      verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	      status=1; \
+	    fi; \
+	    runs=$$((runs + 1)); \
+	    if [ -f $$log ]; then shown=$${figure:-no figure}; else shown="no log"; fi; \
+	    echo "seed $$seed grant $$grant: $$shown $$verdict"; \
+	    if [ -n "$$figure" ]; then \
+	      if [ -z "$$low" ] || [ "$$figure" -lt "$$low" ]; then low=$$figure; fi; \
+	      if [ -z "$$high" ] || [ "$$figure" -gt "$$high" ]; then high=$$figure; fi; \
+	    fi; \
+	  done; \
+	done; \
+	echo "eco-workload-seeds: $$passed of $$runs runs passed, figures $${low:-none} to $${high:-none}, floor $$floor"; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan and spare targets of the final layouts
