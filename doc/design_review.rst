@@ -249,7 +249,8 @@ The findings are listed in the following table.
        stride on each version (section 3)
    * - R21
      - The workload with random destination IDs delivers 7,993 flits in 1,000
-       cycles against the required 8,000. The ports run in lockstep, so every
+       cycles against the required 8,000 (seed 101), and 7,972 to 7,999 over
+       seeds 1 to 300. The ports run in lockstep, so every
        four cycles eight heads of one VC ask for lookups together. Of 3,040
        lookups, 1,679 were answered without a wait, 818 waited one cycle, 380
        two, 137 three, 19 four, 6 five and 1 six. In steady state the header
@@ -271,9 +272,12 @@ The findings are listed in the following table.
        of 8,000 is judged once, by the cluster's sign-off goal
        bench_permutation_flits_per_kcycle in the locked limits, and the
        testbench no longer repeats it (R25). The specification, section 6.1,
-       derives each port's loss from the lookup waits.
+       derives each port's loss from the lookup waits and lists the miss at
+       7,944, the bound for waits of at most 7 cycles, which every measured
+       draw met, though 37 of 300 draws waited 8 to 11 cycles.
      - sign-off goal bench_permutation_flits_per_kcycle at the cluster, on the
-       figure of testbench run workload (7,993, listed as a miss)
+       figure of testbench run workload (7,993); seeds run of the release 1.4
+       testbench, every draw at or above 7,944 (listed as a miss)
 
    * - R22
      - The planned chain order put the top's segment between scan_in[k] and

@@ -880,10 +880,12 @@ further limits of the release's checks are listed after it.
 ====================================  =============================================================
 Item                                  Figure
 ====================================  =============================================================
-Permutation workload throughput       7,993 flits in 1,000 cycles against 8,000 (testbench run
-                                      workload); when several lockstep heads meet in one route
-                                      bank the last waits up to six cycles for its lookup
-                                      (design review, R21)
+Permutation workload throughput       at least 7,944 flits in 1,000 cycles against 8,000, the
+                                      figure held by every measured draw of the workload (7,972
+                                      to 7,999 over seeds 1 to 300; 7,993 in the draw that
+                                      sign-off judges); when several lockstep heads meet in one
+                                      route bank the last waits for its lookup (specification,
+                                      section 6.1; design review, R21)
 ====================================  =============================================================
 
 The item stands for release 1.4 as well, whose patched RTL gives the same

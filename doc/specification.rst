@@ -542,17 +542,27 @@ more for each APB table access on its bank, of which the workload makes none.
 In the workload the eight ports send the heads of one VC together, so a bank
 that is free when n of them arrive answers the last after n - 1 cycles, at
 most 7. With waits of at most 7 cycles each port loses at most 7 flits in a
-run, and the cluster at most 56. In the window it loses the growth of each
-port's longest wait during the window, added over the eight ports, so the
-figure can fall short of 8,000. Waits beyond 10 cycles, which the arbitration
-allows when the groups of heads pile up on one bank, exceed the queue and can
-cost flits again.
+run, and the cluster at most 56, so the window holds at least 7,944 flits.
+A bank still busy with one group when the next arrives four cycles later can
+make a lookup wait longer, and waits beyond 10 cycles exceed the queue and
+can cost flits again, so the bound is not proved for every draw of IDs; a
+draw that put most of the 64 IDs into one bank would lose far more.
 
-The workload run at the current RTL gives 7,993. Its lookups wait 0 to 6
-cycles, the longest wait of a port is 4 to 6 cycles, and the longest waits of
-ports 0, 4 and 7 grow by one cycle and those of ports 1 and 5 by two during
-the window, 7 flits in all. The design review, finding R21, gives the trials
-that missed.
+The miss is listed at 7,944 flits in the window, the bound above, which
+every measured draw met. Seeds 1 to 300 of the case generator, each run with
+the link granting 4, 6 and 15 credits a VC, gave 7,972 to 7,999 (900 runs,
+the same figure for the three grants; 124 seeds below 7,993, none at 8,000).
+In 37 of the 300 draws a lookup waited 8 to 11 cycles (figures 7,972 to
+7,998); the lowest, seed 63 at 7,972, had the one wait of 11 cycles. In every
+run the flits lost were fewer than the sum of the eight ports' longest
+waits, by 25 or more (longest waits from a probe of the lookups in a copy of
+the testbench). The testbench's seeds run judges each draw against 7,944.
+
+Seed 101, the draw that the sign-off goal judges, gives 7,993. Its lookups
+wait 0 to 6 cycles, the longest wait of a port is 4 to 6 cycles, and during
+the window the longest waits of ports 0 and 7 grow by one cycle and those of
+ports 1, 4 and 5 by two, 8 cycles for 7 flits lost. The design review,
+finding R21, gives the trials that missed.
 
 7. Route tables
 ===============

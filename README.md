@@ -16,12 +16,14 @@ cells that release 1.3 put into both levels: the egress stomps the CRC of a
 poisoned tail (XOR 0x01000000), so that a link error on the poison bit
 cannot make the packet look good; ev_crc_error counts a packet at most once,
 at the first port where it fails with its poison bit clear; and IDCODE reads
-0x2F10E001 (interface document, section 9). Only the M2, V1, V2 and M3 masks differ from release
-1.3. The revised tile is signed off (SIGNOFF PASS); the revised cluster's
+0x2F10E001 (interface document, section 9). Only the M2, V1, V2 and M3
+masks differ from release 1.3. The revised tile is signed off (SIGNOFF PASS); the revised cluster's
 sign-off is OPEN, with 30 checks passing, its full-load power at 89.73 mW
 against the 90 mW goal of the specification (section 10), and one goal
-open, the permutation workload, which delivers 7,993 flits in 1,000 cycles
-against the required 8,000 (design review, finding R21). The cluster is
+open, the permutation workload, which delivers at least 7,944 flits in
+1,000 cycles against the required 8,000 in every draw measured (7,972 to
+7,999 over 300 draws, 7,993 in the draw that sign-off judges;
+specification, section 6.1, design review, finding R21). The cluster is
 therefore not signed off. Releases 1.3 (commit 72db08d), 1.2 (fc2241d), 1.1
 (9fe12d2) and 1.0 (c32db9a) had the same sign-off state, at 89.72, 89.49,
 89.49 and 111.1 mW.
@@ -42,7 +44,7 @@ named; the flow's figures are those of its last stage.
 |---|---|---|---|
 | Clock, every mode at SS and FF | 1.0 GHz | sign-off, worst of all modes and corners: tile setup +47.6 ps, hold +12.8 ps; cluster setup +26.5 ps, hold +12.5 ps (84 items met) | sign-off slack |
 | Flat timing across the hierarchy, every mode | setup 10 ps, hold 0 | setup +26.8 ps (SS), hold +7.2 ps (FF) | `make eco-flat-timing` |
-| Permutation workload | 8,000 flits / 1,000 cycles | **7,993** (miss, listed) | sign-off goal, testbench run workload |
+| Permutation workload | 8,000 flits / 1,000 cycles | **at least 7,944** in every draw measured (miss, listed): 7,972 to 7,999 over seeds 1 to 300 with link grants of 4, 6 and 15 credits; 7,993 in sign-off's draw (seed 101) | sign-off goal, testbench run workload; `make eco-workload-seeds` (every draw at or above 7,944; 60 seeds in CI) |
 | Strided destination IDs 1, 4, 16; one bank | 8,000 | 8,000 each | testbench run stride |
 | Header latency | at most 10 cycles | 10 | sign-off goal, testbench run latency |
 | Credit to grant | at most 4 cycles | 3 | sign-off goal, testbench run latency |
