@@ -48,6 +48,11 @@ step eco_model_tests python3 -m pytest -q build/eco/model
 signoff_step eco_function signoff/floe_tile_eco.toml --only design,bench
 signoff_step eco_cluster_design signoff/floe_cluster_eco.toml --only design
 
+# Release 1.4's RTL checks catch a link that sends beyond its credits, and
+# other draws of the permutation workload hold the listed figure
+step eco_overrun make eco-overrun
+step eco_workload_seeds make eco-workload-seeds SEEDS=60 JOBS=4
+
 # Tile through placement, equivalence and early sign-off
 step tile_place make tile-place
 step tile_equiv make tile-equiv

@@ -1,3 +1,68 @@
+diff --git a/rtl/floe_allocator.sv b/rtl/floe_allocator.sv
+--- a/rtl/floe_allocator.sv
++++ b/rtl/floe_allocator.sv
+@@ -308,4 +308,33 @@ module floe_allocator
+     end
+   end
+ 
++  // ---------------------------------------------------------------------------
++  // Checks
++  // ---------------------------------------------------------------------------
++
++  // Checks start once rst_n was low at two edges in a row, the second shared
++  // by the whole reset tree; from a random power-up they would fire before it.
++  logic reset_was_low = 1'b0;
++  logic reset_seen    = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_was_low <= !rst_n;
++    if (!rst_n && reset_was_low) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // A head never comes from the input that owns its output VC, so the owner
++  // check alone also covers the rule for heads.
++  for (genvar p = 0; p < PORT_N; p++) begin : g_check_in
++    for (genvar v = 0; v < VC_N; v++) begin : g_check_vc
++      logic [PORT_N-1:0] own_dest;
++      for (genvar o = 0; o < PORT_N; o++) begin : g_check_out
++        assign own_dest[o] = ~blocked_now[o][v][p] & |blocked_now[o][v];
++      end
++      assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen))
++        !(req_live[p][v] & sa_req_head[p*VC_N+v] & ~gnt_prev[p][v] & |(req_dest[p][v] & own_dest)));
++    end
++  end
++
+ endmodule
+diff --git a/rtl/floe_crossbar.sv b/rtl/floe_crossbar.sv
+--- a/rtl/floe_crossbar.sv
++++ b/rtl/floe_crossbar.sv
+@@ -68,4 +68,24 @@ module floe_crossbar
+   assign out_valid = out_valid_q;
+   assign out_flit  = out_flit_q;
+ 
++  // ---------------------------------------------------------------------------
++  // Checks
++  // ---------------------------------------------------------------------------
++
++  // Checks start once rst_n was low at two edges in a row, the second shared
++  // by the whole reset tree; from a random power-up they would fire before it.
++  logic reset_was_low = 1'b0;
++  logic reset_seen    = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_was_low <= !rst_n;
++    if (!rst_n && reset_was_low) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  for (genvar o = 0; o < PORT_N; o++) begin : g_check
++    assert property (@(posedge clk) disable iff (!rst_n || !$sampled(reset_seen)) (select_q[o] & ~in_valid) == '0);
++  end
++
+ endmodule
 diff --git a/rtl/floe_egress.sv b/rtl/floe_egress.sv
 --- a/rtl/floe_egress.sv
 +++ b/rtl/floe_egress.sv
@@ -59,6 +124,44 @@ diff --git a/rtl/floe_pkg.sv b/rtl/floe_pkg.sv
 +  localparam logic [31:0] CRC_STOMP = 32'h0100_0000;
  
  endpackage
+diff --git a/rtl/floe_route_request.sv b/rtl/floe_route_request.sv
+--- a/rtl/floe_route_request.sv
++++ b/rtl/floe_route_request.sv
+@@ -30,6 +30,21 @@ module floe_route_request
+ 
+   localparam int PORT_W = $clog2(PORT_N);
+ 
++  // ---------------------------------------------------------------------------
++  // Check hold-off
++  // ---------------------------------------------------------------------------
++  // Checks start once rst_n was low at two edges in a row, the second shared
++  // by the whole reset tree; from a random power-up they would fire before it.
++  logic reset_was_low = 1'b0;
++  logic reset_seen    = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_was_low <= !rst_n;
++    if (!rst_n && reset_was_low) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
+   for (genvar v = 0; v < VC_N; v++) begin : g_vc
+ 
+     // -------------------------------------------------------------------------
+@@ -85,6 +100,12 @@ module floe_route_request
+       end
+     end
+ 
++    always_ff @(posedge clk) begin
++      if (rst_n && reset_seen) begin
++        assert (!(rt_rsp_valid[v] && !pending));
++      end
++    end
++
+     // Both ports are stored and only the comparison is taken at the capture
+     // edge, which keeps the port select off the reply path.
+     always_ff @(posedge clk) begin
 diff --git a/rtl/floe_tap.sv b/rtl/floe_tap.sv
 --- a/rtl/floe_tap.sv
 +++ b/rtl/floe_tap.sv
@@ -71,3 +174,44 @@ diff --git a/rtl/floe_tap.sv b/rtl/floe_tap.sv
  
    localparam logic [3:0] IR_CAPTURE      = 4'b0001;
    localparam logic [3:0] IR_IDCODE       = 4'h1;
+diff --git a/rtl/floe_vc_buffer.sv b/rtl/floe_vc_buffer.sv
+--- a/rtl/floe_vc_buffer.sv
++++ b/rtl/floe_vc_buffer.sv
+@@ -49,6 +49,21 @@ module floe_vc_buffer
+   assign in_slot = {in_flit[FLIT_W-1:VC_LO+2], in_flit[VC_LO-1:0]};
+ 
+   // ---------------------------------------------------------------------------
++  // Check hold-off
++  // ---------------------------------------------------------------------------
++  // Checks start once rst_n was low at two edges in a row, the second shared
++  // by the whole reset tree; from a random power-up they would fire before it.
++  logic reset_was_low = 1'b0;
++  logic reset_seen    = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_was_low <= !rst_n;
++    if (!rst_n && reset_was_low) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // ---------------------------------------------------------------------------
+   // VC queues
+   // ---------------------------------------------------------------------------
+   logic [SLOT_W-1:0] front_slot [VC_N];
+@@ -123,6 +138,15 @@ module floe_vc_buffer
+       end
+     end
+ 
++    // The link partner must never overrun its credits, and the allocator
++    // grants only a VC whose front flit is in a slot.
++    always_ff @(posedge clk) begin
++      if (rst_n && reset_seen) begin
++        assert (!(write && !pop[v] && (count == COUNT_W'(VC_DEPTH))));
++        assert (!(pop[v] && !front_stored[v]));
++      end
++    end
++
+     // front-flit preselect
+     assign second_ptr = (read_ptr == LAST_SLOT) ? '0 : read_ptr + 1'b1;
+ 

@@ -235,7 +235,11 @@ at both levels (lock, design, testbench, coverage and mutants), the tile
 through placement with equivalence and early sign-off, the cluster's early
 sign-off, the floorplan, scan and spare targets, the four-state check and the
 tile's chain shift. It also makes the patched copy of release 1.4, runs the
-patched model's tests and the testbench on the patched RTL.
+patched model's tests and the testbench on the patched RTL, a credit
+overrun that must trip the RTL's check in the VC buffer (`make
+eco-overrun`), and 60 draws of the permutation workload, each with three
+link credit grants, every one judged against the listed 7,944 flits (`make
+eco-workload-seeds`).
 
 `make signoff` builds both levels from a clean checkout to GDS and hand-off
 views, runs the whole sign-off on the tile and then on the cluster, and runs
