@@ -489,7 +489,9 @@ Initial credits, rx_credit = 4'b1111        the six cycles after edges k + 8 to
 A partner starts at zero credits on every VC and never grants the cluster more
 than 15 credits a VC. The tile holds its initial credits until two cycles
 after its own reset ends, so a partner that leaves reset one or two cycles
-after the cluster loses none of them.
+after the cluster loses none of them. In simulation of release 1.4's RTL, a
+flit sent without a credit fails the VC buffer's check; the RTL's checks
+start once rst_n has been low at two clk edges in a row.
 
 7. Test access
 ==============
@@ -847,7 +849,8 @@ specification, section 9). The tile's change is made in the one tile
 layout, so every tile instance of the cluster carries it. The spine's
 change alters the IDCODE capture of the TAP alone. Placement, the clock
 tree, the pins and the outline are those of release 1.3, and so are the
-scan chains, since no spare flop was used.
+scan chains, since no spare flop was used. The RTL of release 1.4 also
+holds the RTL's own checks (section 6.2), which synthesis leaves out.
 
 make eco-handoff writes the hand-off files of release 1.4 to
 build/handoff/floe_tile_eco and build/handoff/floe_cluster_eco, beside
