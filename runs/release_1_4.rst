@@ -2,10 +2,12 @@
 Release 1.4 run record
 ==========================
 
-Release 1.4 is commit 72f0d7d. It changes three functions of release 1.3 in
-metal alone, on the spare cells of the release 1.3 layouts: the egress
-stomps the CRC of a poisoned tail, ev_crc_error counts a failing packet once,
-and IDCODE reads 0x2F10E001 (interface document, section 9). rtl/ and every
+Release 1.4 is commit 1c0df6a; its layouts were first built and signed off
+at commit 72f0d7d (sections 1 to 9), and 1c0df6a, whose RTL patch also holds
+the RTL's own checks, was signed off again from scratch (section 10). It
+changes three functions of release 1.3 in metal alone, on the spare cells
+of the release 1.3 layouts: the egress stomps the CRC of a poisoned tail,
+ev_crc_error counts a packet at most once, and IDCODE reads 0x2F10E001 (interface document, section 9). rtl/ and every
 script that builds the release 1.3 layouts are unchanged; the RTL change is
 eco/rtl.patch, the testbench and model change eco/bench.patch. The revised
 tile is signed off (SIGNOFF PASS); the revised cluster's sign-off is OPEN on
@@ -250,3 +252,48 @@ passed in 16 s (design review, R42).
   section 5.4); it judges nothing.
 - make eco-crosstalk is outside make signoff, as make crosstalk-estimate
   is, and ran after the release run.
+
+10. Release run on 1c0df6a
+==========================
+
+Commit 1c0df6a puts the RTL's own checks back into the RTL patch (Release
+1.4 test record, section 6), gives the patched testbench the overrun case
+and other draws of the workload, and reads the cluster's changed
+registers with tools/changed.py. A clean clone of 1c0df6a beside the
+locked limits and RTL, with its build folder an empty folder under
+/var/cache, ran on a new build machine::
+
+    make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4     (108 minutes, both levels from scratch)
+    make handoff THREADS=4
+
+The summary lines were those of section 1::
+
+    SIGNOFF PASS floe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN floe_cluster (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS floe_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN floe_cluster_eco (not signed off): 30 passed; open: goals; not applicable: antenna, faults, record
+
+The four final DEFs came out with the SHA-256 sums of section 1
+(f739ef7c..., ae52462d..., 0c067805..., 202bd9eb...), and the synthesized
+netlists of the patched RTL with and without the checks are the same.
+runs/signoff.csv, written with --record, did not change: every recorded
+figure equals that of the run on 72f0d7d. Sign-off's rtl, bench, coverage,
+mutants and gatesim read the RTL with its checks: coverage 100 % and 100 %
+at the tile (147 of 147 lines, 75 of 75 branches) and 99.5 % and 99.3 % at
+the cluster (655 of 658 lines), mutants 29 of 30 and 28 of 30 with 20 of 20
+control mutants and the survivors of the production test document, section
+9.1; gatesim passed 24 of 24 at the cluster, whose tiles it runs as RTL
+from random starts, so no check fired there. Every own script passed, with
+the figures of section 5: flat timing +26.8 ps setup (SS) and +7.2 ps hold
+(FF), skews 25.1, 34.2 and 39.8 ps (SS), SLVT 5.58 % and 6.45 %, BIST 2,656
+cycles, chains of 521 to 522 and 4,603 to 4,604 flops, the final tile
+netlist proved equal to the patched RTL register by register, masks
+changed M2, M3, V1 and V2 alone, hand-off within 1.3 ps.
+
+On this machine the comparison of the cluster's synthesized netlists ends
+INCONCLUSIVE on unmatched registers alone, with the same two differing
+points (u_tap.dr_shift[28] and [29]) and no point undecided, where the run
+on 72f0d7d ended NOT-EQUIVALENT: the checker found no trace from power-up
+to jtag_tdo before its time ran out, since those bits reach the pin only
+after 28 shifts. tools/changed.py takes that verdict with that reason
+alone and still refuses any other (Own checks on failing inputs).

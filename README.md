@@ -10,32 +10,33 @@ credit-based virtual channels.
 
 ![Routed cluster of release 1.3, 400.4 x 184.4 um](runs/cluster_routed.png)
 
-Release 1.4 is commit 72f0d7d, the current release. It is release 1.3's
-layout with three changes of function made in metal alone, on the spare
-cells that release 1.3 put into both levels: the egress stomps the CRC of a
-poisoned tail (XOR 0x01000000), so that a link error on the poison bit
-cannot make the packet look good; ev_crc_error counts a packet at most once,
-at the first port where it fails with its poison bit clear; and IDCODE reads
-0x2F10E001 (interface document, section 9). Only the M2, V1, V2 and M3
-masks differ from release 1.3. The revised tile is signed off (SIGNOFF PASS); the revised cluster's
-sign-off is OPEN, with 30 checks passing, its full-load power at 89.73 mW
-against the 90 mW goal of the specification (section 10), and one goal
-open, the permutation workload, which delivers at least 7,944 flits in
+Release 1.4 is commit 1c0df6a, the current release, first built at commit
+72f0d7d with the same layouts. It is release 1.3's layout with three changes
+of function made in metal alone, on the spare cells that release 1.3 put
+into both levels: the egress stomps the CRC of a poisoned tail (XOR
+0x01000000), so that a link error on the poison bit cannot make the packet
+look good; ev_crc_error counts a packet at most once, at the first port
+where it fails with its poison bit clear; and IDCODE reads 0x2F10E001
+(interface document, section 9). Only the M2, V1, V2 and M3 masks differ
+from release 1.3. The revised tile is signed off (SIGNOFF PASS); the revised
+cluster's sign-off is OPEN, with 30 checks passing, its full-load power at
+89.73 mW against the 90 mW goal of the specification (section 10), and one
+goal open, the permutation workload, which delivers at least 7,944 flits in
 1,000 cycles against the required 8,000 in every draw measured (7,972 to
-7,999 over 300 draws, 7,993 in the draw that sign-off judges;
-specification, section 6.1, design review, finding R21). The cluster is
-therefore not signed off. Releases 1.3 (commit 72db08d), 1.2 (fc2241d), 1.1
-(9fe12d2) and 1.0 (c32db9a) had the same sign-off state, at 89.72, 89.49,
-89.49 and 111.1 mW.
+7,999 over 300 draws, 7,993 in the draw that sign-off judges; specification,
+section 6.1, design review, finding R21). The cluster is therefore not
+signed off. Releases 1.3 (commit 72db08d), 1.2 (fc2241d), 1.1 (9fe12d2) and
+1.0 (c32db9a) had the same sign-off state, at 89.72, 89.49, 89.49 and 111.1
+mW.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-on the revised levels of release 1.4 in its release run on commit 72f0d7d,
-with `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make handoff
-THREADS=4` in a clean clone whose release 1.3 layouts were built from scratch
-at commit 21cb9e3, which differs only in files that those layouts do not
-read (record in `runs/release_1_4.rst`, with every figure against release
+on the revised levels of release 1.4 in its release run on commit 1c0df6a,
+with `make signoff SIGNOFF_FLAGS="--record -j 8" THREADS=4` and `make
+handoff THREADS=4` in a clean clone that built every layout from scratch
+(record in `runs/release_1_4.rst`, section 10; every figure equals that of
+the first release 1.4 run on 72f0d7d, whose record sets it against release
 1.3). Sign-off figures are those of the installed `signoff` command, whose
 recorded figures are in `runs/signoff.csv`; own scripts are the make targets
 named; the flow's figures are those of its last stage.
@@ -133,8 +134,14 @@ section 8.4). Each revised level has a sign-off configuration of its own
 locked limits, a frozen table that allows no change of base layers,
 placement, pins, outline, clock tree or any layer from V3 up, and goals of
 no cell added, removed, moved or resized. `make signoff` and `make handoff`
-build, sign off and hand off both revised levels after the base. From a
-clean clone, the release run gave (`runs/release_1_4.rst`):
+build, sign off and hand off both revised levels after the base. The RTL
+patch also holds the RTL's own checks (a VC written while full or popped
+while empty, a route reply without a request, a head from the owner of its
+output VC, a crossbar select without a valid flit), each held off until
+rst_n has been low at two clk edges in a row; synthesis leaves them out,
+and the netlists are the same without them (Release 1.4 test record,
+section 6). From a clean clone of commit 1c0df6a, the release run gave
+(`runs/release_1_4.rst`, section 10; the same at 72f0d7d, section 1):
 
 - floe_tile_eco: **SIGNOFF PASS** (28 checks pass, frozen among them) at
   6.41 mW. The revised tile is signed off.
