@@ -18,8 +18,8 @@ and the chip team receives both levels so that the tile can be checked or
 reused on its own.
 
 The tile is signed off, and the cluster's sign-off is OPEN on the one item of
-section 9. The current release is 1.4 (commit 72f0d7d, record in
-runs/release_1_4.rst), a metal revision of release 1.3's layouts that
+section 9. The current release is 1.4 (commit 1c0df6a, layouts as first built at
+72f0d7d, record in runs/release_1_4.rst), a metal revision of release 1.3's layouts that
 changes three functions (section 8.5). Its figures equal release 1.3's
 within the run record's table except where section 8.5 says otherwise.
 Release 1.3 (commit 72db08d, record in runs/release_1_3.rst) has the
